@@ -1,0 +1,519 @@
+Bulbul-ATW specification
+========================
+
+Bulbul-ATW is the asynchronous-timewarp engine of a headset display SoC. Late in each
+frame it takes the newest head pose and resamples the two packed, foveated eye buffers
+onto the panel grid. It is one flat ASAP7 block, ``bulbul_atw``, closed at 1.06 GHz
+(943 ps) at SS, 0.63 V, 100 C, with ten SRAM macros and two pixel lanes, one per eye.
+
+This note is the specification. The reference model in ``model/`` implements every
+number below bit for bit, and the testbench compares the RTL against it.
+
+Top level
+---------
+
+The size parameter ``LANES`` is the number of pixel lanes. It is 2, one lane per eye.
+The RTL elaborates only ``LANES`` = 2. With one lane the peak rate of 1.06 Gpixel/s is
+below the 1.18 Gpixel/s of two 2560x2560 eyes at 90 Hz, so that fallback was not built.
+
+.. list-table:: Clocks and resets
+   :header-rows: 1
+
+   * - signal
+     - description
+   * - ``clk``
+     - core clock, 943 ps
+   * - ``rst_n``
+     - core reset, active low, asserted asynchronously, released through a two-flop
+       synchronizer
+   * - ``pclk``
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``preset_n``
+     - APB reset, active low, handled like ``rst_n`` on ``pclk``
+
+Every register outside the two reset synchronizers uses a synchronous reset or none,
+because no ASAP7 scan flop has an asynchronous reset. Ports are listed in the interface
+specification.
+
+Frame flow
+----------
+
+A frame starts when a pose is pending, the ``ENABLE`` bit is set and ``STOP`` is clear.
+The engine first waits until every earlier read has returned and been written, then
+applies a pending configuration commit, takes the newest pose, clears every window slot
+and starts the pose and grid unit.
+
+The panel is processed in 32x32-pixel tiles, row-major, and in row-major order inside a
+tile. ``TILES_X`` and ``TILES_Y`` (1 to 80 each) set the panel size. Both lanes work in
+lockstep on the same tile position, lane 0 on eye 0 and lane 1 on eye 1, and share one
+handshake at the output. A frame ends when the last pixel of tile (``TILES_Y`` - 1,
+``TILES_X`` - 1) has been accepted at the output.
+
+.. list-table:: Rates
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - peak rate
+     - 2 lanes x 1.06 GHz = 2.12 Gpixel/s
+   * - 90 Hz load
+     - 2 x 2560 x 2560 x 90 = 1.18 Gpixel/s, 55.6% of peak
+   * - one tile
+     - 1,024 cycles
+   * - one tile row of 80 tiles
+     - 81,920 cycles
+   * - one 2560x2560 frame at peak
+     - 6.55 M cycles, 6.18 ms of the 11.1 ms frame period
+
+We define the 90 Hz load as bursts at the peak rate for 55.6% of the time and idle for
+the rest, because the engine works late in each frame and then waits for the next pose.
+
+Arithmetic
+----------
+
+All values are two's complement integers with an implied binary point. ``>>>`` is an
+arithmetic shift right (floor), and ``floor(a/b)`` is the exact floor of the quotient.
+
+Rotation matrix
+~~~~~~~~~~~~~~~
+
+The pose word carries a unit quaternion (w, x, y, z), each Q1.15. The nine products
+``p_ab = a*b`` are exact 32-bit values in units of 2^-30. With ``ONE`` = 2^30:
+
+.. list-table::
+   :header-rows: 1
+
+   * - entry
+     - value
+   * - R00, R11, R22
+     - ``(ONE - 2*(p_yy + p_zz)) >>> 15``, ``(ONE - 2*(p_xx + p_zz)) >>> 15``,
+       ``(ONE - 2*(p_xx + p_yy)) >>> 15``
+   * - R01, R10
+     - ``(2*(p_xy - p_wz)) >>> 15``, ``(2*(p_xy + p_wz)) >>> 15``
+   * - R02, R20
+     - ``(2*(p_xz + p_wy)) >>> 15``, ``(2*(p_xz - p_wy)) >>> 15``
+   * - R12, R21
+     - ``(2*(p_yz - p_wx)) >>> 15``, ``(2*(p_yz + p_wx)) >>> 15``
+
+Each entry keeps the low 18 bits (Q2.15), one integer bit more than Q1.15 because an
+entry can equal 1.0. A unit quaternion never wraps. One multiplier forms the nine
+products in sequence.
+
+Ray vectors
+~~~~~~~~~~~
+
+The focal length of the eye buffer ``EYE_FOCAL`` (U12.4) is folded into the first two
+rows, so that the vertex loop needs adders only:
+
+* ``M0j = (R0j * EYE_FOCAL) >>> 4`` and ``M1j = (R1j * EYE_FOCAL) >>> 4``, units 2^-15
+* ``M2j = R2j``, units 2^-15
+
+The panel ray of pixel (0, 0) is ``c = (-PANEL_CX, -PANEL_CY, PANEL_FOCAL)`` in U12.4.
+Per eye, in units of 2^-8 and 40 bits wide:
+
+* ``C_k = (M_k0*c_0 + M_k1*c_1 + M_k2*c_2) >>> 11``
+* ``A_k = M_k0 >>> 2`` (the step of 32 panel pixels in x)
+* ``B_k = M_k1 >>> 2`` (the step of 32 panel pixels in y)
+
+The ray of vertex (i, j), at panel pixel (32i, 32j), is ``P = C + i*A + j*B``, formed
+by repeated addition with 40-bit wrap. The vertex grid has ``TILES_X`` + 1 columns and
+``TILES_Y`` + 1 rows.
+
+Projective divide
+~~~~~~~~~~~~~~~~~
+
+With ``Z = P_2``, a vertex is valid only if ``Z > DEPTH_MIN`` (``DEPTH_MIN`` unsigned,
+units 2^-8). Each vertex then needs two quotients, ``qx = floor(256*P_0/Z)`` and
+``qy = floor(256*P_1/Z)``, in units of 2^-8 pixel. A quotient is in range if
+``-2^21*Z <= 256*N < 2^21*Z``, where N is its dividend. The divider checks this bound
+before it starts and returns an overflow flag instead of a quotient otherwise.
+
+The divider is an iterative radix-4 SRT divider with the digit set -2 to 2 (the SRT
+divider reference, section 3.1.3). It normalizes Z by its leading zeros into
+d in [1/2, 1), shifts the dividend alike, and runs 11 digit steps
+``w[j+1] = 4*w[j] - q[j+1]*d`` on a non-redundant partial remainder. The quotient digit
+comes from a selection table indexed by the four most significant bits of d (b = 8 to
+15) and the six most significant bits of 4*w (P, in units of 1/8, -32 to 31). A final
+step subtracts one from the quotient when the last remainder is negative, so the result
+is the exact floor.
+
+The table in the reference prints q = -1 for b = 11, P from 2 to 8, where the digit must
+be +1. We therefore use our own table, computed from the containment condition: digit k
+is allowed at (b, P) if ``(k - 2/3)*d <= 4*w <= (k + 2/3)*d`` for every d in
+[b/16, (b+1)/16) and every 4w in [P/8, (P+1)/8). Among the allowed digits the table
+takes the one nearest zero. The model checks the whole table for containment and for
+continuity (every P that a bounded remainder can reach has a digit), and shows that the
+printed table fails the check.
+
+Eye-buffer coordinates
+~~~~~~~~~~~~~~~~~~~~~~
+
+``u = EYE_CX + qx`` and ``v = EYE_CY + qy``, both signed 13.8 (22 bits). A vertex is
+invalid if Z fails the depth test, a quotient overflows, or a sum leaves
+[-2^21, 2^21). ``ui = u >>> 8`` and ``vi = v >>> 8`` are its integer pixel positions.
+
+Density levels and seam weight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Level L (0 full, 1 half, 2 quarter) covers the eye-buffer rectangle
+``[OX_L, OX_L + (W_L << L)) x [OY_L, OY_L + (H_L << L))`` in full-resolution pixels,
+where ``W_L`` and ``H_L`` are the layer's size in its own pixels. The quarter layer
+covers the whole eye buffer. A valid vertex has level 0 if (ui, vi) lies in rectangle
+0, else level 1 if it lies in rectangle 1, else level 2. An invalid vertex has level 3.
+
+For level 0 and 1 the seam distance is
+``d = min(ui - OX_L, OX_L + (W_L << L) - 1 - ui, vi - OY_L, OY_L + (H_L << L) - 1 - vi)``
+and the seam weight is ``s = max(0, 255 - 8*d)``. Level 2 and invalid vertices have
+``s = 0``.
+
+.. list-table:: Vertex record (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 21:0
+     - u, signed 13.8
+   * - 43:22
+     - v, signed 13.8
+   * - 45:44
+     - level (3 invalid)
+   * - 53:46
+     - seam weight s
+   * - 63:54
+     - zero
+
+An invalid vertex stores u = v = s = 0.
+
+Tile decision
+~~~~~~~~~~~~~
+
+Tile (t, c) of an eye has the corners V00 = vertex (c, t), V10 = (c+1, t),
+V01 = (c, t+1) and V11 = (c+1, t+1). The tile decision is made once, by the tile setup
+of its lane, and is sent to both the predictor and the interpolator.
+
+1. The tile is a border tile if any corner is invalid, or if the bounding box of the
+   corners' (ui, vi) lies wholly outside rectangle 2. A border tile outputs the eye's
+   ``BORDER`` colour for all 1,024 pixels and fetches nothing.
+2. Otherwise the tile level L0 is the coarsest corner level.
+3. For L = L0, L0 + 1, ... 2 the footprint at level L is computed (below). The first
+   level whose footprint fits the window is used. If none fits, the tile is a border
+   tile. A tile wider or taller than the window would otherwise need two contents in
+   one slot and never complete.
+4. The tile is monotone if ``v(V01) >= v(V00)`` and ``v(V11) >= v(V10)``.
+
+The mapping of a coordinate into level L, used for corners and pixels alike, is
+
+* ``sx = clamp((u - (OX_L << 8)) >>> L, 0, (W_L - 1) << 8)``
+* ``X0 = PX_L + (sx >>> 8)``, ``X1 = PX_L + min((sx >>> 8) + 1, W_L - 1)``,
+  ``fx = sx[7:0]``
+
+and the same in y with ``OY_L``, ``H_L`` and ``PY_L`` for Y0, Y1 and fy. (X, Y) is a
+position in the packed buffer, where the three layers lie at their packed origins
+``(PX_L, PY_L)``.
+
+The footprint at level L spans the columns from the least X0 to the largest X1 of the
+four corners, and the rows from the least Y0 to the largest Y1. It fits when it spans at
+most 8 word pairs (``(Xmax >> 3) - (Xmin >> 3) <= 7``) and at most 64 rows. A bilinear
+patch lies inside the hull of its corners and the mapping is monotone, so every pixel's
+quad lies inside its tile's footprint.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Pixel (x, y) of a tile, x and y from 0 to 31, gets for each quantity Q in u, v and s
+
+``Q(x, y) = (S(x, y)) >>> 10`` with
+``S = (32-x)(32-y)*Q00 + x(32-y)*Q10 + (32-x)y*Q01 + xy*Q11``
+
+The interpolator forms S by forward differences, exactly. Along a row S steps by
+``D(y) = (32-y)(Q10-Q00) + y(Q11-Q01)``; from row to row S(0, y) steps by
+``32*(Q01-Q00)`` and D by ``(Q11-Q01) - (Q10-Q00)``. u and v are then mapped into the
+tile's level as above.
+
+Filter
+~~~~~~
+
+The quad is p00 at (X0, Y0), p10 at (X1, Y0), p01 at (X0, Y1) and p11 at (X1, Y1). A
+packed pixel is a 32-bit word with R in bits 29:20, G in 19:10 and B in 9:0; bits 31:30
+are ignored. For each channel, with a00 to a11 its four 10-bit values:
+
+* ``top = 256*a00 + fx*(a10 - a00)`` and ``bot = 256*a01 + fx*(a11 - a01)``
+* ``bil = 256*top + fy*(bot - top)``
+* ``mean = 16384*(a00 + a10 + a01 + a11)``
+* ``blend = 256*bil + s*(mean - bil)``
+* the channel result is blend / 2^24 rounded to nearest, ties to even, then clamped to
+  1023.
+
+The output pixel is R, G and B in bits 29:20, 19:10 and 9:0 of the lane's 30 bits.
+Multiplier operands are forced to zero while their stage holds no pixel.
+
+Packed buffer and memory addresses
+----------------------------------
+
+Each eye's packed buffer starts at ``BASE`` (4 KB aligned) and has ``PITCH`` bytes a row
+(a multiple of 32). Pixel (X, Y) lies at byte address ``BASE + Y*PITCH + 4*X``. Four
+pixels make a 16-byte word and two words a word pair, the unit of fetch.
+
+Bursts are INCR, 16 bytes a beat, 2 to 8 beats (1 to 4 word pairs), start on a word
+pair, and never cross a 4 KB boundary. ``ARID[0]`` is the eye and ``ARID[3:1]`` is zero.
+The fabric returns the bursts of each ID in order.
+
+Source window
+-------------
+
+Each eye has a window of 64 rows of 64 pixels in four 256x128 SRAMs. Packed pixel (X, Y)
+lives in row slot ``Y mod 64``, word slot ``(X >> 2) mod 16``, bank ``{Y[0], X[2]}`` at
+address ``{Y[5:1], X[5:3]}``, in 32-bit lane ``X[1:0]`` of the word. A 2x2 quad reads two
+banks, or all four when it straddles a word, and each bank at most once.
+
+A slot is one row slot and one word pair, 512 per eye. Each slot has:
+
+* ``valid``, set when both words of its fill have been written;
+* ``pending[1:0]``, one bit a word, set when its burst is queued and cleared when that
+  word is written to the SRAM;
+* ``own[0]`` and ``own[1]``, set while the tile of that parity uses the slot.
+
+Tiles alternate parity 0 and 1 along the frame. At most two tiles are live in an eye:
+the current one, being read, and the next one, being fetched. Because each live
+footprint fits the window, a slot of a live tile holds exactly one (Y, pair) of that
+footprint, so the owner bits and the footprint together act as the slot's tag. A
+pixel of parity b hits when every slot of its quad has ``valid`` and ``own[b]`` set.
+Data left from another tile row, level or frame is never owned by a live tile, so it
+never hits.
+
+Predictor
+~~~~~~~~~
+
+The predictor takes the next tile's descriptor as soon as the tile setup has it, and
+once its parity's owner bits are all clear. It then steps through the footprint one row
+a cycle. For each word pair of the row, at slot s:
+
+1. If the other live tile owns s and the pair lies in that tile's footprint at the same
+   level, the content is shared: set the new tile's owner bit.
+2. Otherwise, if the other tile owns s, or s is pending, wait.
+3. Otherwise assign s: clear valid, set both pending bits and the new owner bit, and
+   queue the pair for fetch.
+
+The row's pairs to fetch are then issued as bursts (at most 4 pairs, split at 4 KB).
+Border tiles fetch nothing and own nothing.
+
+Row release
+~~~~~~~~~~~
+
+A current tile frees its rows as its output passes them, so that the next tile, which
+needs most of the same rows, can refill them early. For a monotone tile, once the last
+pixel of output row y has been read from the SRAM, every packed row below
+``min(Y0(0, y), Y0(31, y))`` is released: its slots' owner bits for the tile are
+cleared. This is safe because v, and so Y0, does not decrease with y along either edge
+of a monotone tile. When the tile's last pixel has been read, all its owner bits are
+cleared. A tile that is not monotone releases only at its end.
+
+Fill path
+~~~~~~~~~
+
+Each eye keeps a FIFO of its outstanding bursts (row slot, first pair, length), 16 deep,
+and a fill buffer of six beats. A beat whose bank is not read in that cycle is written,
+in any order, because a burst alternates word parity and an in-order drain would write
+only a quarter of a beat per cycle. Reads win over fill writes on a bank.
+``axi_rready`` is low while either eye has fewer than three free entries. A beat with an
+error response is written like any other and sets the sticky ``AXI_ERROR`` status bit.
+
+At each frame start, after the drain, every valid, pending and owner bit is cleared, so
+that no window data from an earlier frame can hit.
+
+Pixel path
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - 1
+     - interpolator step
+   * - 2
+     - level mapping into the packed buffer
+   * - 3
+     - window slot, bank select, hit check
+   * - 4
+     - address register at the macros
+   * - 5
+     - SRAM read, data registered beside the macro
+   * - 6
+     - quad select and unpack
+   * - 7 to 8
+     - horizontal interpolation
+   * - 9 to 10
+     - vertical interpolation
+   * - 11 to 12
+     - seam blend
+   * - 13
+     - rounding and clamp
+   * - 14
+     - output register
+
+The budget is 18 cycles on a window hit and the pipeline uses 14. A miss in either lane
+holds stages 1 to 3 of both lanes, and later stages drain.
+
+Stages 4 to 14 never stall, so the SRAM read needs no hold register. Instead the hit
+check issues a pixel only against a credit of the output buffer: the buffer has 16
+entries, and a pixel is issued only while fewer than 16 pixels are issued and not yet
+accepted at the port. The head of the buffer is the output register, and ``pix_ready``
+only drives its hold enable. With ``pix_ready`` high the 11 pixels in flight never use
+up the credit, so the peak rate is kept.
+
+Vertex store
+------------
+
+One 256x64 SRAM per eye holds two vertex rows as a ring: row j in slots
+``128*(j mod 2) + i`` for columns i = 0 to 80. The grid unit writes vertex (c, t+2) over
+vertex (c, t) only after the last tile that uses (c, t) has read it: tile c for columns
+0 to 79, and tile 79 (the last tile) for column 80. The tile setup reads the next tile's
+right-hand corners during the current tile and keeps the left pair, so a tile start costs
+no cycle. It starts a tile row only when both its vertex rows are complete. Reads win
+over writes on the port.
+
+The grid unit computes rows 0 and 1 at the frame start, then row t+2 during tile row t.
+One row needs 81 x 2 eyes x 2 divides of about 16 cycles, 5,200 cycles, against 81,920
+available.
+
+Pose input
+----------
+
+The pose input holds two entries. ``pose_ready`` is registered and is high while fewer
+than two entries are held after the current cycle. When both are held and no frame
+starts, the older one is discarded in the next cycle, so the sensor is never blocked for
+long. A frame start takes the newest pose and empties the buffer.
+
+Configuration and crossings
+---------------------------
+
+The register file is on ``pclk``. Software writes the held registers and then sets
+``COMMIT``. A four-phase request and acknowledge, each through a two-flop synchronizer,
+tells the core to copy the held registers into its shadow: at the next frame start, or
+at once when no frame is running. ``BUSY`` is high from the commit until the acknowledge
+has fallen again. A write to a held register while ``BUSY`` is high gets ``PSLVERR`` and
+leaves the register unchanged, so the held values are stable while the core copies them.
+``apb_pready`` never waits on the core.
+
+``ENABLE`` and ``STOP`` cross on their own synchronizers. Status (``RUNNING``, ``IDLE``,
+``AXI_ERROR``, the frame count and the pose time) crosses from the core by a second
+four-phase handshake, sent whenever it changes and the handshake is idle.
+
+The synchronizers have no reset. After its reset, each side of a handshake waits until
+it sees the other side's signal low before it starts a new transfer.
+
+Frame control and stop
+----------------------
+
+The frame controller sequences the frame, drives the root clock-gate enables and reports
+``IDLE``. ``STOP`` ends the frame at the next tile boundary: the current tile completes,
+no later tile starts, and every outstanding read is drained and written before ``IDLE``
+is reported. A stopped frame does not count in ``FRAME_COUNT``. No frame starts while
+``STOP`` is set. Clearing ``ENABLE`` lets a running frame complete and starts no new one.
+
+Resets
+------
+
+The synchronized reset of each domain forces every clock gate of that domain open while
+it is asserted, because a synchronous reset acts only where a clock edge arrives.
+
+A core reset alone abandons the frame. While ``rst_n`` is low every core-side port stops
+accepting and offering transfers from the first ``clk`` edge on: ``pose_ready``,
+``axi_arvalid``, ``axi_rready`` and ``pix_valid`` are low. The shadow configuration is
+cleared, and the held registers on ``pclk`` are kept, so software commits again. Reads
+in flight cannot be told from new ones after a reset, so ``rst_n`` may be asserted alone
+only after ``STOP`` has drained the engine (``IDLE`` set), or together with the memory
+fabric's reset.
+
+An APB reset alone clears the register file and the APB side of both handshakes. The
+core finishes its frame with its shadow configuration.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum
+     - reason
+   * - ``rst_n``
+     - 8 ``pclk`` periods (80 ns, 85 ``clk`` cycles)
+     - the request into ``pclk`` must be seen low there (two synchronizer stages and one
+       register, 3 periods) and its acknowledge must return low through the ``clk``
+       synchronizer before the core side restarts; the clock gates, their latches and two
+       edges at the gated registers need 6 ``clk`` cycles
+   * - ``preset_n``
+     - 8 ``pclk`` periods (80 ns)
+     - the same handshake seen from the other side: the core needs about 4 ``clk``
+       cycles to see the request fall and drop its acknowledge, and the APB side needs 3
+       ``pclk`` periods to see that
+
+Clocks and gating
+-----------------
+
+``clk`` feeds root clock gates for the grid unit, for each lane (tile setup,
+interpolator, window reads, filter) and for the fill path (predictors, AXI master's read
+side, window writes). The frame controller, pose input, output skid, the AXI address
+handshake and the crossings stay ungated. Below the root gates every register group with
+an enable has its own gate, through the wrapper ``atw_clock_gate`` (ICGx1_ASAP7_75t_R,
+with its test enable on ``scan_en``). At least 90% of flops sit behind a gate.
+
+Idle is the clock running with no pose pending. All root gates are then closed, so idle
+standard-cell power is the ungated tree and leakage.
+
+Scan
+----
+
+Muxed-D scan: flops are swapped to SDFH after the floorplan and stitched by location
+after global placement, in four chains, ``scan_in[2:0]``/``scan_out[2:0]`` on ``clk`` and
+``scan_in[3]``/``scan_out[3]`` on ``pclk``. No chain ends on a synchronizer's first stage.
+``scan_mode`` bypasses the reset synchronizers. In the ``shift`` mode ``scan_en`` opens
+every clock gate through its test enable. The RTL ties ``scan_out`` low.
+
+Unit interfaces
+---------------
+
+The modules and their files are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``bulbul_atw``
+     - top level: ports, root clock gates, reset synchronizers, unit wiring
+   * - ``atw_apb_regs``
+     - APB slave and held registers on ``pclk``, the ``pclk`` side of both handshakes
+   * - ``atw_config_shadow``
+     - the ``clk`` side of both handshakes, shadow configuration, ``ENABLE`` and
+       ``STOP`` synchronizers
+   * - ``atw_frame_ctrl``
+     - frame sequencing, root gate enables, drain, stop and status
+   * - ``atw_pose_input``
+     - two-entry pose buffer
+   * - ``atw_grid``
+     - quaternion to matrix, ray vectors, vertex stepping, level and seam, vertex writes
+   * - ``atw_srt_divider``
+     - radix-4 SRT divider
+   * - ``atw_vertex_store``
+     - vertex SRAM port arbitration, one per eye
+   * - ``atw_tile_setup``
+     - corner reads, tile decision and descriptor, one per lane
+   * - ``atw_interp``
+     - pixel stages 1 to 3, one per lane
+   * - ``atw_window``
+     - slot state, hit check, row release, bank address registers and read data, one per
+       eye
+   * - ``atw_predictor``
+     - footprint stepping, slot assignment and burst queue, one per eye
+   * - ``atw_axi_master``
+     - AR arbitration and output register, outstanding FIFOs, R routing
+   * - ``atw_fill_buffer``
+     - six-entry fill buffer with out-of-order drain, one per eye
+   * - ``atw_filter``
+     - pixel stages 6 to 13, one per lane
+   * - ``atw_output``
+     - stage 14, the output buffer and its credit
+   * - ``atw_clock_gate``, ``atw_sync``, ``atw_reset_sync``
+     - wrappers of the kit's ICG and of two-flop synchronizers
+   * - ``atw_sram_256x128``, ``atw_sram_256x64``
+     - wrappers of fakeram_256x128 and fakeram_256x64

@@ -1,0 +1,74 @@
+include = "signoff/bulbul_atw.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/bulbul_atw/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/bulbul_atw/base/6_final.odb"
+gds = "build/flow/results/asap7/bulbul_atw/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Drivers and loads of each interface, derived in the specification's port timing section
+[[timing.port]]
+name = "axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pose_*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "preset_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and release through atw_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.commit_req", "u_apb_regs.enable", "u_apb_regs.stop", "u_config_shadow.commit_ack", "u_config_shadow.status_req", "u_apb_regs.status_ack"]
+reason = "handshake requests, acknowledges and control levels cross through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held*", "u_config_shadow.status_held*"]
+reason = "held configuration and status words are stable while their four-phase request is high"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
