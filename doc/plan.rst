@@ -517,3 +517,329 @@ The modules and their files are:
      - wrappers of the kit's ICG and of two-flop synchronizers
    * - ``atw_sram_256x128``, ``atw_sram_256x64``
      - wrappers of fakeram_256x128 and fakeram_256x64
+
+Floorplan
+---------
+
+The block is a 3:2 rectangle with the long edges north and south. We size it from the
+macros and an estimate of the standard-cell area at 54% starting utilization, counting
+the macros as the flow does. The floorplan script recomputes the outline from the
+synthesized area, so the figures below are estimates.
+
+.. list-table:: Area estimate
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - window macros, 16.72 x 84 um
+     - 8
+     - 11,236
+   * - vertex macros, 16.72 x 42 um
+     - 2
+     - 1,404
+   * - flops after the scan swap, SDFHx1 at 0.365 um2
+     - about 21,600
+     - 7,900
+   * - other cells at an average of 0.07 um2
+     - about 30,000
+     - 2,100
+   * - total
+     -
+     - 22,640
+
+Flops dominate the cell area. The main groups are the window slot state (2 x 512
+slots x 5 bits, 5,120 flops), the pixel pipelines of both lanes (about 6,500 including
+the bank registers and the read data beside the macros), the held and shadow
+configuration (about 2,000), the grid unit (about 2,300), the fill buffers (1,670) and
+the output buffer (about 1,000).
+
+At 54% the core is 22,640 / 0.54 = 41,900 um2. A 3:2 outline then has a width of
+sqrt(1.5 x 41,900) = 251 um and a height of 167 um.
+
+Macro row
+~~~~~~~~~
+
+The ten macros stand in one row across the core, with the top of the row 40 um below
+the north edge. The row therefore spans y = 43 to 127 um, which leaves a north band of
+40 um and a south band of 43 um.
+
+* The two vertex macros stand one above the other at the west end (2 x 42 = 84 um, the
+  height of the row), mirrored so that their pins face east into a 10 um channel.
+* Eye 0's four window macros follow, then eye 1's. Within an eye, the macros form two
+  pairs, and the two macros of a pair face each other across a 10 um channel, one of
+  them mirrored, because all pins of the macro are on its west edge on M4.
+* The bank registers, the address replicas and the read-data registers sit in the
+  channels beside the pins that they drive or load.
+
+The row is 16.72 + 10 + 4 x (2 x 16.72 + 10) = 200.5 um wide. The remaining 50.5 um of
+the 251 um width gives about 10 um at each end and between neighbouring pairs, where
+routes cross the row on M2 to M4 and cells can be placed. A core narrower than about
+215 um would leave no room for these gaps, so the outline must not shrink below that
+even if synthesis comes out smaller.
+
+Bands and pins
+~~~~~~~~~~~~~~
+
+The data flow runs from north to south. Read data enters at the north edge and passes
+the fill buffers and the bank registers into the macros. From the read registers it
+goes south to the filters and the output buffer at the south edge.
+
+* North band: AXI master, fill buffers, predictors, APB register file and the shadow
+  configuration, each under its pins. The grid unit sits in the north-west corner, near
+  the pose pins and the vertex macros.
+* South band: tile setups, interpolators and filters, each under its eye's macros, and
+  the output buffer at the centre of the south edge.
+
+The cells fill 10,000 of the 29,300 um2 outside the macros, about 34%, so the bands have
+room for the repair and clock-tree buffers.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - mean spacing
+   * - north
+     - ``axi_*`` (196), ``apb_*`` (81), ``pclk``, ``preset_n``
+     - 279
+     - 0.9 um
+   * - west
+     - ``pose_*`` (130), ``scan_*`` (10)
+     - 140
+     - 1.2 um
+   * - south
+     - ``pix_*`` (65), ``clk``, ``rst_n``
+     - 67
+     - 3.7 um
+   * - east
+     - none
+     -
+     -
+
+Pins on the north and south edges are on M5, and those on the west edge on M4. ``clk``
+and ``rst_n`` are placed at the middle of the south edge, so that the clock root is
+equally far from both halves of the core and stays clear of the crowded north edge.
+``pclk`` and ``preset_n`` are placed beside the APB pins, because all ``pclk``
+registers are in the APB register file below them.
+
+Layers
+~~~~~~
+
+Signals are routed on M2 to M7. M1 carries only the cell pins and rails. M8 and M9
+carry the power straps, and the block's supply pins are on M9. Over the macros, which
+block M1 to M4, a grid on M5 and M6 reaches the macros' M4 supply stripes. The
+standard-cell rails connect up to the M8 and M9 straps through the stack. The static
+drop must stay within 3% per rail, 18.9 mV at 0.63 V.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+clock insertion delay cancels. What is left for the path inside the block is the clock
+period less the external delay and the 28 ps setup uncertainty. The minimum external
+delay is 0 at all ports.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - external delay, in and out
+     - left inside
+   * - ``axi_*``
+     - ``clk``
+     - 470 ps
+     - 943 - 470 - 28 = 445 ps
+   * - ``pose_*``
+     - ``clk``
+     - 380 ps
+     - 943 - 380 - 28 = 535 ps
+   * - ``pix_*``
+     - ``clk``
+     - 330 ps
+     - 943 - 330 - 28 = 585 ps
+   * - ``apb_*``
+     - ``pclk``
+     - 4 ns
+     - 10,000 - 4,000 - 28 = 5,972 ps
+
+A data input goes straight into a flop placed near its pin, and an output comes
+straight from one. At SS a flop's clock-to-output delay into a few fF is about 80 ps and
+an output buffer adds about 50 ps, so an output path needs about 130 ps and an input
+path less. Both leave several hundred picoseconds of margin at each interface.
+
+The two ready inputs of outgoing streams are the only combinational paths through a
+port:
+
+* ``pix_ready`` drives the hold enable of the output register (60 data bits,
+  ``pix_sof``, ``pix_eot`` and the valid bit) and the credit count. A buffer tree of
+  three levels, the mux and the setup take about 150 ps of the 585 ps.
+* ``axi_arready`` drives the hold enable of the 59-bit AR register, the round-robin
+  pointer and the push of both outstanding FIFOs, about 170 ps of the 445 ps.
+
+Both margins allow the registers concerned to sit a little away from their pins. With
+a minimum external delay of 0, a port register whose clock arrives later than the mean
+needs that difference plus its hold time and the 8 ps hold uncertainty as data-path
+delay, which the hold repair adds.
+
+The paths between ``clk`` and ``pclk`` are bounded by a maximum delay of one ``clk``
+period instead of a port budget. The held configuration is written at least one APB
+access before the commit request rises, and the status word is stable for at least one
+``pclk`` period before it is captured, so that bound leaves a wide margin.
+
+.. list-table:: Drivers and loads
+   :header-rows: 1
+
+   * - interface
+     - driver
+     - load
+     - reason
+   * - ``axi_*``
+     - BUFx4_ASAP7_75t_R
+     - 4 fF
+     - The memory fabric is distant and ends its wires in a register slice near our
+       edge. Its input (0.5 fF) is about 20 um away on M5 (0.17 fF/um, 3.4 fF).
+   * - ``pose_*``
+     - BUFx4_ASAP7_75t_R
+     - 4 fF
+     - The sensor-fusion block is west of us at a similar distance, one input and
+       about 20 um of wire.
+   * - ``pix_*``
+     - BUFx4_ASAP7_75t_R
+     - 2 fF
+     - The display controller's tile buffer is adjacent, one flop input (0.5 fF) and
+       about 8 um of wire (1.4 fF).
+   * - ``apb_*``
+     - BUFx4_ASAP7_75t_R
+     - 4 fF
+     - The APB bridge is near the north edge, one input and about 20 um of wire.
+   * - ``scan_*``, ``rst_n``, ``preset_n``
+     - BUFx4_ASAP7_75t_R
+     - 6 fF
+     - The test and reset controllers are farther away, one input and about 30 um.
+
+We take each neighbour to drive its outputs from a x4 buffer at its own edge. The wire
+capacitances use the kit's RC values for M4 and M5, about 0.17 to 0.19 fF/um.
+
+Memory bandwidth
+----------------
+
+The R channel carries at most one 16-byte beat a cycle for both eyes.
+
+At full resolution each new tile of an eye needs about 32 new columns over about 40
+footprint rows (32 output rows, one more for the quad, and slack for rotation and
+scale). That is 8 beats a row, or 320 beats per tile of 1,024 cycles, 0.3125 beat a
+cycle. Both eyes together use 2 x 320 / 1,024 = 62.5% of the port. A half-resolution
+tile needs a quarter of that and a quarter-resolution tile a sixteenth.
+
+Latency
+~~~~~~~
+
+At identity a new footprint row is four word pairs, one 8-beat burst. With 16 bursts
+outstanding per eye, 128 beats can be in flight, so a fabric latency of up to
+128 / 0.3125 = 410 cycles (about 390 ns) keeps the full-resolution rate. Longer
+latencies stall the pixel path.
+
+At a tile row start no rows are shared with the previous tile, so both eyes fetch a
+whole footprint, about 40 rows of 10 beats each, 800 beats in all. They take at least
+800 cycles on the port, and with the fabric latency and the next tile's rows we budget
+1,500 stall cycles a tile row. That is 1.8% of the 81,920 cycles of a tile row. Over 80
+tile rows it adds 0.11 ms to the 6.18 ms of a frame at peak, well inside the 11.1 ms
+frame period.
+
+Fill rate
+~~~~~~~~~
+
+At full resolution and unit scale the read of each bank follows the word pairs. Of the
+eight pixels of a pair, the quads of pixels 0 to 3 and 7 read the word 0 banks and those
+of pixels 3 to 7 read the word 1 banks (pixels 3 and 7 straddle a word and read all
+four). Each bank is therefore free in 3 of 8 cycles, and the free cycles of the two
+words do not overlap.
+
+.. list-table:: Fill writes for one row parity
+   :header-rows: 1
+
+   * - drain
+     - beats written per 8 cycles
+     - beats a cycle
+     - needed
+   * - in order
+     - 2
+     - 0.25
+     - 0.3125
+   * - any beat whose bank is free
+     - 3 + 3 = 6
+     - 0.75
+     - 0.3125
+
+A burst alternates word 0 and word 1, so an in-order drain writes one beat in each free
+window and falls short. Writing any beat whose bank is free uses both windows in full.
+
+The fill buffer has six entries per eye:
+
+* Three hold the beats that wait for their bank. The longest busy stretch of a bank is
+  five cycles. Stepping the read pattern cycle by cycle gives at most two beats waiting
+  when the beats of the two eyes interleave, and at most four when an 8-beat burst of
+  one eye arrives at one beat a cycle.
+* Three are the margin behind ``axi_rready``, which is low while fewer than three
+  entries are free. They take the beat in the R input register, the beat accepted in
+  the cycle where the registered ``axi_rready`` still shows high, and one more because
+  the free count itself can be one cycle old.
+
+An 8-beat burst at full speed can therefore lower ``axi_rready`` for a cycle or two, and
+the beats of both eyes wait at the fabric meanwhile, but no beat is lost.
+
+Power
+-----
+
+Standard-cell power is read on the final netlist with the activity of three bench runs
+(``workload`` for full load, ``load90`` and ``idle``). The macros are counted at a fixed
+3 mW for each window macro and 1.5 mW for each vertex macro, 8 x 3 + 2 x 1.5 = 27 mW,
+which is about 43 mA at 0.63 V in the macro row for the IR-drop analysis.
+
+Ratios
+~~~~~~
+
+With every root gate closed in idle, the standard-cell idle power is that of the
+ungated part of the clock tree and the leakage. Let r be the idle power as a fraction of
+full-load power. The 90 Hz load runs at peak for 55.6% of the time and idles for the
+rest, so
+
+  P(90 Hz) / P(full) = 0.556 + 0.444 x r
+
+With r below the 15% limit this is at most 0.556 + 0.444 x 0.15 = 0.62, below the 70%
+limit. The 90 Hz limit holds for any r up to (0.70 - 0.556) / 0.444 = 0.32, so the idle
+limit is the one that binds.
+
+Our estimate of r is about 6%. In idle only about 100 flops without an enable
+(synchronizers, frame state, the ready registers) are clocked, together with the clock
+pins of the root gates and of the local gates on the ungated clock. The toggling part
+of the tree is the trunk down to those gates, about a tenth of the tree. At a clock
+share of about 35% of full-load power this gives about 3.5%, and leakage adds a few
+percent. The same count puts about 99% of the flops behind a clock gate, against the
+90% required.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the south edge. The four root gates (grid, lane 0,
+lane 1 and fill) sit at the top of the tree, so that a closed gate stops its whole
+subtree. Their subtrees are about 2,300 flops for the grid unit, 2,800 for each lane,
+and 9,900 flops and the eight window macros for the fill path. The frame controller,
+pose input, configuration shadow, output buffer, AR side of the AXI master and vertex
+stores stay on the ungated branch, each behind its own local gates.
+
+The macro clock pins hang on the register tree as ordinary sinks. The window macros are
+leaves of the fill subtree, next to the bank registers that drive their inputs and the
+read registers that capture their outputs. The macro model requires 50 ps of hold at
+the inputs and gives 218 ps from clock to output, so a macro clock that arrives late
+against its bank registers eats into the hold margin. The vertex macros are leaves of their vertex
+stores' local gates.
+
+The tree is built to 80 ps of skew at SS over every ``clk`` sink, including the macro
+clock pins and the sinks behind the root gates, and the port registers sit within the
+sign-off window of the mean arrival. The macro timing rests on a typical-only model, so
+the figures that involve the macros are estimates, and the macros carry a 10% derate.
+``pclk`` reaches about 1,000 flops in the APB register file and needs only a small tree.
