@@ -97,7 +97,9 @@ The pose word carries a unit quaternion (w, x, y, z), each Q1.15. The nine produ
 
 Each entry keeps the low 18 bits (Q2.15), one integer bit more than Q1.15 because an
 entry can equal 1.0. A unit quaternion never wraps. One multiplier forms the nine
-products in sequence.
+products in sequence. Only bits 32 to 15 of each matrix sum reach an entry, so any intermediate
+width of at least 33 bits gives the same entries. M is exact in 30 bits, and C, A and B
+are exact before the 40-bit wrap.
 
 Ray vectors
 ~~~~~~~~~~~
@@ -126,7 +128,9 @@ With ``Z = P_2``, a vertex is valid only if ``Z > DEPTH_MIN`` (``DEPTH_MIN`` uns
 units 2^-8). Each vertex then needs two quotients, ``qx = floor(256*P_0/Z)`` and
 ``qy = floor(256*P_1/Z)``, in units of 2^-8 pixel. A quotient is in range if
 ``-2^21*Z <= 256*N < 2^21*Z``, where N is its dividend. The divider checks this bound
-before it starts and returns an overflow flag instead of a quotient otherwise.
+before it starts and returns an overflow flag instead of a quotient otherwise. The depth test
+compares the signed Z with the unsigned ``DEPTH_MIN`` as integers, so a negative Z always
+fails.
 
 The divider is an iterative radix-4 SRT divider with the digit set -2 to 2 (the SRT
 divider reference, section 3.1.3). It normalizes Z by its leading zeros into
@@ -143,7 +147,16 @@ is allowed at (b, P) if ``(k - 2/3)*d <= 4*w <= (k + 2/3)*d`` for every d in
 [b/16, (b+1)/16) and every 4w in [P/8, (P+1)/8). Among the allowed digits the table
 takes the one nearest zero. The model checks the whole table for containment and for
 continuity (every P that a bounded remainder can reach has a digit), and shows that the
-printed table fails the check.
+printed table fails the check. The containment condition is applied to the part
+of each cell that a bounded remainder can reach, where |4w| <= (8/3)d, because over the
+whole cell the two outermost reachable values of P on each side of every b have no
+allowed digit. Cells that no bounded remainder can reach are never selected and hold
+digit 0. Where the printed table lists two digits for one P, the check requires both to
+meet the containment condition, because the hardware may choose either.
+
+With Z of n bits, d = Z/2^n and w[0] = 256*N/(2^n*4^11), so |w[0]| <= d/2 for every
+quotient in range. Before the final step the digit sum can equal 2^21, so it is held in
+23 bits, or the quotient is formed modulo 2^22.
 
 Eye-buffer coordinates
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -159,7 +172,8 @@ Level L (0 full, 1 half, 2 quarter) covers the eye-buffer rectangle
 ``[OX_L, OX_L + (W_L << L)) x [OY_L, OY_L + (H_L << L))`` in full-resolution pixels,
 where ``W_L`` and ``H_L`` are the layer's size in its own pixels. The quarter layer
 covers the whole eye buffer. A valid vertex has level 0 if (ui, vi) lies in rectangle
-0, else level 1 if it lies in rectangle 1, else level 2. An invalid vertex has level 3.
+0, else level 1 if it lies in rectangle 1, else level 2. An invalid vertex has level 3. ui and vi are signed and are compared with the unsigned
+origins and rectangle edges as integers. ``W_L`` and ``H_L`` must be at least 1.
 
 For level 0 and 1 the seam distance is
 ``d = min(ui - OX_L, OX_L + (W_L << L) - 1 - ui, vi - OY_L, OY_L + (H_L << L) - 1 - vi)``
@@ -189,10 +203,12 @@ Tile decision
 
 Tile (t, c) of an eye has the corners V00 = vertex (c, t), V10 = (c+1, t),
 V01 = (c, t+1) and V11 = (c+1, t+1). The tile decision is made once, by the tile setup
-of its lane, and is sent to both the predictor and the interpolator.
+of its lane, and is sent to both the predictor and the interpolator. It is made per eye, so one
+lane can output its ``BORDER`` colour while the other fetches.
 
 1. The tile is a border tile if any corner is invalid, or if the bounding box of the
-   corners' (ui, vi) lies wholly outside rectangle 2. A border tile outputs the eye's
+   corners' (ui, vi) lies wholly outside rectangle 2. That is the case when max ui < OX_2,
+   min ui >= OX_2 + (W_2 << 2), max vi < OY_2 or min vi >= OY_2 + (H_2 << 2). A border tile outputs the eye's
    ``BORDER`` colour for all 1,024 pixels and fetches nothing.
 2. Otherwise the tile level L0 is the coarsest corner level.
 3. For L = L0, L0 + 1, ... 2 the footprint at level L is computed (below). The first
@@ -228,7 +244,8 @@ Pixel (x, y) of a tile, x and y from 0 to 31, gets for each quantity Q in u, v a
 The interpolator forms S by forward differences, exactly. Along a row S steps by
 ``D(y) = (32-y)(Q10-Q00) + y(Q11-Q01)``; from row to row S(0, y) steps by
 ``32*(Q01-Q00)`` and D by ``(Q11-Q01) - (Q10-Q00)``. u and v are then mapped into the
-tile's level as above.
+tile's level as above. A pixel's seam weight is interpolated from its corners' weights even
+when the tile falls back to a coarser level.
 
 Filter
 ~~~~~~
@@ -252,7 +269,7 @@ Packed buffer and memory addresses
 
 Each eye's packed buffer starts at ``BASE`` (4 KB aligned) and has ``PITCH`` bytes a row
 (a multiple of 32). Pixel (X, Y) lies at byte address ``BASE + Y*PITCH + 4*X``. Four
-pixels make a 16-byte word and two words a word pair, the unit of fetch.
+pixels make a 16-byte word and two words a word pair, the unit of fetch. Byte addresses are formed modulo 2^40.
 
 Bursts are INCR, 16 bytes a beat, 2 to 8 beats (1 to 4 word pairs), start on a word
 pair, and never cross a 4 KB boundary. ``ARID[0]`` is the eye and ``ARID[3:1]`` is zero.
