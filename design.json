@@ -26,26 +26,80 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "preset_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "preset_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "bulbul_atw_tb",
-    "files": ["tb/bulbul_atw_tb.sv"],
+    "files": [
+      "tb/atw_axi_memory.sv",
+      "tb/atw_apb_driver.sv",
+      "tb/atw_pose_driver.sv",
+      "tb/atw_pixel_checker.sv",
+      "tb/bulbul_atw_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=load90", "+test=idle", "+test=backpressure",
-                 "+test=fillrate", "+test=offsets", "+test=alias", "+test=resets",
-                 "+test=commit", "+test=limits", "+test=fullwidth", "+test=axierr"]
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=load90",
+      "+test=idle",
+      "+test=backpressure",
+      "+test=fillrate",
+      "+test=offsets",
+      "+test=alias",
+      "+test=resets",
+      "+test=commit",
+      "+test=limits",
+      "+test=fullwidth",
+      "+test=axierr"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/atw_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "model": "model/frame.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_hit_pixels_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Performance enhancements for floating point module for Shakti processor, section 3.1.3"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_hit_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Performance enhancements for floating point module for Shakti processor, section 3.1.3"
+    ]
+  }
 }

@@ -401,7 +401,8 @@ than the edge that ends the access phase. ``apb_pready`` never waits on the core
 
 An access whose setup phase ends while the APB side is still in reset gets wait states.
 ``apb_pready`` is then set at the first edge after the reset has been released, and the
-access completes normally. This covers an access that starts in the first ``pclk``
+access completes normally, with at most two wait states because the reset synchronizer
+releases two ``pclk`` edges after ``preset_n`` rises. This covers an access that starts in the first ``pclk``
 cycle after ``preset_n`` rises.
 
 ``apb_pslverr`` is set for a write to a read-only or unmapped offset, and for a write to

@@ -1,0 +1,153 @@
+// Pixel stage 14: output buffer with its credit counter and the output register.
+module atw_output
+  import atw_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             issue,
+  output logic             credit,
+  input  logic             pixel_valid,
+  input  logic [1:0][29:0] pixel,
+  input  logic             pixel_first,
+  input  logic             pixel_tile_end,
+  input  logic             pixel_frame_end,
+  output logic             pix_valid,
+  input  logic             pix_ready,
+  output logic [59:0]      pix_data,
+  output logic             pix_eye,
+  output logic             pix_sof,
+  output logic             pix_eot,
+  output logic             frame_done,
+  output logic             empty
+);
+
+  typedef struct packed {
+    logic        frame_end;
+    logic        first;
+    logic        tile_end;
+    logic [59:0] data;
+  } entry_t;
+
+  entry_t incoming;
+
+  assign incoming.frame_end = pixel_frame_end;
+  assign incoming.first = pixel_first;
+  assign incoming.tile_end = pixel_tile_end;
+  assign incoming.data = pixel;
+
+  // BUFFER
+  // Every arriving pixel is written at write_index, even one that goes straight
+  // to the output register, so that the write side never depends on pix_ready.
+  // The credit allows 16 pixels between issue and acceptance, and one of them
+  // is in the output register whenever others wait, so a write never lands on
+  // a waiting entry.
+  entry_t slot [16];
+  logic [3:0] write_index;
+  logic [4:0] read_sequence;            // entries loaded into the output register
+  logic [4:0] issued;                   // pixels issued at stage 3
+
+  for (genvar index = 0; index < 16; index++) begin : g_slot
+    logic write;
+    logic clk_slot;
+    entry_t stored;
+
+    assign write = pixel_valid && write_index == 4'(index);
+
+    atw_clock_gate u_gate_slot (
+      .clk        (clk),
+      .enable     (write | !rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (clk_slot)
+    );
+
+    always_ff @(posedge clk_slot) begin
+      stored <= incoming;
+    end
+
+    assign slot[index] = stored;
+  end
+
+  // COUNTERS
+  logic count_enable;
+  logic clk_count;
+
+  assign count_enable = pixel_valid || issue;
+
+  atw_clock_gate u_gate_count (
+    .clk        (clk),
+    .enable     (count_enable | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_count)
+  );
+
+  always_ff @(posedge clk_count) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      issued <= '0;
+    end else begin
+      if (pixel_valid) write_index <= write_index + 4'd1;
+      if (issue) issued <= issued + 5'd1;
+    end
+  end
+
+  // OUTPUT REGISTER
+  // pix_ready only selects between load and hold here. The register keeps a
+  // plain enable rather than a clock gate, so that the port flops sit on the
+  // ungated clock tree.
+  logic waiting;
+  logic load;
+  entry_t candidate;
+  logic candidate_valid;
+  logic head_frame_end;
+  logic frame_end_accepted;
+
+  assign waiting = read_sequence[3:0] != write_index;
+  assign candidate = waiting ? slot[read_sequence[3:0]] : incoming;
+  assign candidate_valid = waiting || pixel_valid;
+  assign load = !pix_valid || pix_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pix_valid <= 1'b0;
+      pix_sof <= 1'b0;
+      pix_eot <= 1'b0;
+      head_frame_end <= 1'b0;
+      read_sequence <= '0;
+      frame_end_accepted <= 1'b0;
+    end else if (load) begin
+      pix_valid <= candidate_valid;
+      pix_data <= candidate.data;
+      pix_sof <= candidate.first;
+      pix_eot <= candidate.tile_end;
+      head_frame_end <= candidate.frame_end;
+      read_sequence <= read_sequence + 5'(candidate_valid);
+      frame_end_accepted <= pix_valid && head_frame_end;
+    end
+  end
+
+  assign pix_eye = 1'b0;
+
+  // After the frame-end pixel is accepted the register is empty and loads
+  // every cycle, so the flag is high for exactly one cycle.
+  assign frame_done = frame_end_accepted;
+
+  // CREDIT
+  // The accepted count is taken from the output register as it stands, before
+  // this cycle's handshake. The credit is therefore one acceptance behind,
+  // which is safe and leaves pix_ready out of the counter. The issue arrives
+  // late in the cycle, so both outcomes are compared ahead of it.
+  logic [4:0] accepted;
+  logic [4:0] outstanding;
+
+  assign accepted = read_sequence - 5'(pix_valid);
+  assign outstanding = issued - accepted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) credit <= 1'b0;
+    else credit <= issue ? outstanding < 5'd15 : outstanding < 5'd16;
+  end
+
+  assign empty = issued == accepted;
+
+endmodule
