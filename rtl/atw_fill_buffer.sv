@@ -36,7 +36,10 @@ module atw_fill_buffer
   assign insert_select = beat_valid ? (vacant & (~vacant + 1'b1)) : '0;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic clk_entry;
+    logic         clk_entry;
+    logic [1:0]   bank;
+    logic [7:0]   address;
+    logic [127:0] data;
 
     atw_clock_gate u_gate_entry (
       .clk         (clk),
@@ -44,10 +47,6 @@ module atw_fill_buffer
       .test_enable (scan_en),
       .gated_clk   (clk_entry)
     );
-
-    logic [1:0]   bank;
-    logic [7:0]   address;
-    logic [127:0] data;
 
     always_ff @(posedge clk_entry) begin
       bank <= beat_bank;
@@ -83,8 +82,19 @@ module atw_fill_buffer
   end
 
   // DRAIN
+  // An accepted entry leaves one edge later. The accept comes from the
+  // window hit and the issue, so it only reaches a register here, and the
+  // entry is kept out of the offer for the cycle in between.
   logic [3:0][ENTRIES-1:0] drain_select;
+  logic [3:0][ENTRIES-1:0] offered;
+  logic [3:0]              accepted;
   logic [ENTRIES-1:0]      drained;
+  logic                    clk_offered;
+
+  assign drained = (accepted[0] ? offered[0] : '0)
+                 | (accepted[1] ? offered[1] : '0)
+                 | (accepted[2] ? offered[2] : '0)
+                 | (accepted[3] ? offered[3] : '0);
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [ENTRIES-1:0] match;
@@ -92,7 +102,7 @@ module atw_fill_buffer
 
     always_comb begin
       for (int i = 0; i < ENTRIES; i++)
-        match[i] = entry_valid[i] && entry_bank[i] == 2'(b);
+        match[i] = entry_valid[i] && !drained[i] && entry_bank[i] == 2'(b);
       for (int i = 0; i < ENTRIES; i++)
         oldest[i] = match[i] && !(|(match & ahead[i]));
     end
@@ -110,10 +120,22 @@ module atw_fill_buffer
     assign fill_valid[b] = |match;
   end
 
-  assign drained = (fill_accept[0] ? drain_select[0] : '0)
-                 | (fill_accept[1] ? drain_select[1] : '0)
-                 | (fill_accept[2] ? drain_select[2] : '0)
-                 | (fill_accept[3] ? drain_select[3] : '0);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      accepted <= '0;
+    else
+      accepted <= fill_accept & fill_valid;
+  end
+
+  atw_clock_gate u_gate_offered (
+    .clk         (clk),
+    .enable      (|fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (clk_offered)
+  );
+
+  always_ff @(posedge clk_offered)
+    offered <= drain_select;
 
   // OCCUPANCY
   always_ff @(posedge clk) begin
@@ -123,9 +145,9 @@ module atw_fill_buffer
       entry_valid <= (entry_valid & ~drained) | insert_select;
   end
 
-  // The count ignores this cycle's drains, so it is low by at most the
-  // number of accepted fills and never promises an entry that is taken.
-  assign free = 3'(ENTRIES) - 3'($countones(entry_valid)) - 3'(beat_valid);
+  // The count leaves out this cycle's accepts, so it is low by at most the
+  // number of them and never promises an entry that is taken.
+  assign free = 3'(ENTRIES) - 3'($countones(entry_valid & ~drained)) - 3'(beat_valid);
 
   assign empty = ~|entry_valid;
 

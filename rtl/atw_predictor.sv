@@ -196,7 +196,9 @@ module atw_predictor
   logic [5:0] share_first;
   logic [5:0] share_last;
 
-  logic       row_shared;
+  logic       row_shared;          // the current row lies in the other footprint
+  logic [5:0] next_offset;
+  logic       next_row_shared;
   logic [7:0] other_own;
   logic [7:0] share;
   logic [7:0] blocked;
@@ -216,7 +218,8 @@ module atw_predictor
   assign decidable = seen_valid && seen_slot == row_slot;
   assign predict_row_slot = decidable ? row_slot + 1'b1 : row_slot;
 
-  assign row_shared = share_rows && row_offset >= share_first && row_offset <= share_last;
+  assign next_offset = row_offset + 1'b1;
+  assign next_row_shared = share_rows && next_offset >= share_first && next_offset <= share_last;
   assign other_own = predict_own[!parity];
   assign share = in_footprint & share_pairs & other_own & {8{row_shared}};
   assign blocked = in_footprint & ~share & (other_own | predict_pending);
@@ -268,6 +271,7 @@ module atw_predictor
         product <= {16'd0, current.row_min};
         product_count <= '0;
         row_offset <= '0;
+        row_shared <= setup_share_rows && setup_share_first == '0;
         row_slot <= current.row_min[5:0];
         height <= setup_height;
         pair_first <= current.pair_min[2:0];
@@ -287,7 +291,8 @@ module atw_predictor
       default: begin
         if (step) begin
           address <= sum;
-          row_offset <= row_offset + 1'b1;
+          row_offset <= next_offset;
+          row_shared <= next_row_shared;
           row_slot <= row_slot + 1'b1;
         end
       end

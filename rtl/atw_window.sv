@@ -369,8 +369,7 @@ module atw_window
     address_stage.border_colour <= request.border_colour;
   end
 
-  // Border tiles own nothing, so their last pixel must not clear the owner
-  // bits that the tile after next may already hold.
+  // rows below release_row, counted from the footprint's first row
   logic signed [13:0] release_span;
   logic [6:0]         release_count;
 
@@ -392,6 +391,8 @@ module atw_window
     read_stage.first <= address_stage.first;
     read_stage.tile_end <= address_stage.tile_end;
     read_stage.frame_end <= address_stage.frame_end;
+    // Border tiles own nothing, so their last pixel must not clear the
+    // owner bits that the tile after next may already hold.
     read_stage.release_apply <= !address_stage.border
                                 && (address_stage.tile_end || address_stage.row_release);
     read_stage.release_all <= address_stage.tile_end;
