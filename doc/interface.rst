@@ -860,9 +860,9 @@ bursts. A reset also drops ``axi_arvalid`` without a transfer. ``rst_n`` may the
 be asserted alone only while ``IDLE`` is set, or together with the reset of the memory
 fabric.
 
-The shadow is cleared while ``ENABLE`` and ``STOP`` keep their values on ``pclk``, so
-software commits again after a core reset alone before a frame may start. The sequence
-is:
+The shadow is cleared while ``ENABLE`` and ``STOP`` keep their values on ``pclk``. The
+core ignores ``ENABLE`` until a commit has been copied since its reset, so no frame
+starts on the cleared shadow. The usual sequence is:
 
 1. Set ``STOP`` and wait for ``IDLE``.
 2. Assert ``rst_n`` for at least its minimum length.

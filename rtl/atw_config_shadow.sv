@@ -24,11 +24,18 @@ module atw_config_shadow
   logic commit_req;
   logic status_ack;
 
+  logic enable_synced;
+  logic loaded;
+
   atw_sync u_sync_enable (
     .clk(clk),
     .d  (enable_async),
-    .q  (cfg_enable)
+    .q  (enable_synced)
   );
+
+  // ENABLE counts only once a configuration has been copied since the core
+  // reset, because the cleared shadow would start a frame of zero tiles.
+  assign cfg_enable = enable_synced && loaded;
 
   atw_sync u_sync_stop (
     .clk(clk),
@@ -56,6 +63,11 @@ module atw_config_shadow
   logic clk_shadow;
 
   assign copy = commit_req && !commit_ack && !frame_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) loaded <= 1'b0;
+    else if (copy) loaded <= 1'b1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) commit_ack <= 1'b0;

@@ -317,6 +317,8 @@ module bulbul_atw
 
   // PER-LANE UNITS
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    // STOP can freeze the grid's clock with a write still offered, so the store
+    // takes writes only during a frame.
     atw_vertex_store u_vertex_store (
       .clk            (clk),
       .rst_n          (rst_sync_n),
@@ -325,7 +327,7 @@ module bulbul_atw
       .read_slot      (vertex_read_slot[lane]),
       .read_data_valid(vertex_read_data_valid[lane]),
       .read_data      (vertex_read_data[lane]),
-      .write_valid    (vertex_write_valid[lane]),
+      .write_valid    (vertex_write_valid[lane] && frame_active),
       .write_slot     (vertex_write_slot[lane]),
       .write_data     (vertex_write_data[lane]),
       .write_ready    (vertex_write_ready[lane])

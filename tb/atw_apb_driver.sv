@@ -15,7 +15,7 @@ module atw_apb_driver (
 );
 
   localparam int WAIT_LIMIT = 0;      // wait states of an ordinary access
-  localparam int RESET_WAIT_LIMIT = 2; // an access right after preset_n rises
+  int reset_wait_limit = 2;           // an access right after preset_n rises
 
   initial begin
     psel = 1'b0;
@@ -41,7 +41,7 @@ module atw_apb_driver (
     int limit;
     string kind;
     kind = "read";
-    limit = aligned ? RESET_WAIT_LIMIT : WAIT_LIMIT;
+    limit = aligned ? reset_wait_limit : WAIT_LIMIT;
     if (write)
       kind = "write";
     if (!aligned)

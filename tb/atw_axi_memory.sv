@@ -33,7 +33,7 @@ module atw_axi_memory (
   int spike_min = 200;
   int spike_max = 600;
   int arready_percent = 100;
-  int rvalid_mode = 0;                // 0 when due, 1 every other cycle, 2 random half
+  int rvalid_mode = 0;                // 0 when due, 1 every other cycle, 2 random half, 3 every eighth
   int error_percent = 0;
   bit interleave = 1;
   bit quiet = 0;                      // no AR expected
@@ -255,6 +255,7 @@ module atw_axi_memory (
         case (rvalid_mode)
           1: allowed = !rvalid;
           2: allowed = ($urandom % 2) == 0;
+          3: allowed = cycle % 8 == 0;
           default: allowed = 1'b1;
         endcase
         next_rvalid = 1'b0;

@@ -813,7 +813,36 @@ module bulbul_atw_tb;
     run_frame(0);
     ready_mode = 2;
     u_memory.rvalid_mode = 2;
+    u_memory.spike_percent = 4;
+    u_memory.spike_min = 150;
+    u_memory.spike_max = 400;
     run_frame(1);
+  endtask
+
+  // Late bursts while footprints sit at every word offset.
+  task automatic run_offsets();
+    u_memory.set_latency(20, 80);
+    u_memory.spike_percent = 5;
+    u_memory.spike_min = 150;
+    u_memory.spike_max = 400;
+    standard_run("offsets");
+  endtask
+
+  // Scan mode hands preset_n straight to the APB side, so an access in the first
+  // pclk cycle after it rises completes without a wait state.
+  task automatic scan_mode_apb_reset();
+    logic [31:0] seen;
+    scan_mode = 1'b1;
+    u_apb.reset_wait_limit = 0;
+    @(negedge pclk);
+    preset_n = 1'b0;
+    repeat (8) @(negedge pclk);
+    preset_n = 1'b1;
+    u_apb.read(CTRL, seen, 1'b1);
+    u_apb.reset_wait_limit = 2;
+    scan_mode = 1'b0;
+    clear_held();
+    ctrl_bits = 32'd0;
   endtask
 
   // Each frame stops in tile (1, 0), which reuses the window slots of the tile before it.
@@ -955,6 +984,9 @@ module bulbul_atw_tb;
     set_ctrl(CTRL_ENABLE);
     wait_frame();
     check_after_frame();
+
+    // reset synchronizer bypass in scan mode
+    scan_mode_apb_reset();
   endtask
 
   // Register map after reset.
@@ -1046,7 +1078,9 @@ module bulbul_atw_tb;
       commit();
     end
 
-    // frame 1: configuration B, same pose, no stale window data
+    // frame 1: configuration B, same pose, no stale window data; beats arrive one
+    // in eight cycles, so a pair whose second word is late must still miss
+    u_memory.rvalid_mode = 3;
     arm_frame(1);
     set_ctrl(CTRL_ENABLE);
     wait_frame();
@@ -1096,7 +1130,7 @@ module bulbul_atw_tb;
       "idle":         run_idle();
       "backpressure": run_backpressure();
       "fillrate":     run_fillrate();
-      "offsets":      standard_run("offsets");
+      "offsets":      run_offsets();
       "alias":        run_alias();
       "resets":       run_resets();
       "commit":       run_commit();
