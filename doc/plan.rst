@@ -351,28 +351,30 @@ Pixel path
    * - 2
      - level mapping into the packed buffer
    * - 3
-     - window slot, bank select, hit check
+     - window slot and bank select, hit lookup into a register
    * - 4
-     - address register at the macros
+     - hit wait and issue
    * - 5
-     - SRAM read, data registered beside the macro
+     - address register at the macros
    * - 6
+     - SRAM read, data registered beside the macro
+   * - 7
      - quad select and unpack
-   * - 7 to 8
+   * - 8 to 9
      - horizontal interpolation
-   * - 9 to 10
+   * - 10 to 11
      - vertical interpolation
-   * - 11 to 12
+   * - 12 to 13
      - seam blend
-   * - 13
-     - rounding and clamp
    * - 14
+     - rounding and clamp
+   * - 15
      - output register
 
-The budget is 18 cycles on a window hit and the pipeline uses 14. A miss in either lane
-holds stages 1 to 3 of both lanes, and later stages drain.
+The budget is 18 cycles on a window hit and the pipeline uses 15. A miss in either lane
+holds stages 1 to 4 of both lanes, and later stages drain.
 
-Stages 4 to 14 never stall, so the SRAM read needs no hold register. Instead the hit
+Stages 5 to 15 never stall, so the SRAM read needs no hold register. Instead the hit
 check issues a pixel only against a credit of the output buffer: the buffer has 16
 entries, and a pixel is issued only while fewer than 16 pixels are issued and not yet
 accepted at the port. The head of the buffer is the output register, and ``pix_ready``

@@ -1,4 +1,4 @@
-// Pixel stage 14: output buffer with its credit counter and the output register.
+// Pixel stage 15: output buffer with its credit counter and the output register.
 module atw_output
   import atw_pkg::*;
 (
@@ -45,7 +45,7 @@ module atw_output
   entry_t slot [16];
   logic [3:0] write_index;
   logic [4:0] read_sequence;            // entries loaded into the output register
-  logic [4:0] issued;                   // pixels issued at stage 3
+  logic [4:0] issued;                   // pixels issued at stage 4
 
   for (genvar index = 0; index < 16; index++) begin : g_slot
     logic write;

@@ -103,7 +103,7 @@ package atw_pkg;
     logic [29:0] border_colour;
   } quad_request_t;
 
-  // PIXEL AFTER THE SRAM READ (STAGE 5)
+  // PIXEL AFTER THE SRAM READ (STAGE 6)
   typedef struct packed {
     logic border;
     logic first;

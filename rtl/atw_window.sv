@@ -9,6 +9,7 @@ module atw_window
 
   input  logic              request_valid,
   input  quad_request_t     request,
+  output logic              request_held,
   output logic              hit,
   input  logic              issue,
 
@@ -138,28 +139,41 @@ module atw_window
       own_empty <= {~|slot_own1, ~|slot_own0};
   end
 
-  // HIT CHECK
-  logic [ROWS-1:0][7:0] usable;
-  logic [5:0] row0;
-  logic [5:0] row1;
-  logic [2:0] pair0;
-  logic [2:0] pair1;
-  logic [7:0] usable0;
-  logic [7:0] usable1;
-
-  assign usable = slot_valid & (request.parity ? slot_own1 : slot_own0);
-  assign row0 = request.y0[5:0];
-  assign row1 = request.y1[5:0];
-  assign pair0 = request.x0[5:3];
-  assign pair1 = request.x1[5:3];
-  assign usable0 = usable[row0];
-  assign usable1 = usable[row1];
-  assign hit = request.border || (usable0[pair0] && usable0[pair1] && usable1[pair0] && usable1[pair1]);
-
-  // BANK SELECT
+  // REQUEST REGISTER (STAGE 4)
+  // The pixel waits here until both windows hit and the output has credit.
+  // The bank selection is made from the incoming request, so that issue
+  // loads the bank registers through one multiplexer.
+  logic            load;
+  logic            clk_waiting;
+  quad_request_t   waiting;
+  logic [3:0]      waiting_read_bank;
+  logic [3:0][7:0] waiting_read_address;
   logic [3:0]      read_bank;
   logic [3:0][7:0] read_address;
 
+  assign load = !request_held || issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_held <= 1'b0;
+    else if (load)
+      request_held <= request_valid;
+  end
+
+  atw_clock_gate u_gate_waiting (
+    .clk         (clk),
+    .enable      ((load && request_valid) | !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (clk_waiting)
+  );
+
+  always_ff @(posedge clk_waiting) begin
+    waiting <= request;
+    waiting_read_bank <= read_bank;
+    waiting_read_address <= read_address;
+  end
+
+  // BANK SELECT
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       logic       row_bit;
@@ -169,13 +183,53 @@ module atw_window
 
       row_bit = 1'(b >> 1);
       word_bit = 1'(b);
-      row = row0[0] == row_bit ? row0 : row1;
-      pair = request.x0[2] == word_bit ? pair0 : pair1;
+      row = request.y0[0] == row_bit ? request.y0[5:0] : request.y1[5:0];
+      pair = request.x0[2] == word_bit ? request.x0[5:3] : request.x1[5:3];
       read_bank[b] = !request.border
-                     && (row0[0] == row_bit || row1[0] == row_bit)
+                     && (request.y0[0] == row_bit || request.y1[0] == row_bit)
                      && (request.x0[2] == word_bit || request.x1[2] == word_bit);
       read_address[b] = {row[5:1], pair};
     end
+  end
+
+  // HIT CHECK
+  // hit is registered: the lookup runs on the incoming request when the
+  // request register loads, and on the waiting request while it is held.
+  // Slot state one cycle old is safe because a hit never turns back into a
+  // miss before the pixel passes: the slots of its own tile are neither
+  // reassigned nor released ahead of it, and a fill sets valid only once
+  // the macro has the word.
+  quad_request_t [1:0] lookup_request;
+  logic [1:0]          lookup_hit;
+
+  assign lookup_request[0] = request;
+  assign lookup_request[1] = waiting;
+
+  for (genvar k = 0; k < 2; k++) begin : g_lookup
+    logic [ROWS-1:0][7:0] usable;
+    logic [5:0] row0;
+    logic [5:0] row1;
+    logic [2:0] pair0;
+    logic [2:0] pair1;
+    logic [7:0] usable0;
+    logic [7:0] usable1;
+
+    assign usable = slot_valid & (lookup_request[k].parity ? slot_own1 : slot_own0);
+    assign row0 = lookup_request[k].y0[5:0];
+    assign row1 = lookup_request[k].y1[5:0];
+    assign pair0 = lookup_request[k].x0[5:3];
+    assign pair1 = lookup_request[k].x1[5:3];
+    assign usable0 = usable[row0];
+    assign usable1 = usable[row1];
+    assign lookup_hit[k] = lookup_request[k].border
+                           || (usable0[pair0] && usable0[pair1] && usable1[pair0] && usable1[pair1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      hit <= 1'b0;
+    else
+      hit <= load ? lookup_hit[0] : lookup_hit[1];
   end
 
   // BANK REGISTERS AND MACROS
@@ -198,7 +252,7 @@ module atw_window
     logic [127:0] ram_data;
     logic [127:0] held;
 
-    assign read = issue && read_bank[b];
+    assign read = issue && waiting_read_bank[b];
     assign fill_accept[b] = fill_valid[b] && !read;
 
     always_ff @(posedge clk) begin
@@ -216,13 +270,13 @@ module atw_window
 
     atw_clock_gate u_gate_address (
       .clk         (clk),
-      .enable      ((request_valid && read_bank[b]) || fill_valid[b]),
+      .enable      ((request_held && waiting_read_bank[b]) || fill_valid[b]),
       .test_enable (scan_en),
       .gated_clk   (clk_address)
     );
 
     always_ff @(posedge clk_address)
-      bank_address <= read ? read_address[b] : fill_address[b];
+      bank_address <= read ? waiting_read_address[b] : fill_address[b];
 
     // The write data register loads whenever a fill is offered. With the
     // write enable low its value does not reach the array.
@@ -345,28 +399,28 @@ module atw_window
 
   atw_clock_gate u_gate_address_stage (
     .clk         (clk),
-    .enable      (request_valid),
+    .enable      (request_held),
     .test_enable (scan_en),
     .gated_clk   (clk_address_stage)
   );
 
   always_ff @(posedge clk_address_stage) begin
-    address_stage.border <= request.border;
-    address_stage.parity <= request.parity;
-    address_stage.first <= request.first;
-    address_stage.tile_end <= request.tile_end;
-    address_stage.frame_end <= request.frame_end;
-    address_stage.row_release <= request.row_release;
-    address_stage.release_from <= request.release_from;
-    address_stage.release_row <= request.release_row;
-    address_stage.x0_low <= request.x0[2:0];
-    address_stage.x1_low <= request.x1[2:0];
-    address_stage.y0_low <= request.y0[0];
-    address_stage.y1_low <= request.y1[0];
-    address_stage.fx <= request.fx;
-    address_stage.fy <= request.fy;
-    address_stage.seam <= request.seam;
-    address_stage.border_colour <= request.border_colour;
+    address_stage.border <= waiting.border;
+    address_stage.parity <= waiting.parity;
+    address_stage.first <= waiting.first;
+    address_stage.tile_end <= waiting.tile_end;
+    address_stage.frame_end <= waiting.frame_end;
+    address_stage.row_release <= waiting.row_release;
+    address_stage.release_from <= waiting.release_from;
+    address_stage.release_row <= waiting.release_row;
+    address_stage.x0_low <= waiting.x0[2:0];
+    address_stage.x1_low <= waiting.x1[2:0];
+    address_stage.y0_low <= waiting.y0[0];
+    address_stage.y1_low <= waiting.y1[0];
+    address_stage.fx <= waiting.fx;
+    address_stage.fy <= waiting.fy;
+    address_stage.seam <= waiting.seam;
+    address_stage.border_colour <= waiting.border_colour;
   end
 
   // rows below release_row, counted from the footprint's first row
@@ -410,7 +464,7 @@ module atw_window
   end
 
   // ROW RELEASE
-  // The owner bits clear at the edge that brings the pixel into stage 5,
+  // The owner bits clear at the edge that brings the pixel into stage 6,
   // one edge after its last SRAM read.
   logic [ROWS-1:0]   release_span_rows;
   logic [2*ROWS-1:0] release_rotated;
@@ -426,7 +480,7 @@ module atw_window
   assign release_all = read_stage.release_all;
   assign release_parity = read_stage.release_parity;
 
-  // STAGE 5
+  // STAGE 6
   atw_clock_gate u_gate_data_stage (
     .clk         (clk),
     .enable      (read_valid),
@@ -453,7 +507,7 @@ module atw_window
   assign data = {data_stage, read_data};
 
   // A write held in a bank register clears its pending bit at the next edge.
-  assign busy = address_valid || read_valid || data_valid || (|bank_writing);
+  assign busy = request_held || address_valid || read_valid || data_valid || (|bank_writing);
 
   // CHECKS
   logic [3:0] unexpected_fill;
@@ -468,5 +522,6 @@ module atw_window
   end
 
   fill_only_pending: assert property (@(posedge clk) disable iff (!rst_n) unexpected_fill == '0);
+  hit_stays: assert property (@(posedge clk) disable iff (!rst_n) !(request_held && hit) || lookup_hit[1]);
 
 endmodule

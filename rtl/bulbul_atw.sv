@@ -79,6 +79,24 @@ module bulbul_atw
     .rst_sync_n(preset_sync_n)
   );
 
+  // RESET DISTRIBUTION
+  // The synchronized reset reaches about 21,000 flops and 400 clock gates, more than
+  // one cycle allows from a single flop. Each unit gets a registered copy, one cycle
+  // behind. The units that own port registers keep the direct reset, so no port
+  // offers or accepts a transfer from the first edge of a reset.
+  localparam int RESET_SHADOW = 0;
+  localparam int RESET_FRAME = 1;
+  localparam int RESET_GRID = 2;
+  localparam int RESET_LANE = 3;
+  localparam int RESET_LANE_COPIES = 7;
+  localparam int RESET_COPIES = RESET_LANE + LANES * RESET_LANE_COPIES;
+
+  (* keep *) logic [RESET_COPIES-1:0] rst_copy_n;
+
+  always_ff @(posedge clk) begin
+    rst_copy_n <= {RESET_COPIES{rst_sync_n}};
+  end
+
   // ROOT CLOCK GATES
   logic grid_gate_enable;
   logic lane_gate_enable;
@@ -151,7 +169,7 @@ module bulbul_atw
 
   atw_config_shadow u_config_shadow (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (rst_copy_n[RESET_SHADOW]),
     .scan_en         (scan_en),
     .held_async      (held),
     .commit_req_async(commit_req),
@@ -179,7 +197,7 @@ module bulbul_atw
 
   atw_frame_ctrl u_frame_ctrl (
     .clk             (clk),
-    .rst_n           (rst_sync_n),
+    .rst_n           (rst_copy_n[RESET_FRAME]),
     .scan_en         (scan_en),
     .cfg_enable      (cfg_enable),
     .cfg_stop        (cfg_stop),
@@ -222,7 +240,7 @@ module bulbul_atw
 
   atw_grid u_grid (
     .clk          (clk_grid),
-    .rst_n        (rst_sync_n),
+    .rst_n        (rst_copy_n[RESET_GRID]),
     .scan_en      (scan_en),
     .frame_start  (frame_start),
     .quaternion   (pose_newest[63:0]),
@@ -257,6 +275,7 @@ module bulbul_atw
 
   logic [LANES-1:0] request_valid;
   quad_request_t [LANES-1:0] request;
+  logic [LANES-1:0] request_held;
   logic [LANES-1:0] hit;
   logic issue;
   logic advance;
@@ -304,13 +323,15 @@ module bulbul_atw
   logic output_empty;
 
   // LOCKSTEP HANDSHAKES
-  // Both interpolators take a tile only when both setups offer one, and a pixel
-  // leaves stage 3 only when both windows hit and the output has credit.
+  // Both interpolators take a tile only when both setups offer one. A pixel
+  // leaves the windows' request registers (stage 4) only when both windows hit
+  // and the output has credit, and stage 3 moves on when those registers can
+  // take it. The registers move in lockstep, so lane 0 stands for both.
   assign tile_valid = &setup_tile_valid;
   assign setup_tile_ready = interp_tile_ready & {LANES{tile_valid}};
 
-  assign issue = request_valid[0] && &hit && credit;
-  assign advance = !request_valid[0] || issue;
+  assign issue = request_held[0] && &hit && credit;
+  assign advance = !request_held[0] || issue;
 
   assign retire_row = lane_retire_row[0];
   assign retire_column = lane_retire_column[0];
@@ -321,7 +342,7 @@ module bulbul_atw
     // takes writes only during a frame.
     atw_vertex_store u_vertex_store (
       .clk            (clk),
-      .rst_n          (rst_sync_n),
+      .rst_n          (rst_copy_n[RESET_LANE + lane * RESET_LANE_COPIES + 0]),
       .scan_en        (scan_en),
       .read_valid     (vertex_read_valid[lane]),
       .read_slot      (vertex_read_slot[lane]),
@@ -335,7 +356,7 @@ module bulbul_atw
 
     atw_tile_setup u_tile_setup (
       .clk            (clk_lane[lane]),
-      .rst_n          (rst_sync_n),
+      .rst_n          (rst_copy_n[RESET_LANE + lane * RESET_LANE_COPIES + 1]),
       .scan_en        (scan_en),
       .eye            (1'(lane)),
       .frame_start    (frame_start),
@@ -359,7 +380,7 @@ module bulbul_atw
 
     atw_interp u_interp (
       .clk          (clk_lane[lane]),
-      .rst_n        (rst_sync_n),
+      .rst_n        (rst_copy_n[RESET_LANE + lane * RESET_LANE_COPIES + 2]),
       .scan_en      (scan_en),
       .tile_valid   (tile_valid),
       .tile_ready   (interp_tile_ready[lane]),
@@ -372,11 +393,12 @@ module bulbul_atw
 
     atw_window u_window (
       .clk                (clk_fill),
-      .rst_n              (rst_sync_n),
+      .rst_n              (rst_copy_n[RESET_LANE + lane * RESET_LANE_COPIES + 3]),
       .scan_en            (scan_en),
       .clear              (frame_start),
       .request_valid      (request_valid[lane]),
       .request            (request[lane]),
+      .request_held       (request_held[lane]),
       .hit                (hit[lane]),
       .issue              (issue),
       .data_valid         (data_valid[lane]),
@@ -398,7 +420,7 @@ module bulbul_atw
 
     atw_predictor u_predictor (
       .clk                (clk_fill),
-      .rst_n              (rst_sync_n),
+      .rst_n              (rst_copy_n[RESET_LANE + lane * RESET_LANE_COPIES + 4]),
       .scan_en            (scan_en),
       .clear              (frame_start),
       .eye_cfg            (cfg.eye[lane]),
@@ -421,7 +443,7 @@ module bulbul_atw
 
     atw_fill_buffer u_fill_buffer (
       .clk         (clk_fill),
-      .rst_n       (rst_sync_n),
+      .rst_n       (rst_copy_n[RESET_LANE + lane * RESET_LANE_COPIES + 5]),
       .scan_en     (scan_en),
       .beat_valid  (beat_valid[lane]),
       .beat_bank   (beat_bank[lane]),
@@ -437,7 +459,7 @@ module bulbul_atw
 
     atw_filter u_filter (
       .clk            (clk_lane[lane]),
-      .rst_n          (rst_sync_n),
+      .rst_n          (rst_copy_n[RESET_LANE + lane * RESET_LANE_COPIES + 6]),
       .scan_en        (scan_en),
       .data_valid     (data_valid[lane]),
       .data           (data[lane]),
