@@ -482,16 +482,21 @@ module atw_grid
   logic signed [27:0]       step_y [2][3];
   logic signed [39:0]       row_ray [2][3];
   logic signed [39:0]       ray [2][3];
+  logic signed [39:0]       vertex_ray [3];          // ray of the current vertex's eye
   logic signed [39:0]       ray_sum [3];
   logic signed [RAY_BITS-1:0] start_ray;
 
   assign start_ray = accumulator[50:11];
 
   // The step operands of the current eye are picked a few cycles ahead, in the
-  // seam cycle, so that the step itself is a bare 40-bit add.
+  // seam cycle. The add is split at bit 20: the write cycle registers both
+  // halves, the low one with its carry, and the step adds the carry.
   logic signed [39:0] step_base [3];
   logic signed [27:0] step_increment [3];
+  logic        [20:0] step_low [3];
+  logic        [19:0] step_high [3];
   logic               clk_step_operand;
+  logic               clk_step_sum;
 
   atw_clock_gate u_gate_step_operand (
     .clk        (clk),
@@ -502,13 +507,27 @@ module atw_grid
 
   always_ff @(posedge clk_step_operand) begin
     for (int k = 0; k < 3; k++) begin
-      step_base[k] <= row_end ? row_ray[eye][k] : ray[eye][k];
+      step_base[k] <= row_end ? row_ray[eye][k] : vertex_ray[k];
       step_increment[k] <= row_end ? step_y[eye][k] : step_x[eye][k];
     end
   end
 
+  atw_clock_gate u_gate_step_sum (
+    .clk        (clk),
+    .enable     ((state == WRITE) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_step_sum)
+  );
+
+  always_ff @(posedge clk_step_sum) begin
+    for (int k = 0; k < 3; k++) begin
+      step_low[k] <= {1'b0, step_base[k][19:0]} + {1'b0, step_increment[k][19:0]};
+      step_high[k] <= step_base[k][39:20] + {{12{step_increment[k][27]}}, step_increment[k][27:20]};
+    end
+  end
+
   for (genvar k = 0; k < 3; k++) begin : g_ray_sum
-    assign ray_sum[k] = step_base[k] + 40'(step_increment[k]);
+    assign ray_sum[k] = {step_high[k] + 20'(step_low[k][20]), step_low[k][19:0]};
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_eye
@@ -568,18 +587,43 @@ module atw_grid
   end
 
   // VERTEX CONFIGURATION
-  // The current eye's parameters and level edges are copied whenever the eye
-  // changes, which keeps the eye select off the vertex arithmetic.
+  // The vertex loop alternates the eyes, so both eyes' parameters and level
+  // edges are loaded at the end of the setup and swapped at every step,
+  // which keeps the eye select off the vertex arithmetic. The ray of the
+  // next vertex is copied at the same points, ahead of its depth test and
+  // divides.
+  typedef struct packed {
+    logic        [31:0]    depth_min;
+    logic signed [21:0]    center_x;
+    logic signed [21:0]    center_y;
+    logic [1:0][3:0][15:0] level_edge;     // left, right, top, bottom
+  } vertex_config_t;
+
+  function automatic vertex_config_t vertex_config(input eye_config_t eye_cfg);
+    vertex_config.depth_min = eye_cfg.depth_min;
+    vertex_config.center_x = eye_cfg.center_x;
+    vertex_config.center_y = eye_cfg.center_y;
+    for (int level = 0; level < 2; level++) begin
+      level_config_t rectangle;
+
+      rectangle = eye_cfg.level[level];
+      vertex_config.level_edge[level][0] = 16'(rectangle.origin_x);
+      vertex_config.level_edge[level][1] = 16'(rectangle.origin_x) + (16'(rectangle.width) << level) - 16'd1;
+      vertex_config.level_edge[level][2] = 16'(rectangle.origin_y);
+      vertex_config.level_edge[level][3] = 16'(rectangle.origin_y) + (16'(rectangle.height) << level) - 16'd1;
+    end
+  endfunction
+
+  vertex_config_t     vertex_cfg;           // eye of the current vertex
+  vertex_config_t     waiting_cfg;          // the other eye
   logic        [31:0] depth_min;
   logic signed [21:0] center_x;
   logic signed [21:0] center_y;
   logic signed [15:0] level_edge [2][4];    // left, right, top, bottom
   logic               load_vertex_cfg;
   logic               clk_vertex_cfg;
-  eye_config_t        next_eye_cfg;
 
   assign load_vertex_cfg = (state == RAY_STORE && matrix_row == 2'd2 && eye) || state == STEP;
-  assign next_eye_cfg = cfg.eye[!eye];
 
   atw_clock_gate u_gate_vertex_cfg (
     .clk        (clk),
@@ -589,25 +633,32 @@ module atw_grid
   );
 
   always_ff @(posedge clk_vertex_cfg) begin
-    depth_min <= next_eye_cfg.depth_min;
-    center_x <= next_eye_cfg.center_x;
-    center_y <= next_eye_cfg.center_y;
-    for (int level = 0; level < 2; level++) begin
-      level_config_t rectangle;
-
-      rectangle = next_eye_cfg.level[level];
-      level_edge[level][0] <= 16'(rectangle.origin_x);
-      level_edge[level][1] <= 16'(rectangle.origin_x) + (16'(rectangle.width) << level) - 16'd1;
-      level_edge[level][2] <= 16'(rectangle.origin_y);
-      level_edge[level][3] <= 16'(rectangle.origin_y) + (16'(rectangle.height) << level) - 16'd1;
+    if (state == STEP) begin
+      vertex_cfg <= waiting_cfg;
+      waiting_cfg <= vertex_cfg;
+    end else begin
+      vertex_cfg <= vertex_config(cfg.eye[0]);
+      waiting_cfg <= vertex_config(cfg.eye[1]);
     end
+    for (int k = 0; k < 3; k++)
+      vertex_ray[k] <= ray[!eye][k];
+  end
+
+  assign depth_min = vertex_cfg.depth_min;
+  assign center_x = vertex_cfg.center_x;
+  assign center_y = vertex_cfg.center_y;
+
+  always_comb begin
+    for (int level = 0; level < 2; level++)
+      for (int side = 0; side < 4; side++)
+        level_edge[level][side] = vertex_cfg.level_edge[level][side];
   end
 
   // DEPTH TEST
   logic signed [39:0] depth;
   logic               clk_depth;
 
-  assign depth = ray[eye][2];
+  assign depth = vertex_ray[2];
 
   atw_clock_gate u_gate_depth (
     .clk        (clk),
@@ -634,7 +685,7 @@ module atw_grid
     .rst_n    (rst_n),
     .scan_en  (scan_en),
     .start    (divide_start),
-    .dividend (state == START_Y ? ray[eye][1] : ray[eye][0]),
+    .dividend (state == START_Y ? vertex_ray[1] : vertex_ray[0]),
     .divisor  (depth),
     .busy     (),
     .done     (divide_done),

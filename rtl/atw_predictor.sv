@@ -92,7 +92,10 @@ module atw_predictor
 
   // SETUP TERMS
   // Shared pairs and rows are kept as masks and row offsets, so the row
-  // step compares only six-bit offsets against the other footprint.
+  // step compares only six-bit offsets against the other footprint. The
+  // SETUP state registers the footprint differences, and the masks and
+  // offsets are formed from them during MULTIPLY, so that the parity
+  // select and the compares fall in different cycles.
   logic    parity;
   region_t current;
   region_t other;
@@ -100,42 +103,58 @@ module atw_predictor
   assign current = region[parity];
   assign other = region[!parity];
 
-  logic [5:0]  setup_height;
-  logic [2:0]  setup_width;
-  logic [7:0]  setup_in_footprint;
-  logic [7:0]  setup_share_pairs;
-  logic        setup_share_rows;
-  logic [5:0]  setup_share_first;
-  logic [5:0]  setup_share_last;
+  logic [5:0]         setup_height;
+  logic [2:0]         setup_width;
+  logic [7:0]         setup_in_footprint;
+  logic               setup_same_level;
+  logic signed [13:0] setup_row_low;
+  logic signed [13:0] setup_row_high;
+  logic signed [10:0] setup_pair_low;
+  logic signed [10:0] setup_pair_high;
 
   always_comb begin
-    logic signed [13:0] row_low;
-    logic signed [13:0] row_high;
-    logic signed [10:0] pair_low;
-    logic signed [10:0] pair_high;
-    logic               same_level;
-
     setup_height = current.row_max[5:0] - current.row_min[5:0];
     setup_width = current.pair_max[2:0] - current.pair_min[2:0];
-    same_level = other.live && other.level == current.level;
-
-    row_low = $signed({1'b0, other.row_min}) - $signed({1'b0, current.row_min});
-    row_high = $signed({1'b0, other.row_max}) - $signed({1'b0, current.row_min});
-    setup_share_rows = same_level && row_high >= 0 && row_low <= $signed({8'd0, setup_height});
-    setup_share_first = row_low < 0 ? 6'd0 : row_low[5:0];
-    setup_share_last = row_high > $signed({8'd0, setup_height}) ? setup_height : row_high[5:0];
-
-    pair_low = $signed({1'b0, other.pair_min}) - $signed({1'b0, current.pair_min});
-    pair_high = $signed({1'b0, other.pair_max}) - $signed({1'b0, current.pair_min});
+    setup_same_level = other.live && other.level == current.level;
+    setup_row_low = $signed({1'b0, other.row_min}) - $signed({1'b0, current.row_min});
+    setup_row_high = $signed({1'b0, other.row_max}) - $signed({1'b0, current.row_min});
+    setup_pair_low = $signed({1'b0, other.pair_min}) - $signed({1'b0, current.pair_min});
+    setup_pair_high = $signed({1'b0, other.pair_max}) - $signed({1'b0, current.pair_min});
 
     for (int p = 0; p < 8; p++) begin
       logic [2:0] offset;
 
       offset = 3'(p) - current.pair_min[2:0];
       setup_in_footprint[p] = offset <= setup_width;
-      setup_share_pairs[p] = setup_in_footprint[p]
-                             && $signed({8'd0, offset}) >= pair_low
-                             && $signed({8'd0, offset}) <= pair_high;
+    end
+  end
+
+  logic [5:0]         height;
+  logic [6:0]         pair_upper;
+  logic [2:0]         pair_first;
+  logic [7:0]         in_footprint;
+  logic               same_level;
+  logic signed [13:0] row_low;
+  logic signed [13:0] row_high;
+  logic signed [10:0] pair_low;
+  logic signed [10:0] pair_high;
+  logic [7:0]         shared_pairs;
+  logic               shared_rows;
+  logic [5:0]         shared_first;
+  logic [5:0]         shared_last;
+
+  always_comb begin
+    shared_rows = same_level && row_high >= 0 && row_low <= $signed({8'd0, height});
+    shared_first = row_low < 0 ? 6'd0 : row_low[5:0];
+    shared_last = row_high > $signed({8'd0, height}) ? height : row_high[5:0];
+
+    for (int p = 0; p < 8; p++) begin
+      logic [2:0] offset;
+
+      offset = 3'(p) - pair_first;
+      shared_pairs[p] = in_footprint[p]
+                        && $signed({8'd0, offset}) >= pair_low
+                        && $signed({8'd0, offset}) <= pair_high;
     end
   end
 
@@ -161,7 +180,7 @@ module atw_predictor
   always_comb begin
     chunk_upper = 1'b0;
     case (state)
-      SETUP:    chunk = {1'b0, current.pair_min, 5'd0};
+      MULTIPLY: chunk = {1'b0, pair_upper, pair_first, 5'd0};
       ADD_LOW:  chunk = product[15:0];
       ADD_HIGH: begin
         chunk = {3'd0, product[28:16]};
@@ -188,9 +207,6 @@ module atw_predictor
   // ROW STEP
   logic [5:0] row_offset;
   logic [5:0] row_slot;
-  logic [5:0] height;
-  logic [2:0] pair_first;
-  logic [7:0] in_footprint;
   logic [7:0] share_pairs;
   logic       share_rows;
   logic [5:0] share_first;
@@ -267,23 +283,30 @@ module atw_predictor
         address <= eye_cfg.base;
       end
       SETUP: begin
-        address <= sum;
         product <= {16'd0, current.row_min};
         product_count <= '0;
         row_offset <= '0;
-        row_shared <= setup_share_rows && setup_share_first == '0;
         row_slot <= current.row_min[5:0];
         height <= setup_height;
         pair_first <= current.pair_min[2:0];
+        pair_upper <= current.pair_min[9:3];
         in_footprint <= setup_in_footprint;
-        share_pairs <= setup_share_pairs;
-        share_rows <= setup_share_rows;
-        share_first <= setup_share_first;
-        share_last <= setup_share_last;
+        same_level <= setup_same_level;
+        row_low <= setup_row_low;
+        row_high <= setup_row_high;
+        pair_low <= setup_pair_low;
+        pair_high <= setup_pair_high;
       end
       MULTIPLY: begin
+        if (product_count == '0)
+          address <= sum;
         product <= {product_sum, product[12:1]};
         product_count <= product_count + 1'b1;
+        row_shared <= shared_rows && shared_first == '0;
+        share_pairs <= shared_pairs;
+        share_rows <= shared_rows;
+        share_first <= shared_first;
+        share_last <= shared_last;
       end
       ADD_LOW, ADD_HIGH: begin
         address <= sum;

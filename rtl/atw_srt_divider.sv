@@ -200,7 +200,9 @@ module atw_srt_divider (
 
   // DIGIT STEP
   // The four candidate remainders are formed while the digit is selected, so
-  // the step is one adder and a select.
+  // the step is one adder and a select. The select is an AND-OR of one-hot
+  // terms, because synthesis folds a mux of sums into one adder behind an
+  // operand mux, which puts the digit selection in front of the adder.
   logic signed [56:0] shifted;      // 4w
   logic signed [56:0] one_step;     // d
   logic signed [56:0] two_steps;    // 2d
@@ -208,25 +210,33 @@ module atw_srt_divider (
   logic signed [56:0] after_plus_one;
   logic signed [56:0] after_minus_one;
   logic signed [56:0] after_minus_two;
+  logic               keep;
+  logic               plus_two;
+  logic               plus_one;
+  logic               minus_one;
+  logic               minus_two;
   logic signed [56:0] remainder_next;
 
   assign shifted = {remainder, 2'b00};
   assign one_step = {3'b000, normalized, 14'd0};
   assign two_steps = {2'b00, normalized, 15'd0};
-  assign after_plus_two = shifted - two_steps;
-  assign after_plus_one = shifted - one_step;
-  assign after_minus_one = shifted + one_step;
-  assign after_minus_two = shifted + two_steps;
+  // The multiples of d are zero below bit 14, so only the bits above are added.
+  assign after_plus_two = {shifted[56:14] - two_steps[56:14], shifted[13:0]};
+  assign after_plus_one = {shifted[56:14] - one_step[56:14], shifted[13:0]};
+  assign after_minus_one = {shifted[56:14] + one_step[56:14], shifted[13:0]};
+  assign after_minus_two = {shifted[56:14] + two_steps[56:14], shifted[13:0]};
 
-  always_comb begin
-    unique case ({digit_negative, digit_two, digit_one})
-      3'b010:  remainder_next = after_plus_two;
-      3'b001:  remainder_next = after_plus_one;
-      3'b101:  remainder_next = after_minus_one;
-      3'b110:  remainder_next = after_minus_two;
-      default: remainder_next = shifted;
-    endcase
-  end
+  assign keep = !digit_two && !digit_one;
+  assign plus_two = !digit_negative && digit_two;
+  assign plus_one = !digit_negative && digit_one;
+  assign minus_one = digit_negative && digit_one;
+  assign minus_two = digit_negative && digit_two;
+
+  assign remainder_next = ({57{keep}} & shifted)
+                        | ({57{plus_two}} & after_plus_two)
+                        | ({57{plus_one}} & after_plus_one)
+                        | ({57{minus_one}} & after_minus_one)
+                        | ({57{minus_two}} & after_minus_two);
 
   logic signed [23:0] partial;      // quotient digits so far
   logic signed [23:0] partial_next;
