@@ -52,6 +52,34 @@ module atw_filter
     );
   end
 
+  // OPERAND GATES
+  // The multiplier operands are registered already isolated: their registers
+  // also load in the cycle after the last pixel, and then take zero.
+  logic clk_operand_6;
+  logic clk_operand_8;
+  logic clk_operand_10;
+
+  atw_clock_gate u_gate_operand_6 (
+    .clk        (clk),
+    .enable     (data_valid | valid[6] | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_operand_6)
+  );
+
+  atw_clock_gate u_gate_operand_8 (
+    .clk        (clk),
+    .enable     (valid[7] | valid[8] | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_operand_8)
+  );
+
+  atw_clock_gate u_gate_operand_10 (
+    .clk        (clk),
+    .enable     (valid[9] | valid[10] | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_operand_10)
+  );
+
   // STAGE 6 QUAD SELECT AND UNPACK
   // The lane is picked once per bank for each column, then the row picks the bank.
   logic [3:0][127:0] banks;
@@ -106,12 +134,23 @@ module atw_filter
   logic [7:0] seam_6;
   flags_t flags_6;
 
+  always_ff @(posedge clk_operand_6) begin
+    if (data_valid) begin
+      a00_6 <= word00;
+      a10_6 <= word10;
+      a01_6 <= word01;
+      a11_6 <= word11;
+      fx_6 <= data.border ? 8'd0 : data.fx;
+    end else begin
+      a00_6 <= '0;
+      a10_6 <= '0;
+      a01_6 <= '0;
+      a11_6 <= '0;
+      fx_6 <= '0;
+    end
+  end
+
   always_ff @(posedge clk_stage[6]) begin
-    a00_6 <= word00;
-    a10_6 <= word10;
-    a01_6 <= word01;
-    a11_6 <= word11;
-    fx_6 <= data.border ? 8'd0 : data.fx;
     fy_6 <= data.border ? 8'd0 : data.fy;
     seam_6 <= data.border ? 8'd0 : data.seam;
     flags_6.first <= data.first;
@@ -133,11 +172,6 @@ module atw_filter
       top_step = $signed({1'b0, a10_6[channel]}) - $signed({1'b0, a00_6[channel]});
       bottom_step = $signed({1'b0, a11_6[channel]}) - $signed({1'b0, a01_6[channel]});
       weight = $signed({1'b0, fx_6});
-      if (!valid[6]) begin
-        top_step = '0;
-        bottom_step = '0;
-        weight = '0;
-      end
       top_product[channel] = weight * top_step;
       bottom_product[channel] = weight * bottom_step;
       corner_sum[channel] = 12'(a00_6[channel]) + 12'(a10_6[channel])
@@ -188,13 +222,18 @@ module atw_filter
   logic [7:0] seam_8;
   flags_t flags_8;
 
+  always_ff @(posedge clk_operand_8) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      vertical_step_8[channel] <= valid[7] ? vertical_step[channel] : '0;
+    end
+    fy_8 <= valid[7] ? fy_7 : '0;
+  end
+
   always_ff @(posedge clk_stage[8]) begin
     for (int channel = 0; channel < 3; channel++) begin
       top_8[channel] <= top[channel][17:0];
-      vertical_step_8[channel] <= vertical_step[channel];
       corner_sum_8[channel] <= corner_sum_7[channel];
     end
-    fy_8 <= fy_7;
     seam_8 <= seam_7;
     flags_8 <= flags_7;
   end
@@ -209,10 +248,6 @@ module atw_filter
 
       step = vertical_step_8[channel];
       weight = $signed({1'b0, fy_8});
-      if (!valid[8]) begin
-        step = '0;
-        weight = '0;
-      end
       vertical_product[channel] = weight * step;
     end
   end
@@ -234,13 +269,16 @@ module atw_filter
   end
 
   // STAGE 10 BILINEAR VALUE AND DISTANCE TO THE MEAN
+  // The distance is one three-input sum, in parallel with the bilinear value.
   logic signed [27:0] bilinear [3];
   logic signed [27:0] mean_step [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
       bilinear[channel] = $signed({2'b00, top_9[channel], 8'h00}) + 28'(vertical_product_9[channel]);
-      mean_step[channel] = $signed({2'b00, corner_sum_9[channel], 14'd0}) - bilinear[channel];
+      mean_step[channel] = $signed({2'b00, corner_sum_9[channel], 14'd0})
+                         - $signed({2'b00, top_9[channel], 8'h00})
+                         - 28'(vertical_product_9[channel]);
     end
   end
 
@@ -249,60 +287,79 @@ module atw_filter
   logic [7:0] seam_10;
   flags_t flags_10;
 
+  always_ff @(posedge clk_operand_10) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      mean_step_10[channel] <= valid[9] ? mean_step[channel][26:0] : '0;
+    end
+    seam_10 <= valid[9] ? seam_9 : '0;
+  end
+
   always_ff @(posedge clk_stage[10]) begin
     for (int channel = 0; channel < 3; channel++) begin
       bilinear_10[channel] <= bilinear[channel][25:0];
-      mean_step_10[channel] <= mean_step[channel][26:0];
     end
-    seam_10 <= seam_9;
     flags_10 <= flags_9;
   end
 
-  // STAGE 11 SEAM PRODUCT
-  logic signed [34:0] seam_product [3];
+  // STAGE 11 SEAM PARTIAL PRODUCTS
+  // The distance is split at bit 14, so that each product is a short
+  // multiplier. Stages 12 and 13 add both to the bilinear value.
+  logic [21:0] seam_low [3];
+  logic signed [20:0] seam_high [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic signed [26:0] step;
+      logic [13:0] step_low;
+      logic signed [12:0] step_high;
       logic signed [8:0] weight;
 
-      step = mean_step_10[channel];
+      step_low = mean_step_10[channel][13:0];
+      step_high = mean_step_10[channel][26:14];
       weight = $signed({1'b0, seam_10});
-      if (!valid[10]) begin
-        step = '0;
-        weight = '0;
-      end
-      seam_product[channel] = weight * step;
+      seam_low[channel] = step_low * seam_10;
+      seam_high[channel] = step_high * weight;
     end
   end
 
-  logic signed [34:0] seam_product_11 [3];
+  logic [21:0] seam_low_11 [3];
+  logic signed [20:0] seam_high_11 [3];
   logic [25:0] bilinear_11 [3];
   flags_t flags_11;
 
   always_ff @(posedge clk_stage[11]) begin
     for (int channel = 0; channel < 3; channel++) begin
-      seam_product_11[channel] <= seam_product[channel];
+      seam_low_11[channel] <= seam_low[channel];
+      seam_high_11[channel] <= seam_high[channel];
       bilinear_11[channel] <= bilinear_10[channel];
     end
     flags_11 <= flags_10;
   end
 
-  // STAGE 12 BLEND
-  logic signed [35:0] blend [3];
+  // STAGE 12 BLEND, LOW PART
+  // Bits 23:0 of the blend and their carry. The ten whole bits are added in
+  // stage 13, so that no stage holds the full carry chain.
+  logic [25:0] blend_low [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      blend[channel] = $signed({2'b00, bilinear_11[channel], 8'h00}) + 36'(seam_product_11[channel]);
+      blend_low[channel] = 26'({bilinear_11[channel][15:0], 8'h00})
+                         + 26'({seam_high_11[channel][9:0], 14'd0})
+                         + 26'(seam_low_11[channel]);
     end
   end
 
-  logic [33:0] blend_12 [3];
+  logic [23:0] rest_12 [3];
+  logic [1:0] carry_12 [3];
+  logic [9:0] bilinear_high_12 [3];
+  logic [9:0] seam_high_12 [3];
   flags_t flags_12;
 
   always_ff @(posedge clk_stage[12]) begin
     for (int channel = 0; channel < 3; channel++) begin
-      blend_12[channel] <= blend[channel][33:0];
+      rest_12[channel] <= blend_low[channel][23:0];
+      carry_12[channel] <= blend_low[channel][25:24];
+      bilinear_high_12[channel] <= bilinear_11[channel][25:16];
+      seam_high_12[channel] <= seam_high_11[channel][19:10];
     end
     flags_12 <= flags_11;
   end
@@ -318,8 +375,8 @@ module atw_filter
       logic round_up;
       logic [10:0] sum;
 
-      whole = blend_12[channel][33:24];
-      rest = blend_12[channel][23:0];
+      whole = bilinear_high_12[channel] + seam_high_12[channel] + 10'(carry_12[channel]);
+      rest = rest_12[channel];
       round_up = rest > 24'h800000 || (rest == 24'h800000 && whole[0]);
       sum = {1'b0, whole} + 11'(round_up);
       rounded[10 * channel +: 10] = sum[10] ? 10'h3ff : sum[9:0];

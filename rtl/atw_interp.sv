@@ -69,6 +69,33 @@ module atw_interp
   assign origin[0] = tile.level_config.origin_x;
   assign origin[1] = tile.level_config.origin_y;
 
+  // The biased corner is prepared two cycles ahead, while stage 1 has no tile
+  // or walks the last row of one, because the level and its configuration
+  // come late in the cycle. The tile setup writes a level at least two cycles
+  // before the offer, except for a border tile found at classification,
+  // whose pixels use no position.
+  logic setup_enable;
+  logic clk_setup;
+
+  assign setup_enable = !s1_valid || s1_y == 5'd31;
+
+  atw_clock_gate u_gate_setup (
+    .clk        (clk),
+    .enable     (setup_enable | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_setup)
+  );
+
+  logic [12:0] setup_origin [2];
+  logic signed [22:0] setup_biased [2];
+
+  always_ff @(posedge clk_setup) begin
+    for (int axis = 0; axis < 2; axis++) begin
+      setup_origin[axis] <= origin[axis];
+      setup_biased[axis] <= 23'(corner00[axis]) - $signed({2'b00, setup_origin[axis], 8'h00});
+    end
+  end
+
   logic signed [32:0] start_sum [2];
   logic signed [27:0] start_delta [2];
   logic signed [27:0] start_row_step [2];
@@ -76,19 +103,17 @@ module atw_interp
 
   always_comb begin
     for (int axis = 0; axis < 2; axis++) begin
-      logic signed [22:0] biased;
       logic signed [22:0] across;
       logic signed [22:0] down;
-      logic signed [22:0] across_bottom;
 
-      biased = 23'(corner00[axis]) - $signed({2'b00, origin[axis], 8'h00});
       across = 23'(corner10[axis]) - 23'(corner00[axis]);
       down = 23'(corner01[axis]) - 23'(corner00[axis]);
-      across_bottom = 23'(corner11[axis]) - 23'(corner01[axis]);
-      start_sum[axis] = {biased, 10'd0};
+      start_sum[axis] = {setup_biased[axis], 10'd0};
       start_delta[axis] = {across, 5'd0};
       start_row_step[axis] = {down, 5'd0};
-      start_delta_step[axis] = 24'(across_bottom) - 24'(across);
+      // One four-input sum rather than two differences in series.
+      start_delta_step[axis] = 24'(corner11[axis]) - 24'(corner01[axis])
+                             - 24'(corner10[axis]) + 24'(corner00[axis]);
     end
   end
 
