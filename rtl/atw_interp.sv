@@ -390,6 +390,8 @@ module atw_interp
     request.x1 <= x1;
     request.y0 <= y0;
     request.y1 <= y1;
+    request.row_slots <= (64'd1 << y0[5:0]) | (64'd1 << y1[5:0]);
+    request.pair_slots <= (8'd1 << x0[5:3]) | (8'd1 << x1[5:3]);
     request.fx <= s2_fraction[0];
     request.fy <= s2_fraction[1];
     request.seam <= s2_seam;

@@ -97,6 +97,8 @@ package atw_pkg;
     logic [12:0] x1;
     logic [12:0] y0;
     logic [12:0] y1;
+    logic [63:0] row_slots;           // bits Y0 mod 64 and Y1 mod 64 set
+    logic [7:0] pair_slots;           // bits X0[5:3] and X1[5:3] set
     logic [7:0] fx;
     logic [7:0] fy;
     logic [7:0] seam;

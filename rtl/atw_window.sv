@@ -199,30 +199,34 @@ module atw_window
   // miss before the pixel passes: the slots of its own tile are neither
   // reassigned nor released ahead of it, and a fill sets valid only once
   // the macro has the word.
-  quad_request_t [1:0] lookup_request;
-  logic [1:0]          lookup_hit;
+  // The row and pair masks are decoded in stage 2, which keeps the request
+  // bits off a deep, wide multiplexer: a hit needs every pair of the mask
+  // usable in every row of the mask. Parity selects per row, not per slot,
+  // to keep its fanout low.
+  quad_request_t [1:0]  lookup_request;
+  logic [1:0]           lookup_hit;
+  logic [ROWS-1:0][7:0] usable0;
+  logic [ROWS-1:0][7:0] usable1;
 
   assign lookup_request[0] = request;
   assign lookup_request[1] = waiting;
+  assign usable0 = slot_valid & slot_own0;
+  assign usable1 = slot_valid & slot_own1;
 
   for (genvar k = 0; k < 2; k++) begin : g_lookup
-    logic [ROWS-1:0][7:0] usable;
-    logic [5:0] row0;
-    logic [5:0] row1;
-    logic [2:0] pair0;
-    logic [2:0] pair1;
-    logic [7:0] usable0;
-    logic [7:0] usable1;
+    logic [ROWS-1:0] row_usable;
 
-    assign usable = slot_valid & (lookup_request[k].parity ? slot_own1 : slot_own0);
-    assign row0 = lookup_request[k].y0[5:0];
-    assign row1 = lookup_request[k].y1[5:0];
-    assign pair0 = lookup_request[k].x0[5:3];
-    assign pair1 = lookup_request[k].x1[5:3];
-    assign usable0 = usable[row0];
-    assign usable1 = usable[row1];
+    for (genvar r = 0; r < ROWS; r++) begin : g_row_usable
+      logic usable0_row;
+      logic usable1_row;
+
+      assign usable0_row = &(usable0[r] | ~lookup_request[k].pair_slots);
+      assign usable1_row = &(usable1[r] | ~lookup_request[k].pair_slots);
+      assign row_usable[r] = lookup_request[k].parity ? usable1_row : usable0_row;
+    end
+
     assign lookup_hit[k] = lookup_request[k].border
-                           || (usable0[pair0] && usable0[pair1] && usable1[pair0] && usable1[pair1]);
+                           || &(row_usable | ~lookup_request[k].row_slots);
   end
 
   always_ff @(posedge clk) begin
