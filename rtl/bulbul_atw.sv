@@ -91,10 +91,16 @@ module bulbul_atw
   localparam int RESET_LANE_COPIES = 7;
   localparam int RESET_COPIES = RESET_LANE + LANES * RESET_LANE_COPIES;
 
-  (* keep *) logic [RESET_COPIES-1:0] rst_copy_n;
+  logic [RESET_COPIES-1:0] rst_copy_n;
 
-  always_ff @(posedge clk) begin
-    rst_copy_n <= {RESET_COPIES{rst_sync_n}};
+  // Flat synthesis would merge equal flops, so each copy is a module of its own
+  // that the flow keeps as a block.
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_reset_copy
+    atw_reset_copy u_reset_copy (
+      .clk       (clk),
+      .rst_n     (rst_sync_n),
+      .rst_copy_n(rst_copy_n[copy])
+    );
   end
 
   // ROOT CLOCK GATES

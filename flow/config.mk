@@ -1,0 +1,74 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+PLATFORM_LEFS := $(FLOW_HOME)/platforms/asap7/lef
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = bulbul_atw
+export DESIGN_NICKNAME = bulbul_atw
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+
+# The flow reads the functional SDC through flow.sdc, because ORFS copies its SDC
+# elsewhere before reading it. FLOW_SCAN_FREE leaves scan_en unset there, so that
+# placement and repair also see the shift paths.
+export PROJECT_DIR
+export SDC_FILE = $(FLOW_DIR)/flow.sdc
+export FLOW_SCAN_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_LEFS)/fakeram_256x128.lef $(PLATFORM_LEFS)/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_LIBS)/fakeram_256x128.lib $(PLATFORM_LIBS)/fakeram_256x64.lib
+
+# CORNERS
+# The fakeram macros have only a typical view, so it stands in at both corners.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# SYNTHESIS
+# LVT comes first, so flops, ties and clock buffers are LVT. SLVT is
+# held to 35% of cells by the specification.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+# Each unit's registered reset copy stays a block of its own, because flat
+# synthesis merges equal flops into one that would drive the whole core.
+export SYNTH_KEEP_MODULES = atw_reset_copy
+
+# FLOORPLAN
+# CORE_UTILIZATION only seeds the first outline. floorplan.tcl sizes the core
+# again from the netlist, counting every flop at its scan size.
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN = 2.16
+export FLOORPLAN_UTILIZATION = 0.54
+# Synthesis buffers go before placement, where repair works with real wires.
+export REMOVE_ABC_BUFFERS = 1
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+# Timing-driven global placement stalls in its own repair on this netlist (over
+# 20 minutes in one repair_design pass), so the placer runs for wirelength and
+# repair follows in the resize step.
+export GPL_TIMING_DRIVEN = 0
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
