@@ -48,6 +48,32 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan ports on the clk chains carry half a core period each way; the pclk chain
+# has half an APB period, which meets the same bound.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4715]
+output_ns = [0.0, 0.4715]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and test controls
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+# The shift mode keeps the functional port delays at a 10 ns clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.33]
+output_ns = [0.0, 0.33]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "preset_n"]

@@ -1,0 +1,84 @@
+ORFS ?= /opt/orfs/flow
+WORK ?= build/flow
+VARIANT ?= base
+CPUS ?= 0-7
+THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on make's command
+# line. DFFHQx4 joins it because it has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+ORFS_MAKE = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(ORFS) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(WORK)) \
+	FLOW_VARIANT=$(VARIANT) \
+	NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+RESULTS = $(WORK)/results/asap7/bulbul_atw/$(VARIANT)
+OBJECTS = $(WORK)/objects/asap7/bulbul_atw/$(VARIANT)
+
+# The check runs in the flow's own settings, which ORFS writes to vars.sh, once
+# for each mode's SDC. Its arguments are the stage and the database.
+CHECK = $(ORFS_MAKE) vars >/dev/null && \
+	FLOW_HOME=$(ORFS) bash -c 'source $(OBJECTS)/vars.sh || exit 1; status=0; \
+	for sdc in constraints/func.sdc constraints/shift.sdc; do \
+	CHECK_STAGE=$(1) CHECK_DB=$(abspath $(2)) CHECK_SDC=$(CURDIR)/$$sdc \
+	taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+	scripts/check_floorplan.tcl || status=1; done; exit $$status'
+
+CHECK_DB ?= $(RESULTS)/3_place.odb
+PICTURE_DB ?= $(RESULTS)/3_place.odb
+
+.PHONY: synth floorplan place ci-place check-floorplan picture clean-flow
+
+synth:
+	$(ORFS_MAKE) synth
+
+floorplan:
+	$(ORFS_MAKE) floorplan
+
+place:
+	$(ORFS_MAKE) place
+
+# CI stops after global placement, where the scan chains are already stitched.
+ci-place:
+	$(ORFS_MAKE) $(abspath $(RESULTS))/3_3_place_gp.odb
+	$(call CHECK,global,$(RESULTS)/3_3_place_gp.odb)
+
+check-floorplan:
+	$(call CHECK,detail,$(CHECK_DB))
+
+# Cells coloured by unit, macros dark blue with their pin edge in yellow.
+picture:
+	PICTURE_DB=$(abspath $(PICTURE_DB)) PICTURE_FILE=$(abspath $(WORK))/place.ppm \
+		taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/picture.tcl
+	magick $(WORK)/place.ppm $(WORK)/place.png
+	rm $(WORK)/place.ppm
+
+clean-flow:
+	rm -rf $(RESULTS) $(OBJECTS) $(WORK)/logs/asap7/bulbul_atw/$(VARIANT) \
+		$(WORK)/reports/asap7/bulbul_atw/$(VARIANT)
+
+# CI
+# The model, the sign-off groups that need only the sources, and the flow through
+# global placement run side by side on separate cores.
+SIGNOFF_CPUS ?= 8-14
+
+.PHONY: ci ci-model ci-signoff ci-flow
+
+ci:
+	$(MAKE) ci-model
+	$(MAKE) -j2 ci-signoff ci-flow
+
+ci-model:
+	python3 -m tests.model.selftest
+	python3 -m model.make_cases --check
+
+ci-signoff:
+	taskset -c $(SIGNOFF_CPUS) signoff run signoff/bulbul_atw.toml \
+		--only lock,design,bench,mutants -j 6 --out build/signoff/ci
+
+ci-flow: ci-place
+	taskset -c $(CPUS) signoff run signoff/bulbul_atw.toml \
+		--early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

@@ -1,0 +1,1 @@
+source $::env(PROJECT_DIR)/constraints/func.sdc

@@ -1,0 +1,93 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# SCAN FLOPS BY DOMAIN
+set flops(clk) {}
+set flops(pclk) {}
+foreach inst [$block getInsts] {
+  set property [odb::dbStringProperty_find $inst scan_domain]
+  if {$property eq "NULL"} continue
+  set box [$inst getBBox]
+  lappend flops([$property getValue]) [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# ORDER BY LOCATION
+# Flops are taken in bands 10 um high, west to east and back, from the south
+# edge up. The clk flops are cut into three chains of equal length.
+proc serpentine {entries} {
+  set bands {}
+  foreach entry $entries {
+    dict lappend bands [expr {int([lindex $entry 2] / 10.0)}] $entry
+  }
+  set order {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [lsort -real -index 1 [dict get $bands $band]]
+    if {$band % 2} { set row [lreverse $row] }
+    foreach entry $row { lappend order [lindex $entry 0] }
+  }
+  return $order
+}
+set clk_order [serpentine $flops(clk)]
+set length [expr {([llength $clk_order] + 2) / 3}]
+set chains [list \
+  [lrange $clk_order 0 [expr {$length - 1}]] \
+  [lrange $clk_order $length [expr {2 * $length - 1}]] \
+  [lrange $clk_order [expr {2 * $length}] end] \
+  [serpentine $flops(pclk)]]
+
+# PORT NETS
+# buffer_ports may have put a buffer behind a scan input. The chain then starts on
+# the net behind that buffer.
+proc chain_source {net} {
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
+}
+
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set k 0} {$k < 4} {incr k} {
+  set chain [lindex $chains $k]
+  if {![llength $chain]} {
+    utl::error FLW 20 "scan chain $k has no flops"
+  }
+
+  set previous [chain_source [[$block findBTerm "scan_in\[$k\]"] getNet]]
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # Synthesis tied scan_out low. The last flop of the chain takes over from the
+  # tie cell, through the port's output buffer or a new one.
+  set out_bterm [$block findBTerm "scan_out\[$k\]"]
+  set out_net [$out_bterm getNet]
+  set driver [$out_net getFirstOutput]
+  set driver_inst [$driver getInst]
+  if {[regexp {^BUF} [[$driver_inst getMaster] getName]]} {
+    set input [$driver_inst findITerm A]
+    set tie_net [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {[llength [$tie_net getITerms]] == 1} {
+      odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
+    }
+  } else {
+    odb::dbInst_destroy $driver_inst
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out${k}_buffer"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $out_net
+    $buffer setLocation {*}[[lindex $chain end] getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 21 "scan chain $k: [llength $chain] flops from scan_in\[$k\] to scan_out\[$k\]"
+}
+global_connect

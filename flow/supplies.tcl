@@ -1,0 +1,2 @@
+# Cells that repair added join the supply nets before legalization.
+global_connect

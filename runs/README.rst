@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one flow run of ``bulbul_atw`` at 943 ps, ideal clocks, SS corner, with
+its flow variant under ``build/flow``. Slack figures are after detailed placement
+(``3_detailed_place.rpt``); no run has reached the clock tree yet, so hold, overflow and
+DRC have not been measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - design area (um2)
+     - record
+   * - base
+     - c61af1d
+     - detailed placement
+     - -1,229
+     - -5,977
+     - not run
+     - not run
+     - not run
+     - 32,335 (55%)
+     - place-1.rst
+   * - r2
+     - 6abe0bb
+     - detailed placement
+     - -869
+     - -6,600
+     - not run
+     - not run
+     - not run
+     - 33,570 (55%)
+     - place-2.rst
+
+``synth-1.rst`` records the first synthesis and the cell count behind the
+specification's planned size. ``place.png`` is the placement of run r2: cells coloured
+by unit, flow-added cells grey, macros dark blue with their pin edge in yellow.
