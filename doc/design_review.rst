@@ -126,7 +126,7 @@ Specification changes
      - S1, S3 and S4 below, ``limits``, ``alias`` and ``commit``
    * - B
      - The two-entry output skid is replaced by a 16-entry output buffer with issue
-       credits, so stages 4 to 14 never stall.
+       credits, so stages after the hit check never stall.
      - A stall behind the SRAM read would need a hold register on the macro output,
        because the read data is lost at the next clock edge without a read. The 11
        pixels in flight always find room, so the peak rate is kept with ``pix_ready``
@@ -137,6 +137,16 @@ Specification changes
      - One lane cannot carry the 90 Hz load (R10), so it would not meet the frame rate
        in any case.
      - none, the RTL refuses any other value
+   * - D
+     - The hit check gets a stage of its own. Its result is registered, and a pixel
+       issues to the bank registers from that register, so the pixel path has 15 of
+       its 18 cycles.
+     - The slot lookup, the AND of both eyes' hits and the issue into the bank
+       registers took about 2.1 ns at placement. A waiting pixel's hit never falls
+       back to a miss, because the slots of its own tile are neither reassigned nor
+       released before it passes, so one cycle of age in the slot state is safe.
+     - ``workload`` still gives 2000 pixels per 1000 cycles; an assertion in the
+       window checks that a registered hit still hits on the current state
 
 Review of the specification
 ---------------------------

@@ -798,7 +798,7 @@ also states where the order is free.
    * - ``pix_ready`` low
      - The output register holds its beat, and no beat is lost or repeated. The hit
        check issues no pixel while 16 pixels are issued and not accepted, and the
-       first three pixel stages then hold. The later stages never stall.
+       first four pixel stages then hold. The later stages never stall.
    * - ``axi_arready`` low
      - The AR register holds its burst, and no burst is lost or repeated. Later bursts
        wait in the predictors' queues.

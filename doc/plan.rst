@@ -12,6 +12,11 @@ number below bit for bit, and the testbench compares the RTL against it.
 Top level
 ---------
 
+The planned size is about 140,000 standard cells. The first synthesis gave 131,000 and
+the current RTL 141,000, far above the first estimate of 50,000, because each source
+window keeps 512 slot states in flops and each filter has twelve exact multipliers. One
+lane fewer would save about 20,000 cells and miss the 90 Hz load.
+
 The size parameter ``LANES`` is the number of pixel lanes. It is 2, one lane per eye.
 The RTL elaborates only ``LANES`` = 2. With one lane the peak rate of 1.06 Gpixel/s is
 below the 1.18 Gpixel/s of two 2560x2560 eyes at 90 Hz, so that fallback was not built.
@@ -529,9 +534,9 @@ The modules and their files are:
    * - ``atw_fill_buffer``
      - six-entry fill buffer with out-of-order drain, one per eye
    * - ``atw_filter``
-     - pixel stages 6 to 13, one per lane
+     - pixel stages 7 to 14, one per lane
    * - ``atw_output``
-     - stage 14, the output buffer and its credit
+     - stage 15, the output buffer and its credit
    * - ``atw_clock_gate``, ``atw_sync``, ``atw_reset_sync``
      - wrappers of the kit's ICG and of two-flop synchronizers
    * - ``atw_sram_256x128``, ``atw_sram_256x64``
@@ -540,7 +545,11 @@ The modules and their files are:
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with the long edges north and south. We size it from the
+The block is a 3:2 rectangle with the long edges north and south. The estimate below
+predates the first synthesis. The floorplan script sizes the core from the netlist, with
+every flop at its scan size, and gave a core of 301.3 x 200.9 um for the current RTL.
+The derivations of the macro row, bands and channels below hold for that outline too,
+with wider bands. We size it from the
 macros and an estimate of the standard-cell area at 54% starting utilization, counting
 the macros as the flow does. The floorplan script recomputes the outline from the
 synthesized area, so the figures below are estimates.
