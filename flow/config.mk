@@ -40,8 +40,10 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 # Each unit's registered reset copy stays a block of its own, because flat
-# synthesis merges equal flops into one that would drive the whole core.
-export SYNTH_KEEP_MODULES = atw_reset_copy
+# synthesis merges equal flops into one that would drive the whole core. The
+# slang front end names every instance's module apart, so all are listed.
+RESET_COPIES := $(shell seq 0 16)
+export SYNTH_KEEP_MODULES = $(foreach n,$(RESET_COPIES),atw_reset_copy$$bulbul_atw.g_reset_copy[$(n)].u_reset_copy)
 
 # FLOORPLAN
 # CORE_UTILIZATION only seeds the first outline. floorplan.tcl sizes the core
