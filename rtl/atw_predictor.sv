@@ -13,7 +13,7 @@ module atw_predictor
   input  footprint_t      fetch,
   input  logic [1:0]      own_empty,
 
-  output logic [5:0]      predict_row_slot,
+  output logic [63:0]     predict_row_select,
   input  logic [1:0][7:0] predict_own,
   input  logic [7:0]      predict_pending,
   output logic            predict_write,
@@ -227,12 +227,21 @@ module atw_predictor
   // safe because only this predictor sets them for the tile it walks, and
   // every other change (a fill, a release) can only turn a wait into a
   // wait one cycle too long or a share of a slot that still holds the pair.
-  logic [5:0] seen_slot;
-  logic       seen_valid;
-  logic       decidable;
+  // The presented row also leaves as a registered one-hot, which the
+  // window uses to select the row, so that no slot decode lies in front of
+  // its 64-row select. The one-hot is formed a cycle early from the same
+  // terms as predict_row_slot.
+  logic [5:0]  seen_slot;
+  logic        seen_valid;
+  logic        decidable;
+  logic [5:0]  predict_row_slot;
+  logic [63:0] row_select;
+  logic        row_back;            // the next presented row is one below
 
   assign decidable = seen_valid && seen_slot == row_slot;
   assign predict_row_slot = decidable ? row_slot + 1'b1 : row_slot;
+  assign predict_row_select = row_select;
+  assign row_back = decidable && !step;
 
   assign next_offset = row_offset + 1'b1;
   assign next_row_shared = share_rows && next_offset >= share_first && next_offset <= share_last;
@@ -281,8 +290,10 @@ module atw_predictor
       IDLE: begin
         parity <= fetch.parity;
         address <= eye_cfg.base;
+        row_select <= 64'd1 << row_slot;
       end
       SETUP: begin
+        row_select <= 64'd1 << current.row_min[5:0];
         product <= {16'd0, current.row_min};
         product_count <= '0;
         row_offset <= '0;
@@ -312,6 +323,10 @@ module atw_predictor
         address <= sum;
       end
       default: begin
+        if (row_back)
+          row_select <= {row_select[0], row_select[63:1]};
+        else
+          row_select <= {row_select[62:0], row_select[63]};
         if (step) begin
           address <= sum;
           row_offset <= next_offset;
@@ -457,5 +472,9 @@ module atw_predictor
   end
 
   assign idle = state == IDLE && pairs_left == '0 && queue_count == '0;
+
+  // CHECKS
+  row_select_matches: assert property (@(posedge clk) disable iff (!rst_n)
+                                       state != STEP || row_select == 64'd1 << predict_row_slot);
 
 endmodule

@@ -16,7 +16,7 @@ module atw_window
   output logic              data_valid,
   output quad_data_t        data,
 
-  input  logic [5:0]        predict_row_slot,
+  input  logic [63:0]       predict_row_select,
   output logic [1:0][7:0]   predict_own,
   output logic [7:0]        predict_pending,
   input  logic              predict_write,
@@ -44,7 +44,7 @@ module atw_window
   logic [ROWS-1:0][7:0] slot_own0;
   logic [ROWS-1:0][7:0] slot_own1;
 
-  logic [5:0]        predict_slot;     // row read for the predictor last cycle
+  logic [ROWS-1:0]   predict_select;   // row read for the predictor last cycle
   logic [3:0]        bank_writing;     // bank register holds a fill write
   logic [3:0][7:0]   bank_target;
 
@@ -75,7 +75,7 @@ module atw_window
     logic [7:0] own0;
     logic [7:0] own1;
 
-    assign predicted = predict_write && predict_slot == 6'(r);
+    assign predicted = predict_write && predict_select[r];
     assign released = release_apply && (release_all || release_rows[r]);
 
     // A word counts as written from the bank register, at the edge on which
@@ -124,12 +124,28 @@ module atw_window
   // PREDICTOR PORT
   // The row is read into registers, and the predictor's write in the next
   // cycle goes to the row that was read, which cuts the loop between the
-  // two units at this register.
+  // two units at this register. The row comes as a one-hot, so the select
+  // is a flat AND-OR over the rows.
+  logic [7:0] select_own0;
+  logic [7:0] select_own1;
+  logic [7:0] select_pending;
+
+  always_comb begin
+    select_own0 = '0;
+    select_own1 = '0;
+    select_pending = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      select_own0 = select_own0 | (slot_own0[r] & {8{predict_row_select[r]}});
+      select_own1 = select_own1 | (slot_own1[r] & {8{predict_row_select[r]}});
+      select_pending = select_pending | ((slot_pending0[r] | slot_pending1[r]) & {8{predict_row_select[r]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    predict_slot <= predict_row_slot;
-    predict_own[0] <= slot_own0[predict_row_slot];
-    predict_own[1] <= slot_own1[predict_row_slot];
-    predict_pending <= slot_pending0[predict_row_slot] | slot_pending1[predict_row_slot];
+    predict_select <= predict_row_select;
+    predict_own[0] <= select_own0;
+    predict_own[1] <= select_own1;
+    predict_pending <= select_pending;
   end
 
   always_ff @(posedge clk) begin

@@ -290,7 +290,7 @@ module bulbul_atw
   logic [LANES-1:0] data_valid;
   quad_data_t [LANES-1:0] data;
 
-  logic [LANES-1:0][5:0] predict_row_slot;
+  logic [LANES-1:0][63:0] predict_row_select;
   logic [LANES-1:0][1:0][7:0] predict_own;
   logic [LANES-1:0][7:0] predict_pending;
   logic [LANES-1:0] predict_write;
@@ -409,7 +409,7 @@ module bulbul_atw
       .issue              (issue),
       .data_valid         (data_valid[lane]),
       .data               (data[lane]),
-      .predict_row_slot   (predict_row_slot[lane]),
+      .predict_row_select (predict_row_select[lane]),
       .predict_own        (predict_own[lane]),
       .predict_pending    (predict_pending[lane]),
       .predict_write      (predict_write[lane]),
@@ -434,7 +434,7 @@ module bulbul_atw
       .fetch_ready        (fetch_ready[lane]),
       .fetch              (fetch[lane]),
       .own_empty          (own_empty[lane]),
-      .predict_row_slot   (predict_row_slot[lane]),
+      .predict_row_select (predict_row_select[lane]),
       .predict_own        (predict_own[lane]),
       .predict_pending    (predict_pending[lane]),
       .predict_write      (predict_write[lane]),
