@@ -43,6 +43,7 @@ place:
 
 # CI stops after global placement, where the scan chains are already stitched.
 ci-place:
+	$(ORFS_MAKE) floorplan
 	$(ORFS_MAKE) $(abspath $(RESULTS))/3_3_place_gp.odb
 	$(call CHECK,global,$(RESULTS)/3_3_place_gp.odb)
 
