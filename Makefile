@@ -8,7 +8,8 @@ THREADS ?= 8
 # line. DFFHQx4 joins it because it has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-ORFS_MAKE = taskset -c $(CPUS) $(MAKE) --no-print-directory -C $(ORFS) \
+# ORFS's own Makefile is not safe under a parallel make, which make ci uses.
+ORFS_MAKE = taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -C $(ORFS) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(WORK)) \
 	FLOW_VARIANT=$(VARIANT) \
