@@ -12,10 +12,11 @@ number below bit for bit, and the testbench compares the RTL against it.
 Top level
 ---------
 
-The planned size is about 140,000 standard cells. The first synthesis gave 131,000 and
-the current RTL 141,000, far above the first estimate of 50,000, because each source
-window keeps 512 slot states in flops and each filter has twelve exact multipliers. One
-lane fewer would save about 20,000 cells and miss the 90 Hz load.
+The planned size is about 140,000 standard cells. The first synthesis gave 131,000 cells,
+and later RTL between 130,000 and 141,000, far above the first estimate of 50,000,
+because each source window keeps 512 slot states in flops and each filter has twelve
+exact multipliers. One lane fewer would save about 20,000 cells and miss the 90 Hz
+load.
 
 The size parameter ``LANES`` is the number of pixel lanes. It is 2, one lane per eye.
 The RTL elaborates only ``LANES`` = 2. With one lane the peak rate of 1.06 Gpixel/s is

@@ -39,6 +39,20 @@ DRC have not been measured.
      - not run
      - 33,570 (55%)
      - place-2.rst
+   * - ci
+     - ebf9f16
+     - global placement
+     - not comparable
+     - not comparable
+     - not run
+     - not run
+     - not run
+     - 31,788 (54%)
+     - none
+
+The ci row is the clean-checkout run of ``make ci``: 130,349 synthesized cells, scan
+chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its slack
+is read before ``repair_design`` and so says nothing about the design.
 
 ``synth-1.rst`` records the first synthesis and the cell count behind the
 specification's planned size. ``place.png`` is the placement of run r2: cells coloured
