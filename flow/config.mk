@@ -67,6 +67,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export GPL_TIMING_DRIVEN = 0
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
@@ -74,3 +75,4 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+

@@ -39,6 +39,16 @@ DRC have not been measured.
      - not run
      - 33,570 (55%)
      - place-2.rst
+   * - r4
+     - 025097b
+     - detailed placement
+     - -253
+     - -596
+     - not run
+     - not run
+     - not run
+     - 32,854 (55%)
+     - place-3.rst
    * - ci
      - ebf9f16
      - global placement
