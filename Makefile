@@ -31,16 +31,14 @@ CHECK = $(ORFS_MAKE) vars >/dev/null && \
 CHECK_DB ?= $(RESULTS)/3_place.odb
 PICTURE_DB ?= $(RESULTS)/3_place.odb
 
-.PHONY: synth floorplan place ci-place check-floorplan picture clean-flow
+.PHONY: synth floorplan place cts route finish ci-place check-floorplan picture clean-flow
 
-synth:
-	$(ORFS_MAKE) synth
+synth floorplan place cts route finish:
+	$(ORFS_MAKE) $@
 
-floorplan:
-	$(ORFS_MAKE) floorplan
-
-place:
-	$(ORFS_MAKE) place
+# Any other ORFS target, such as orfs-do-cts to rerun a stage without its inputs
+orfs-%:
+	$(ORFS_MAKE) $*
 
 # CI stops after global placement, where the scan chains are already stitched.
 ci-place:
@@ -62,6 +60,27 @@ clean-flow:
 	rm -rf $(RESULTS) $(OBJECTS) $(WORK)/logs/asap7/bulbul_atw/$(VARIANT) \
 		$(WORK)/reports/asap7/bulbul_atw/$(VARIANT)
 
+# OWN CHECKS
+include scripts/sim.mk
+OWN_CHECKS = scan-flush reset-xcheck pixel-path check-floorplan
+
+# SIGN-OFF
+# From a clean checkout: the flow to GDS in its own variant, the sign-off command
+# and the project's own checks. Every step runs, and the target fails if any did.
+SIGNOFF_VARIANT ?= release
+SIGNOFF_OUT ?= build/signoff/full
+
+.PHONY: signoff
+signoff:
+	$(MAKE) finish VARIANT=$(SIGNOFF_VARIANT)
+	status=0; \
+	taskset -c $(CPUS) signoff run signoff/bulbul_atw.toml -D variant=$(SIGNOFF_VARIANT) \
+		-j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) $$check VARIANT=$(SIGNOFF_VARIANT) || { echo "FAIL: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 # CI
 # The model, the sign-off groups that need only the sources, and the flow through
 # global placement run side by side on separate cores.
@@ -79,7 +98,7 @@ ci-model:
 
 ci-signoff:
 	taskset -c $(SIGNOFF_CPUS) signoff run signoff/bulbul_atw.toml \
-		--only lock,design,bench,mutants -j 6 --out build/signoff/ci
+		--only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci
 
 ci-flow: ci-place
 	taskset -c $(CPUS) signoff run signoff/bulbul_atw.toml \

@@ -76,3 +76,11 @@ export SETUP_SLACK_MARGIN = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# CLOCK TREE
+# The tree is LVT, on BUFx12f, with the root gates and the macro clock pins set
+# by our own hooks. Timing repair runs in cts_post.tcl once the SDC has been read
+# again against the built tree, because the port delays count from its mean arrival.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

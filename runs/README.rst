@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one flow run of ``bulbul_atw`` at 943 ps, ideal clocks, SS corner, with
-its flow variant under ``build/flow``. Slack figures are after detailed placement
-(``3_detailed_place.rpt``); no run has reached the clock tree yet, so hold, overflow and
-DRC have not been measured.
+Each row is one flow run of ``bulbul_atw`` at 943 ps, SS corner, with its flow variant
+under ``build/flow``. Rows that stop at detailed placement give its slack with ideal
+clocks (``3_detailed_place.rpt``). The global-route row gives the slack after the clock
+tree and hold repair, with propagated clocks and placement parasitics; its overflow is
+global routing's. No run has reached detailed routing, so no DRC count exists.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +50,16 @@ DRC have not been measured.
      - not run
      - 32,854 (55%)
      - place-3.rst
+   * - r4
+     - 025097b
+     - global route
+     - -648
+     - -907
+     - -181
+     - 0
+     - not run
+     - 33,943 (57%)
+     - cts-1.rst
    * - ci
      - ebf9f16
      - global placement

@@ -2,10 +2,14 @@ include = "signoff/bulbul_atw.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow variant that gives the layout: signoff run ... -D variant=NAME
+[vars]
+variant = "release"
+
 [files]
-synth = "build/flow/results/asap7/bulbul_atw/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bulbul_atw/base/6_final.odb"
-gds = "build/flow/results/asap7/bulbul_atw/base/6_final.gds"
+synth = "build/flow/results/asap7/bulbul_atw/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/bulbul_atw/$variant/6_final.odb"
+gds = "build/flow/results/asap7/bulbul_atw/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
