@@ -44,8 +44,9 @@ module atw_axi_master
     logic [1:0] pairs_minus_one;
   } outstanding_t;
 
-  logic [1:0][4:0] outstanding;       // bursts loaded into AR and not yet complete
+  logic [1:0][4:0] outstanding;       // bursts recorded and not yet complete
   logic [1:0]      complete;          // last beat of an eye routed this cycle
+  logic [1:0]      push;              // record of the burst loaded into AR last edge
 
   // ARBITRATION
   logic [1:0] eligible;
@@ -54,22 +55,34 @@ module atw_axi_master
   logic       take;
   logic       last_eye;
 
-  assign eligible[0] = burst_valid[0] && outstanding[0] != 5'(DEPTH);
-  assign eligible[1] = burst_valid[1] && outstanding[1] != 5'(DEPTH);
+  // A burst still waiting for its record counts against the depth through push.
+  for (genvar e = 0; e < 2; e++) begin : g_eligible
+    assign eligible[e] = burst_valid[e] && outstanding[e] != 5'(DEPTH)
+                         && !(push[e] && outstanding[e] == 5'(DEPTH - 1));
+  end
+
   assign grant_eye = (eligible == 2'b11) ? !last_eye : eligible[1];
 
-  // axi_arready reaches only this hold enable and the burst handshake.
+  // axi_arready reaches only the AR register, its clock gate, record_due and
+  // the burst handshake.
   assign load = !axi_arvalid || axi_arready;
   assign take = load && (|eligible);
   assign burst_ready[0] = load && eligible[0] && !grant_eye;
   assign burst_ready[1] = load && eligible[1] && grant_eye;
 
   // ADDRESS REGISTER
+  logic         record_due;           // AR register loaded at the last edge
+  outstanding_t ar_record;
+
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       axi_arvalid <= 1'b0;
-    else if (load)
-      axi_arvalid <= |eligible;
+      record_due <= 1'b0;
+    end else begin
+      if (load)
+        axi_arvalid <= |eligible;
+      record_due <= take;
+    end
   end
 
   logic clk_address;
@@ -87,11 +100,15 @@ module atw_axi_master
       axi_araddr <= '0;
       axi_arlen <= '0;
       axi_arid <= '0;
+      ar_record <= '0;
     end else begin
       last_eye <= grant_eye;
       axi_araddr <= burst[grant_eye].address;
       axi_arlen <= {5'd0, burst[grant_eye].pairs_minus_one, 1'b1};
       axi_arid <= {3'd0, grant_eye};
+      ar_record.row_slot <= burst[grant_eye].row_slot;
+      ar_record.pair_slot <= burst[grant_eye].pair_slot;
+      ar_record.pairs_minus_one <= burst[grant_eye].pairs_minus_one;
     end
   end
 
@@ -99,26 +116,27 @@ module atw_axi_master
   assign axi_arburst = 2'd1;
 
   // OUTSTANDING BURSTS
-  // The FIFOs are written with the AR register on the ungated clock, so a
-  // burst is recorded even in the cycle in which the fill clock starts.
-  logic [1:0][3:0]  write_pointer;
-  logic [1:0][3:0]  read_pointer;
+  // A burst is recorded one edge after it enters the AR register, from the
+  // copy kept there, which keeps axi_arready out of the FIFO enables and the
+  // counters. Its first beat cannot come before the AR handshake, which is at
+  // that edge at the earliest. The FIFOs run on the ungated clock, so a burst
+  // is recorded even in the cycle in which the fill clock starts.
+  logic [1:0][3:0]       write_pointer;
+  logic [1:0][DEPTH-1:0] read_select;   // one-hot head of each FIFO
   outstanding_t [1:0][DEPTH-1:0] record;
   outstanding_t [1:0] head;
 
   for (genvar e = 0; e < 2; e++) begin : g_eye
-    logic push;
-
-    assign push = take && grant_eye == 1'(e);
+    assign push[e] = record_due && last_eye == 1'(e);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer[e] <= '0;
         outstanding[e] <= '0;
       end else begin
-        if (push)
+        if (push[e])
           write_pointer[e] <= write_pointer[e] + 1'b1;
-        outstanding[e] <= outstanding[e] + 5'(push) - 5'(complete[e]);
+        outstanding[e] <= outstanding[e] + 5'(push[e]) - 5'(complete[e]);
       end
     end
 
@@ -128,29 +146,29 @@ module atw_axi_master
 
       atw_clock_gate u_gate_entry (
         .clk         (clk),
-        .enable      (push && write_pointer[e] == 4'(i)),
+        .enable      (push[e] && write_pointer[e] == 4'(i)),
         .test_enable (scan_en),
         .gated_clk   (clk_entry)
       );
 
-      always_ff @(posedge clk_entry) begin
-        entry.row_slot <= burst[e].row_slot;
-        entry.pair_slot <= burst[e].pair_slot;
-        entry.pairs_minus_one <= burst[e].pairs_minus_one;
-      end
+      always_ff @(posedge clk_entry)
+        entry <= ar_record;
 
       assign record[e][i] = entry;
     end
 
-    assign head[e] = record[e][read_pointer[e]];
+    always_comb begin
+      head[e] = '0;
+      for (int i = 0; i < DEPTH; i++)
+        head[e] = head[e] | (read_select[e][i] ? record[e][i] : '0);
+    end
   end
 
   // READ DATA REGISTER
   logic         accept;
-  logic         beat_held;
+  logic [1:0]   beat_held;            // per eye, so beat_valid is a flop
   logic [127:0] held_data;
   logic [1:0]   held_resp;
-  logic         held_eye;
   logic         held_last;
 
   assign accept = axi_rvalid && axi_rready;
@@ -164,9 +182,9 @@ module atw_axi_master
 
   always_ff @(posedge clk_fill) begin
     if (!rst_n)
-      beat_held <= 1'b0;
+      beat_held <= '0;
     else
-      beat_held <= accept;
+      beat_held <= accept ? {axi_rid[0], !axi_rid[0]} : 2'b00;
   end
 
   logic clk_beat;
@@ -181,7 +199,6 @@ module atw_axi_master
   always_ff @(posedge clk_beat) begin
     held_data <= axi_rdata;
     held_resp <= axi_rresp;
-    held_eye <= axi_rid[0];
     held_last <= axi_rlast;
   end
 
@@ -194,7 +211,7 @@ module atw_axi_master
     logic [2:0] pair;
 
     assign pair = head[e].pair_slot + beat_count[e][2:1];
-    assign beat_valid[e] = beat_held && held_eye == 1'(e);
+    assign beat_valid[e] = beat_held[e];
     assign beat_bank[e] = {head[e].row_slot[0], beat_count[e][0]};
     assign beat_address[e] = {head[e].row_slot[5:1], pair};
     assign beat_data[e] = held_data;
@@ -204,11 +221,11 @@ module atw_axi_master
     always_ff @(posedge clk_fill) begin
       if (!rst_n) begin
         beat_count[e] <= '0;
-        read_pointer[e] <= '0;
+        read_select[e] <= DEPTH'(1);
       end else if (beat_valid[e]) begin
         beat_count[e] <= last_beat[e] ? 3'd0 : beat_count[e] + 1'b1;
         if (last_beat[e])
-          read_pointer[e] <= read_pointer[e] + 1'b1;
+          read_select[e] <= {read_select[e][DEPTH-2:0], read_select[e][DEPTH-1]};
       end
     end
   end
@@ -217,16 +234,23 @@ module atw_axi_master
   always_ff @(posedge clk_fill) begin
     if (!rst_n)
       axi_error <= 1'b0;
-    else if (beat_held && held_resp != 2'b00)
+    else if (|beat_held && held_resp != 2'b00)
       axi_error <= 1'b1;
   end
 
   assign idle = !axi_arvalid && outstanding[0] == '0 && outstanding[1] == '0;
 
   // CHECKS
-  last_matches_length: assert property (@(posedge clk_fill) disable iff (!rst_n)
-    !beat_held || held_last == last_beat[held_eye]);
-  beat_expected: assert property (@(posedge clk_fill) disable iff (!rst_n)
-    !beat_held || outstanding[held_eye] != '0);
+  for (genvar e = 0; e < 2; e++) begin : g_check
+    last_matches_length: assert property (@(posedge clk_fill) disable iff (!rst_n)
+      !beat_held[e] || held_last == last_beat[e]);
+    beat_expected: assert property (@(posedge clk_fill) disable iff (!rst_n)
+      !beat_held[e] || outstanding[e] != '0);
+  end
+
+  head_one_hot: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot(read_select[0]) && $onehot(read_select[1]));
+  depth_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    outstanding[0] <= 5'(DEPTH) && outstanding[1] <= 5'(DEPTH));
 
 endmodule

@@ -81,73 +81,74 @@ module atw_fill_buffer
     end
   end
 
-  // DRAIN
-  // An accepted entry leaves one edge later. The accept comes from the
-  // window hit and the issue, so it only reaches a register here, and the
-  // entry is kept out of the offer for the cycle in between.
-  logic [3:0][ENTRIES-1:0] drain_select;
-  logic [3:0][ENTRIES-1:0] offered;
-  logic [3:0]              accepted;
-  logic [ENTRIES-1:0]      drained;
-  logic                    clk_offered;
-
-  assign drained = (accepted[0] ? offered[0] : '0)
-                 | (accepted[1] ? offered[1] : '0)
-                 | (accepted[2] ? offered[2] : '0)
-                 | (accepted[3] ? offered[3] : '0);
+  // OFFER
+  // Each bank is offered from a registered one-hot select, so the entry
+  // multiplexer into the four bank registers starts at a flop. The accept comes
+  // late from the issue, so the next select is formed for both outcomes and the
+  // accept only picks one: the offer held, or the oldest other entry of the
+  // bank. A beat being inserted is offered in the next cycle when its bank has
+  // no older entry.
+  logic [3:0][ENTRIES-1:0] offer_select;
+  logic [3:0][ENTRIES-1:0] offer_next;
+  logic [3:0]              offer_valid_next;
+  logic [ENTRIES-1:0]      taken;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [ENTRIES-1:0] match;
     logic [ENTRIES-1:0] oldest;
+    logic [ENTRIES-1:0] arriving;
+    logic               hold;
 
     always_comb begin
       for (int i = 0; i < ENTRIES; i++)
-        match[i] = entry_valid[i] && !drained[i] && entry_bank[i] == 2'(b);
+        match[i] = entry_valid[i] && !offer_select[b][i] && entry_bank[i] == 2'(b);
       for (int i = 0; i < ENTRIES; i++)
         oldest[i] = match[i] && !(|(match & ahead[i]));
     end
+
+    assign arriving = beat_bank == 2'(b) ? insert_select : '0;
+    assign hold = fill_valid[b] && !fill_accept[b];
+    assign offer_next[b] = hold ? offer_select[b] : (|match ? oldest : arriving);
+    assign offer_valid_next[b] = hold || |match || |arriving;
 
     always_comb begin
       fill_address[b] = '0;
       fill_data[b] = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        fill_address[b] = fill_address[b] | (oldest[i] ? entry_address[i] : 8'd0);
-        fill_data[b] = fill_data[b] | (oldest[i] ? entry_data[i] : 128'd0);
+        fill_address[b] = fill_address[b] | (offer_select[b][i] ? entry_address[i] : 8'd0);
+        fill_data[b] = fill_data[b] | (offer_select[b][i] ? entry_data[i] : 128'd0);
       end
     end
-
-    assign drain_select[b] = oldest;
-    assign fill_valid[b] = |match;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      accepted <= '0;
-    else
-      accepted <= fill_accept & fill_valid;
+    if (!rst_n) begin
+      offer_select <= '0;
+      fill_valid <= '0;
+    end else begin
+      offer_select <= offer_next;
+      fill_valid <= offer_valid_next;
+    end
   end
 
-  atw_clock_gate u_gate_offered (
-    .clk         (clk),
-    .enable      (|fill_valid),
-    .test_enable (scan_en),
-    .gated_clk   (clk_offered)
-  );
-
-  always_ff @(posedge clk_offered)
-    offered <= drain_select;
-
   // OCCUPANCY
+  // An accepted entry leaves at the edge that loads its bank register.
+  always_comb begin
+    taken = '0;
+    for (int b = 0; b < 4; b++)
+      taken = taken | (fill_accept[b] ? offer_select[b] : '0);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       entry_valid <= '0;
     else
-      entry_valid <= (entry_valid & ~drained) | insert_select;
+      entry_valid <= (entry_valid & ~taken) | insert_select;
   end
 
   // The count leaves out this cycle's accepts, so it is low by at most the
   // number of them and never promises an entry that is taken.
-  assign free = 3'(ENTRIES) - 3'($countones(entry_valid & ~drained)) - 3'(beat_valid);
+  assign free = 3'(ENTRIES) - 3'($countones(entry_valid)) - 3'(beat_valid);
 
   assign empty = ~|entry_valid;
 
@@ -163,7 +164,21 @@ module atw_fill_buffer
           duplicate = 1'b1;
   end
 
+  logic offer_broken;
+
+  always_comb begin
+    offer_broken = 1'b0;
+    for (int b = 0; b < 4; b++) begin
+      if ((offer_select[b] & (offer_select[b] - 1'b1)) != '0 || fill_valid[b] != |offer_select[b])
+        offer_broken = 1'b1;
+      for (int i = 0; i < ENTRIES; i++)
+        if (offer_select[b][i] && (!entry_valid[i] || entry_bank[i] != 2'(b)))
+          offer_broken = 1'b1;
+    end
+  end
+
   overrun: assert property (@(posedge clk) disable iff (!rst_n) !(beat_valid && &entry_valid));
   one_entry_per_word: assert property (@(posedge clk) disable iff (!rst_n) !duplicate);
+  offer_one_valid_entry: assert property (@(posedge clk) disable iff (!rst_n) !offer_broken);
 
 endmodule

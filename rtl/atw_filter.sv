@@ -1,4 +1,4 @@
-// Pixel stages 6 to 13 of one lane: bilinear filter, seam blend and rounding.
+// Pixel stages 8 to 15 of one lane: bilinear filter, seam blend and rounding.
 module atw_filter
   import atw_pkg::*;
 (
@@ -21,24 +21,79 @@ module atw_filter
     logic frame_end;
   } flags_t;
 
+  // WEIGHTED SUMS
+  // low * (256 - w) + high * w is formed as low plus the rows (w[i] ? high : low) << i,
+  // because 255 - w is ~w. The nine rows need no subtraction and reduce to a
+  // carry-save pair in four levels of 3:2 compressors. One stage registers the
+  // pair and the next adds it. Each sum fits the width it is registered at, so
+  // the pair is kept modulo that width.
+  typedef logic [33:0] row_t;
+
+  typedef struct packed {
+    row_t sum;
+    row_t carry;
+  } pair_t;
+
+  function automatic pair_t compress(row_t a, row_t b, row_t c);
+    pair_t result;
+
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  function automatic pair_t weigh(logic [7:0] weight, row_t high, row_t low);
+    row_t [8:0] rows;
+    pair_t [6:0] level;
+
+    for (int index = 0; index < 8; index++)
+      rows[index] = (weight[index] ? high : low) << index;
+    rows[8] = low;
+
+    level[0] = compress(rows[0], rows[1], rows[2]);
+    level[1] = compress(rows[3], rows[4], rows[5]);
+    level[2] = compress(rows[6], rows[7], rows[8]);
+    level[3] = compress(level[0].sum, level[0].carry, level[1].sum);
+    level[4] = compress(level[1].carry, level[2].sum, level[2].carry);
+    level[5] = compress(level[3].sum, level[3].carry, level[4].sum);
+    level[6] = compress(level[5].sum, level[5].carry, level[4].carry);
+    return level[6];
+  endfunction
+
+  // SPLIT ADDS
+  // A sum too long for one stage is split at a register. The low bits are added
+  // with their carry out, the high bits both without and with a carry in, and
+  // the next stage picks the high half by the registered carry. Synthesis folds
+  // a carry-select add inside one stage back into a single carry chain, so the
+  // split has to be at a register.
+  //
+  // add_one_more gives a + b + 1 on a carry chain of its own. Written as
+  // a + b + 1 it is built as an increment of a + b, with the two chains in series.
+  function automatic logic [13:0] add_one_more(logic [12:0] a, logic [12:0] b);
+    logic [14:0] doubled;
+
+    doubled = {1'b0, a, 1'b1} + {1'b0, b, 1'b1};
+    return doubled[14:1];
+  endfunction
+
   // VALID CHAIN
   // The filter never stalls, so each stage takes the previous one every cycle.
-  logic [13:6] valid;
+  logic [15:8] valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) valid <= '0;
-    else valid <= {valid[12:6], data_valid};
+    else valid <= {valid[14:8], data_valid};
   end
 
   assign busy = |valid;
 
   // STAGE GATES
-  logic [13:6] clk_stage;
+  logic [15:8] clk_stage;
 
-  for (genvar stage = 6; stage <= 13; stage++) begin : g_stage_gate
+  for (genvar stage = 8; stage <= 15; stage++) begin : g_stage_gate
     logic load;
 
-    if (stage == 6) begin : g_first
+    if (stage == 8) begin : g_first
       assign load = data_valid;
     end else begin : g_later
       assign load = valid[stage - 1];
@@ -53,22 +108,17 @@ module atw_filter
   end
 
   // OPERAND GATES
-  // The multiplier operands are registered already isolated: their registers
-  // also load in the cycle after the last pixel, and then take zero.
-  logic clk_operand_6;
+  // The operands of the three weighted sums are registered already isolated:
+  // their registers also load in the cycle after the last pixel, and then take
+  // zero. Each channel has its own copy of the weight, to keep the fanout of a
+  // weight bit to one channel's rows.
   logic clk_operand_8;
   logic clk_operand_10;
-
-  atw_clock_gate u_gate_operand_6 (
-    .clk        (clk),
-    .enable     (data_valid | valid[6] | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_operand_6)
-  );
+  logic clk_operand_12;
 
   atw_clock_gate u_gate_operand_8 (
     .clk        (clk),
-    .enable     (valid[7] | valid[8] | !rst_n),
+    .enable     (data_valid | valid[8] | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (clk_operand_8)
   );
@@ -80,7 +130,14 @@ module atw_filter
     .gated_clk  (clk_operand_10)
   );
 
-  // STAGE 6 QUAD SELECT AND UNPACK
+  atw_clock_gate u_gate_operand_12 (
+    .clk        (clk),
+    .enable     (valid[11] | valid[12] | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_operand_12)
+  );
+
+  // STAGE 8 QUAD SELECT AND UNPACK
   // The lane is picked once per bank for each column, then the row picks the bank.
   logic [3:0][127:0] banks;
   logic [1:0] lane0;
@@ -125,281 +182,304 @@ module atw_filter
     end
   end
 
-  logic [2:0][9:0] a00_6;
-  logic [2:0][9:0] a10_6;
-  logic [2:0][9:0] a01_6;
-  logic [2:0][9:0] a11_6;
-  logic [7:0] fx_6;
-  logic [7:0] fy_6;
-  logic [7:0] seam_6;
-  flags_t flags_6;
-
-  always_ff @(posedge clk_operand_6) begin
-    if (data_valid) begin
-      a00_6 <= word00;
-      a10_6 <= word10;
-      a01_6 <= word01;
-      a11_6 <= word11;
-      fx_6 <= data.border ? 8'd0 : data.fx;
-    end else begin
-      a00_6 <= '0;
-      a10_6 <= '0;
-      a01_6 <= '0;
-      a11_6 <= '0;
-      fx_6 <= '0;
-    end
-  end
-
-  always_ff @(posedge clk_stage[6]) begin
-    fy_6 <= data.border ? 8'd0 : data.fy;
-    seam_6 <= data.border ? 8'd0 : data.seam;
-    flags_6.first <= data.first;
-    flags_6.tile_end <= data.tile_end;
-    flags_6.frame_end <= data.frame_end;
-  end
-
-  // STAGE 7 HORIZONTAL PRODUCTS
-  logic signed [18:0] top_product [3];
-  logic signed [18:0] bottom_product [3];
-  logic [11:0] corner_sum [3];
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      logic signed [10:0] top_step;
-      logic signed [10:0] bottom_step;
-      logic signed [8:0] weight;
-
-      top_step = $signed({1'b0, a10_6[channel]}) - $signed({1'b0, a00_6[channel]});
-      bottom_step = $signed({1'b0, a11_6[channel]}) - $signed({1'b0, a01_6[channel]});
-      weight = $signed({1'b0, fx_6});
-      top_product[channel] = weight * top_step;
-      bottom_product[channel] = weight * bottom_step;
-      corner_sum[channel] = 12'(a00_6[channel]) + 12'(a10_6[channel])
-                          + 12'(a01_6[channel]) + 12'(a11_6[channel]);
-    end
-  end
-
-  logic signed [18:0] top_product_7 [3];
-  logic signed [18:0] bottom_product_7 [3];
-  logic [2:0][9:0] a00_7;
-  logic [2:0][9:0] a01_7;
-  logic [11:0] corner_sum_7 [3];
-  logic [7:0] fy_7;
-  logic [7:0] seam_7;
-  flags_t flags_7;
-
-  always_ff @(posedge clk_stage[7]) begin
-    for (int channel = 0; channel < 3; channel++) begin
-      top_product_7[channel] <= top_product[channel];
-      bottom_product_7[channel] <= bottom_product[channel];
-      corner_sum_7[channel] <= corner_sum[channel];
-    end
-    a00_7 <= a00_6;
-    a01_7 <= a01_6;
-    fy_7 <= fy_6;
-    seam_7 <= seam_6;
-    flags_7 <= flags_6;
-  end
-
-  // STAGE 8 HORIZONTAL SUMS
-  logic signed [18:0] top [3];
-  logic signed [18:0] vertical_step [3];
-
-  always_comb begin
-    for (int channel = 0; channel < 3; channel++) begin
-      logic signed [18:0] bottom;
-
-      top[channel] = $signed({1'b0, a00_7[channel], 8'h00}) + top_product_7[channel];
-      bottom = $signed({1'b0, a01_7[channel], 8'h00}) + bottom_product_7[channel];
-      vertical_step[channel] = bottom - top[channel];
-    end
-  end
-
-  logic [17:0] top_8 [3];
-  logic signed [18:0] vertical_step_8 [3];
-  logic [11:0] corner_sum_8 [3];
+  logic [2:0][9:0] a00_8;
+  logic [2:0][9:0] a10_8;
+  logic [2:0][9:0] a01_8;
+  logic [2:0][9:0] a11_8;
+  logic [7:0] fx_8 [3];
   logic [7:0] fy_8;
   logic [7:0] seam_8;
   flags_t flags_8;
 
   always_ff @(posedge clk_operand_8) begin
-    for (int channel = 0; channel < 3; channel++) begin
-      vertical_step_8[channel] <= valid[7] ? vertical_step[channel] : '0;
+    if (data_valid) begin
+      a00_8 <= word00;
+      a10_8 <= word10;
+      a01_8 <= word01;
+      a11_8 <= word11;
+      for (int channel = 0; channel < 3; channel++)
+        fx_8[channel] <= data.border ? 8'd0 : data.fx;
+    end else begin
+      a00_8 <= '0;
+      a10_8 <= '0;
+      a01_8 <= '0;
+      a11_8 <= '0;
+      for (int channel = 0; channel < 3; channel++) fx_8[channel] <= '0;
     end
-    fy_8 <= valid[7] ? fy_7 : '0;
   end
 
   always_ff @(posedge clk_stage[8]) begin
-    for (int channel = 0; channel < 3; channel++) begin
-      top_8[channel] <= top[channel][17:0];
-      corner_sum_8[channel] <= corner_sum_7[channel];
-    end
-    seam_8 <= seam_7;
-    flags_8 <= flags_7;
+    fy_8 <= data.border ? 8'd0 : data.fy;
+    seam_8 <= data.border ? 8'd0 : data.seam;
+    flags_8.first <= data.first;
+    flags_8.tile_end <= data.tile_end;
+    flags_8.frame_end <= data.frame_end;
   end
 
-  // STAGE 9 VERTICAL PRODUCT
-  logic signed [26:0] vertical_product [3];
+  // STAGE 9 HORIZONTAL SUMS, CARRY-SAVE
+  // top = 256*a00 + fx*(a10 - a00) and bottom likewise, below 2^18.
+  pair_t top_pair [3];
+  pair_t bottom_pair [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic signed [18:0] step;
-      logic signed [8:0] weight;
-
-      step = vertical_step_8[channel];
-      weight = $signed({1'b0, fy_8});
-      vertical_product[channel] = weight * step;
+      top_pair[channel] = weigh(fx_8[channel], row_t'(a10_8[channel]), row_t'(a00_8[channel]));
+      bottom_pair[channel] = weigh(fx_8[channel], row_t'(a11_8[channel]), row_t'(a01_8[channel]));
     end
   end
 
-  logic signed [26:0] vertical_product_9 [3];
-  logic [17:0] top_9 [3];
-  logic [11:0] corner_sum_9 [3];
+  logic [17:0] top_sum_9 [3];
+  logic [17:0] top_carry_9 [3];
+  logic [17:0] bottom_sum_9 [3];
+  logic [17:0] bottom_carry_9 [3];
+  logic [10:0] upper_sum_9 [3];         // a00 + a10
+  logic [10:0] lower_sum_9 [3];         // a01 + a11
+  logic [7:0] fy_9;
   logic [7:0] seam_9;
   flags_t flags_9;
 
   always_ff @(posedge clk_stage[9]) begin
     for (int channel = 0; channel < 3; channel++) begin
-      vertical_product_9[channel] <= vertical_product[channel];
-      top_9[channel] <= top_8[channel];
-      corner_sum_9[channel] <= corner_sum_8[channel];
+      top_sum_9[channel] <= top_pair[channel].sum[17:0];
+      top_carry_9[channel] <= top_pair[channel].carry[17:0];
+      bottom_sum_9[channel] <= bottom_pair[channel].sum[17:0];
+      bottom_carry_9[channel] <= bottom_pair[channel].carry[17:0];
+      upper_sum_9[channel] <= 11'(a00_8[channel]) + 11'(a10_8[channel]);
+      lower_sum_9[channel] <= 11'(a01_8[channel]) + 11'(a11_8[channel]);
     end
+    fy_9 <= fy_8;
     seam_9 <= seam_8;
     flags_9 <= flags_8;
   end
 
-  // STAGE 10 BILINEAR VALUE AND DISTANCE TO THE MEAN
-  // The distance is one three-input sum, in parallel with the bilinear value.
-  logic signed [27:0] bilinear [3];
-  logic signed [27:0] mean_step [3];
+  // STAGE 10 HORIZONTAL SUMS, SPLIT AT BIT 9
+  logic [9:0] top_low [3];
+  logic [9:0] bottom_low [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      bilinear[channel] = $signed({2'b00, top_9[channel], 8'h00}) + 28'(vertical_product_9[channel]);
-      mean_step[channel] = $signed({2'b00, corner_sum_9[channel], 14'd0})
-                         - $signed({2'b00, top_9[channel], 8'h00})
-                         - 28'(vertical_product_9[channel]);
+      top_low[channel] = 10'(top_sum_9[channel][8:0]) + 10'(top_carry_9[channel][8:0]);
+      bottom_low[channel] = 10'(bottom_sum_9[channel][8:0]) + 10'(bottom_carry_9[channel][8:0]);
     end
   end
 
-  logic [25:0] bilinear_10 [3];
-  logic signed [26:0] mean_step_10 [3];
+  logic [9:0] top_low_10 [3];           // bit 9 is the carry
+  logic [1:0][8:0] top_high_10 [3];     // by carry in
+  logic [9:0] bottom_low_10 [3];
+  logic [1:0][8:0] bottom_high_10 [3];
+  logic [7:0] fy_10 [3];
+  logic [11:0] corner_sum_10 [3];
   logic [7:0] seam_10;
   flags_t flags_10;
 
   always_ff @(posedge clk_operand_10) begin
     for (int channel = 0; channel < 3; channel++) begin
-      mean_step_10[channel] <= valid[9] ? mean_step[channel][26:0] : '0;
+      if (valid[9]) begin
+        top_low_10[channel] <= top_low[channel];
+        top_high_10[channel][0] <= top_sum_9[channel][17:9] + top_carry_9[channel][17:9];
+        top_high_10[channel][1] <= 9'(add_one_more(13'(top_sum_9[channel][17:9]),
+                                                   13'(top_carry_9[channel][17:9])));
+        bottom_low_10[channel] <= bottom_low[channel];
+        bottom_high_10[channel][0] <= bottom_sum_9[channel][17:9] + bottom_carry_9[channel][17:9];
+        bottom_high_10[channel][1] <= 9'(add_one_more(13'(bottom_sum_9[channel][17:9]),
+                                                      13'(bottom_carry_9[channel][17:9])));
+        fy_10[channel] <= fy_9;
+      end else begin
+        top_low_10[channel] <= '0;
+        top_high_10[channel] <= '0;
+        bottom_low_10[channel] <= '0;
+        bottom_high_10[channel] <= '0;
+        fy_10[channel] <= '0;
+      end
     end
-    seam_10 <= valid[9] ? seam_9 : '0;
   end
 
   always_ff @(posedge clk_stage[10]) begin
-    for (int channel = 0; channel < 3; channel++) begin
-      bilinear_10[channel] <= bilinear[channel][25:0];
-    end
+    for (int channel = 0; channel < 3; channel++)
+      corner_sum_10[channel] <= 12'(upper_sum_9[channel]) + 12'(lower_sum_9[channel]);
+    seam_10 <= seam_9;
     flags_10 <= flags_9;
   end
 
-  // STAGE 11 SEAM PARTIAL PRODUCTS
-  // The distance is split at bit 14, so that each product is a short
-  // multiplier. Stages 12 and 13 add both to the bilinear value.
-  logic [21:0] seam_low [3];
-  logic signed [20:0] seam_high [3];
+  // STAGE 11 BILINEAR VALUE, CARRY-SAVE
+  // bil = 256*top + fy*(bottom - top), below 2^26.
+  pair_t bilinear_pair [3];
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic [13:0] step_low;
-      logic signed [12:0] step_high;
-      logic signed [8:0] weight;
+      logic [17:0] top;
+      logic [17:0] bottom;
 
-      step_low = mean_step_10[channel][13:0];
-      step_high = mean_step_10[channel][26:14];
-      weight = $signed({1'b0, seam_10});
-      seam_low[channel] = step_low * seam_10;
-      seam_high[channel] = step_high * weight;
+      top = {top_high_10[channel][top_low_10[channel][9]], top_low_10[channel][8:0]};
+      bottom = {bottom_high_10[channel][bottom_low_10[channel][9]], bottom_low_10[channel][8:0]};
+      bilinear_pair[channel] = weigh(fy_10[channel], row_t'(bottom), row_t'(top));
     end
   end
 
-  logic [21:0] seam_low_11 [3];
-  logic signed [20:0] seam_high_11 [3];
-  logic [25:0] bilinear_11 [3];
+  logic [25:0] bilinear_sum_11 [3];
+  logic [25:0] bilinear_carry_11 [3];
+  logic [11:0] corner_sum_11 [3];
+  logic [7:0] seam_11;
   flags_t flags_11;
 
   always_ff @(posedge clk_stage[11]) begin
     for (int channel = 0; channel < 3; channel++) begin
-      seam_low_11[channel] <= seam_low[channel];
-      seam_high_11[channel] <= seam_high[channel];
-      bilinear_11[channel] <= bilinear_10[channel];
+      bilinear_sum_11[channel] <= bilinear_pair[channel].sum[25:0];
+      bilinear_carry_11[channel] <= bilinear_pair[channel].carry[25:0];
+      corner_sum_11[channel] <= corner_sum_10[channel];
     end
+    seam_11 <= seam_10;
     flags_11 <= flags_10;
   end
 
-  // STAGE 12 BLEND, LOW PART
-  // Bits 23:0 of the blend and their carry. The ten whole bits are added in
-  // stage 13, so that no stage holds the full carry chain.
-  logic [25:0] blend_low [3];
+  // STAGE 12 BILINEAR VALUE, SPLIT AT BIT 13
+  logic [13:0] bilinear_low [3];
 
   always_comb begin
+    for (int channel = 0; channel < 3; channel++)
+      bilinear_low[channel] = 14'(bilinear_sum_11[channel][12:0])
+                            + 14'(bilinear_carry_11[channel][12:0]);
+  end
+
+  logic [13:0] bilinear_low_12 [3];     // bit 13 is the carry
+  logic [1:0][12:0] bilinear_high_12 [3];
+  logic [11:0] corner_sum_12 [3];
+  logic [7:0] seam_12 [3];
+  flags_t flags_12;
+
+  always_ff @(posedge clk_operand_12) begin
     for (int channel = 0; channel < 3; channel++) begin
-      blend_low[channel] = 26'({bilinear_11[channel][15:0], 8'h00})
-                         + 26'({seam_high_11[channel][9:0], 14'd0})
-                         + 26'(seam_low_11[channel]);
+      if (valid[11]) begin
+        bilinear_low_12[channel] <= bilinear_low[channel];
+        bilinear_high_12[channel][0] <= bilinear_sum_11[channel][25:13]
+                                      + bilinear_carry_11[channel][25:13];
+        bilinear_high_12[channel][1] <= 13'(add_one_more(bilinear_sum_11[channel][25:13],
+                                                         bilinear_carry_11[channel][25:13]));
+        corner_sum_12[channel] <= corner_sum_11[channel];
+        seam_12[channel] <= seam_11;
+      end else begin
+        bilinear_low_12[channel] <= '0;
+        bilinear_high_12[channel] <= '0;
+        corner_sum_12[channel] <= '0;
+        seam_12[channel] <= '0;
+      end
     end
   end
 
-  logic [23:0] rest_12 [3];
-  logic [1:0] carry_12 [3];
-  logic [9:0] bilinear_high_12 [3];
-  logic [9:0] seam_high_12 [3];
-  flags_t flags_12;
-
   always_ff @(posedge clk_stage[12]) begin
-    for (int channel = 0; channel < 3; channel++) begin
-      rest_12[channel] <= blend_low[channel][23:0];
-      carry_12[channel] <= blend_low[channel][25:24];
-      bilinear_high_12[channel] <= bilinear_11[channel][25:16];
-      seam_high_12[channel] <= seam_high_11[channel][19:10];
-    end
     flags_12 <= flags_11;
   end
 
-  // STAGE 13 ROUND AND CLAMP
-  // Round to nearest at 2^-24 with ties to even, then clamp to 1023.
+  // STAGE 13 SEAM BLEND, CARRY-SAVE
+  // blend = 256*bil + s*(mean - bil) with mean = 16384*(a00 + a10 + a01 + a11),
+  // below 1023 * 2^24.
+  pair_t blend_pair [3];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      logic [25:0] bilinear;
+
+      bilinear = {bilinear_high_12[channel][bilinear_low_12[channel][13]],
+                  bilinear_low_12[channel][12:0]};
+      blend_pair[channel] = weigh(seam_12[channel], row_t'({corner_sum_12[channel], 14'd0}),
+                                  row_t'(bilinear));
+    end
+  end
+
+  logic [33:0] blend_sum_13 [3];
+  logic [33:0] blend_carry_13 [3];
+  flags_t flags_13;
+
+  always_ff @(posedge clk_stage[13]) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      blend_sum_13[channel] <= blend_pair[channel].sum;
+      blend_carry_13[channel] <= blend_pair[channel].carry;
+    end
+    flags_13 <= flags_12;
+  end
+
+  // STAGE 14 BLEND, SPLIT AT BITS 12 AND 24
+  // Bits 11:0 give their carry and whether they are zero, and bits 23:12 are
+  // added both without and with that carry. The whole part, bits 33:24, is
+  // offered with each increment that the carry from bit 23 and the rounding
+  // can make, clamped to 1023.
+  logic [12:0] blend_low [3];
+  logic [1:0][12:0] middle [3];
+  logic [3:0][9:0] candidates [3];
+
+  always_comb begin
+    for (int channel = 0; channel < 3; channel++) begin
+      logic [11:0] middle_sum;
+      logic [11:0] middle_carry;
+      logic [9:0] whole;
+
+      blend_low[channel] = 13'(blend_sum_13[channel][11:0]) + 13'(blend_carry_13[channel][11:0]);
+
+      middle_sum = blend_sum_13[channel][23:12];
+      middle_carry = blend_carry_13[channel][23:12];
+      middle[channel][0] = 13'(middle_sum) + 13'(middle_carry);
+      middle[channel][1] = 13'(add_one_more(13'(middle_sum), 13'(middle_carry)));
+
+      whole = blend_sum_13[channel][33:24] + blend_carry_13[channel][33:24];
+      candidates[channel][0] = whole;
+      candidates[channel][1] = whole == 10'h3ff ? 10'h3ff : whole + 10'd1;
+      candidates[channel][2] = whole + 10'd1;
+      candidates[channel][3] = whole == 10'h3fe ? 10'h3ff : whole + 10'd2;
+    end
+  end
+
+  logic carry_14 [3];
+  logic low_zero_14 [3];
+  logic [1:0][12:0] middle_14 [3];      // by carry in
+  logic [3:0][9:0] candidates_14 [3];
+  flags_t flags_14;
+
+  always_ff @(posedge clk_stage[14]) begin
+    for (int channel = 0; channel < 3; channel++) begin
+      carry_14[channel] <= blend_low[channel][12];
+      low_zero_14[channel] <= blend_low[channel][11:0] == '0;
+      middle_14[channel] <= middle[channel];
+      candidates_14[channel] <= candidates[channel];
+    end
+    flags_14 <= flags_13;
+  end
+
+  // STAGE 15 ROUND AND CLAMP
+  // Round to nearest at 2^-24 with ties to even.
   logic [29:0] rounded;
 
   always_comb begin
     for (int channel = 0; channel < 3; channel++) begin
-      logic [9:0] whole;
-      logic [23:0] rest;
+      logic [12:0] middle;
+      logic carry;
+      logic sticky;
       logic round_up;
-      logic [10:0] sum;
 
-      whole = bilinear_high_12[channel] + seam_high_12[channel] + 10'(carry_12[channel]);
-      rest = rest_12[channel];
-      round_up = rest > 24'h800000 || (rest == 24'h800000 && whole[0]);
-      sum = {1'b0, whole} + 11'(round_up);
-      rounded[10 * channel +: 10] = sum[10] ? 10'h3ff : sum[9:0];
+      middle = middle_14[channel][carry_14[channel]];
+      carry = middle[12];
+      sticky = !low_zero_14[channel] || middle[10:0] != '0;
+      round_up = middle[11] && (sticky || (candidates_14[channel][0][0] ^ carry));
+      rounded[10 * channel +: 10] = candidates_14[channel][{carry, round_up}];
     end
   end
 
-  always_ff @(posedge clk_stage[13]) begin
+  always_ff @(posedge clk_stage[15]) begin
     pixel <= rounded;
   end
 
   // The flags reach the pixel port, so they are known from reset on.
-  always_ff @(posedge clk_stage[13]) begin
+  always_ff @(posedge clk_stage[15]) begin
     if (!rst_n) begin
       pixel_first <= 1'b0;
       pixel_tile_end <= 1'b0;
       pixel_frame_end <= 1'b0;
     end else begin
-      pixel_first <= flags_12.first;
-      pixel_tile_end <= flags_12.tile_end;
-      pixel_frame_end <= flags_12.frame_end;
+      pixel_first <= flags_14.first;
+      pixel_tile_end <= flags_14.tile_end;
+      pixel_frame_end <= flags_14.frame_end;
     end
   end
 
-  assign pixel_valid = valid[13];
+  assign pixel_valid = valid[15];
 
 endmodule

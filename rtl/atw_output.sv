@@ -44,8 +44,6 @@ module atw_output
   // a waiting entry.
   entry_t slot [16];
   logic [3:0] write_index;
-  logic [4:0] read_sequence;            // entries loaded into the output register
-  logic [4:0] issued;                   // pixels issued at stage 4
 
   for (genvar index = 0; index < 16; index++) begin : g_slot
     logic write;
@@ -68,42 +66,43 @@ module atw_output
     assign slot[index] = stored;
   end
 
-  // COUNTERS
-  logic count_enable;
-  logic clk_count;
+  logic clk_write;
 
-  assign count_enable = pixel_valid || issue;
-
-  atw_clock_gate u_gate_count (
+  atw_clock_gate u_gate_write (
     .clk        (clk),
-    .enable     (count_enable | !rst_n),
+    .enable     (pixel_valid | !rst_n),
     .test_enable(scan_en),
-    .gated_clk  (clk_count)
+    .gated_clk  (clk_write)
   );
 
-  always_ff @(posedge clk_count) begin
-    if (!rst_n) begin
-      write_index <= '0;
-      issued <= '0;
-    end else begin
-      if (pixel_valid) write_index <= write_index + 4'd1;
-      if (issue) issued <= issued + 5'd1;
-    end
+  always_ff @(posedge clk_write) begin
+    if (!rst_n) write_index <= '0;
+    else write_index <= write_index + 4'd1;
   end
 
   // OUTPUT REGISTER
   // pix_ready only selects between load and hold here. The register keeps a
   // plain enable rather than a clock gate, so that the port flops sit on the
-  // ungated clock tree.
-  logic waiting;
-  logic load;
-  entry_t candidate;
-  logic candidate_valid;
-  logic head_frame_end;
-  logic frame_end_accepted;
+  // ungated clock tree. The head slot is a one-hot select and waiting is a
+  // flop of its own, because both fan out to every bit of the slot multiplexer.
+  // Their next values are formed for load and for hold.
+  logic [15:0] read_select;             // one-hot head slot
+  logic [3:0]  queued;                  // pixels written and not yet loaded
+  logic        waiting;                 // queued is not zero
+  logic        load;
+  entry_t      head;
+  entry_t      candidate;
+  logic        candidate_valid;
+  logic        head_frame_end;
+  logic        frame_end_accepted;
 
-  assign waiting = read_sequence[3:0] != write_index;
-  assign candidate = waiting ? slot[read_sequence[3:0]] : incoming;
+  always_comb begin
+    head = '0;
+    for (int index = 0; index < 16; index++)
+      head = head | (read_select[index] ? slot[index] : '0);
+  end
+
+  assign candidate = waiting ? head : incoming;
   assign candidate_valid = waiting || pixel_valid;
   assign load = !pix_valid || pix_ready;
 
@@ -113,7 +112,9 @@ module atw_output
       pix_sof <= 1'b0;
       pix_eot <= 1'b0;
       head_frame_end <= 1'b0;
-      read_sequence <= '0;
+      read_select <= 16'd1;
+      queued <= '0;
+      waiting <= 1'b0;
       frame_end_accepted <= 1'b0;
     end else if (load) begin
       pix_valid <= candidate_valid;
@@ -121,8 +122,14 @@ module atw_output
       pix_sof <= candidate.first;
       pix_eot <= candidate.tile_end;
       head_frame_end <= candidate.frame_end;
-      read_sequence <= read_sequence + 5'(candidate_valid);
+      if (candidate_valid)
+        read_select <= {read_select[14:0], read_select[15]};
+      queued <= waiting ? queued - 4'(!pixel_valid) : '0;
+      waiting <= waiting && (pixel_valid || queued != 4'd1);
       frame_end_accepted <= pix_valid && head_frame_end;
+    end else begin
+      queued <= queued + 4'(pixel_valid);
+      waiting <= waiting || pixel_valid;
     end
   end
 
@@ -133,21 +140,29 @@ module atw_output
   assign frame_done = frame_end_accepted;
 
   // CREDIT
-  // The accepted count is taken from the output register as it stands, before
-  // this cycle's handshake. The credit is therefore one acceptance behind,
-  // which is safe and leaves pix_ready out of the counter. The issue arrives
-  // late in the cycle, so both outcomes are compared ahead of it.
-  logic [4:0] accepted;
+  // outstanding counts the pixels issued and not yet accepted at the port. The
+  // credit is formed from it before this cycle's handshake, so it is one
+  // acceptance behind, which is safe. The issue arrives late in the cycle, so
+  // both outcomes are compared ahead of it.
   logic [4:0] outstanding;
+  logic       handshake;
 
-  assign accepted = read_sequence - 5'(pix_valid);
-  assign outstanding = issued - accepted;
+  assign handshake = pix_valid && pix_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) credit <= 1'b0;
-    else credit <= issue ? outstanding < 5'd15 : outstanding < 5'd16;
+    if (!rst_n) begin
+      outstanding <= '0;
+      credit <= 1'b0;
+    end else begin
+      outstanding <= outstanding + 5'(issue) - 5'(handshake);
+      credit <= issue ? outstanding < 5'd15 : outstanding < 5'd16;
+    end
   end
 
-  assign empty = issued == accepted;
+  assign empty = outstanding == '0;
+
+  // CHECKS
+  buffer_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    $onehot(read_select) && outstanding <= 5'd16 && waiting == (queued != '0));
 
 endmodule
