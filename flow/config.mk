@@ -80,7 +80,10 @@ export MAX_ROUTING_LAYER = M7
 # The tree is LVT, on BUFx12f, with the root gates and the macro clock pins set
 # by our own hooks. Timing repair runs in cts_post.tcl once the SDC has been read
 # again against the built tree, because the port delays count from its mean arrival.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The clock gates below the root gates are clustered four to a buffer within
+# 20 um, which took the clk spread from 217 to 157 ps on run r4 (runs/cts-1.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+	-macro_clustering_size 4 -macro_clustering_max_diameter 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -69,6 +69,59 @@ placement parasitics and the clock wires on M5, the 22,150 ``clk`` registers see
   18,931 hold buffers come from these, and they cost the functional paths the setup
   slack lost between placement and this point.
 
+The tree builder's clustering of the clock gates decides most of that depth. The same
+placed database, built again with other clustering of the gates and of the registers,
+gave these ``clk`` insertion delays (SS, placement parasitics, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree builder options added
+     - min
+     - 1st percentile
+     - median
+     - 99th percentile
+     - max
+   * - none (run r4)
+     - 580
+     - 588
+     - 650
+     - 776
+     - 797
+   * - gates clustered 8 within 40 um
+     - 444
+     - 463
+     - 521
+     - 606
+     - 693
+   * - gates clustered 4 within 20 um
+     - 494
+     - 500
+     - 553
+     - 607
+     - 651
+   * - gates clustered 2 within 10 um
+     - 507
+     - 512
+     - 565
+     - 636
+     - 712
+   * - gates 4 within 20 um, buffers every 60 um
+     - 501
+     - 519
+     - 581
+     - 708
+     - 726
+   * - no insertion delay
+     - 211
+     - 344
+     - 540
+     - 617
+     - 634
+
+Moving the root gates to the clock port changed nothing measurable. The flow now
+clusters the gates four within 20 um; the spread is still about twice the target.
+
 Within one unit of one lane the registers spread over 30 to 120 ps (the filter 652 to
 694 ps, the fill buffer 596 to 667 ps, the window 581 to 698 ps). The next tree is our own
 trunk to the local gates (``clock_tree_synthesis -clk_nets`` below it), with the depth
