@@ -119,7 +119,9 @@ gave these ``clk`` insertion delays (SS, placement parasitics, in ps):
      - 617
      - 634
 
-Moving the root gates to the clock port changed nothing measurable. The flow now
+Leaving the root gates where placement put them (about 80 um west of the clock port
+and up to 118 um north of it) gave the same figures to 0.1 ps, which suggests that the
+move in ``cts_pre.tcl`` does not reach the tree; that was not examined further. The flow now
 clusters the gates four within 20 um; the spread is still about twice the target.
 
 Within one unit of one lane the registers spread over 30 to 120 ps (the filter 652 to
