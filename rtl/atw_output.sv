@@ -1,4 +1,4 @@
-// Pixel stage 15: output buffer with its credit counter and the output register.
+// Pixel stage 16: output buffer with its credit counter and the output register.
 module atw_output
   import atw_pkg::*;
 (

@@ -83,7 +83,7 @@ package atw_pkg;
     vertex_t corner11;
   } tile_t;
 
-  // PIXEL AT THE HIT CHECK (STAGE 3)
+  // PIXEL AT THE HIT CHECK (STAGE 4)
   typedef struct packed {
     logic border;
     logic parity;
@@ -105,7 +105,7 @@ package atw_pkg;
     logic [29:0] border_colour;
   } quad_request_t;
 
-  // PIXEL AFTER THE SRAM READ (STAGE 6)
+  // PIXEL AFTER THE SRAM READ (STAGE 7)
   typedef struct packed {
     logic border;
     logic first;

@@ -155,7 +155,7 @@ module atw_window
       own_empty <= {~|slot_own1, ~|slot_own0};
   end
 
-  // REQUEST REGISTER (STAGE 4)
+  // REQUEST REGISTER (STAGE 5)
   // The pixel waits here until both windows hit and the output has credit.
   // The bank selection is made from the incoming request, so that issue
   // loads the bank registers through one multiplexer.
@@ -215,7 +215,7 @@ module atw_window
   // miss before the pixel passes: the slots of its own tile are neither
   // reassigned nor released ahead of it, and a fill sets valid only once
   // the macro has the word.
-  // The row and pair masks are decoded in stage 2, which keeps the request
+  // The row and pair masks are decoded in stage 3, which keeps the request
   // bits off a deep, wide multiplexer: a hit needs every pair of the mask
   // usable in every row of the mask. Parity selects per row, not per slot,
   // to keep its fanout low.
@@ -484,7 +484,7 @@ module atw_window
   end
 
   // ROW RELEASE
-  // The owner bits clear at the edge that brings the pixel into stage 6,
+  // The owner bits clear at the edge that brings the pixel into stage 7,
   // one edge after its last SRAM read.
   logic [ROWS-1:0]   release_span_rows;
   logic [2*ROWS-1:0] release_rotated;
@@ -500,7 +500,7 @@ module atw_window
   assign release_all = read_stage.release_all;
   assign release_parity = read_stage.release_parity;
 
-  // STAGE 6
+  // STAGE 7
   atw_clock_gate u_gate_data_stage (
     .clk         (clk),
     .enable      (read_valid),

@@ -330,8 +330,8 @@ module bulbul_atw
 
   // LOCKSTEP HANDSHAKES
   // Both interpolators take a tile only when both setups offer one. A pixel
-  // leaves the windows' request registers (stage 4) only when both windows hit
-  // and the output has credit, and stage 3 moves on when those registers can
+  // leaves the windows' request registers (stage 5) only when both windows hit
+  // and the output has credit, and stage 4 moves on when those registers can
   // take it. The registers move in lockstep, so lane 0 stands for both.
   assign tile_valid = &setup_tile_valid;
   assign setup_tile_ready = interp_tile_ready & {LANES{tile_valid}};
