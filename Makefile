@@ -62,7 +62,8 @@ clean-flow:
 
 # OWN CHECKS
 include scripts/sim.mk
-OWN_CHECKS = scan-flush reset-xcheck pixel-path check-floorplan
+include scripts/physical.mk
+OWN_CHECKS = scan-flush reset-xcheck pixel-path check-routed skew design-figures power
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS in its own variant, the sign-off command

@@ -23,8 +23,8 @@ proc need {name} {
 set db_file [need CHECK_DB]
 set sdc_file [need CHECK_SDC]
 set stage [need CHECK_STAGE]
-if {$stage ni {global detail}} {
-  puts "FAIL: CHECK_STAGE must be global or detail, not $stage"
+if {$stage ni {global detail routed}} {
+  puts "FAIL: CHECK_STAGE must be global, detail or routed, not $stage"
   exit 1
 }
 foreach file [list $db_file $sdc_file] {
@@ -238,7 +238,7 @@ foreach row [$block getRows] {
   set macro [near_macro [$row getBBox]]
   if {$macro ne ""} { fail "row [$row getName] reaches into the halo of $macro" }
 }
-if {$stage eq "detail"} {
+if {$stage ne "global"} {
   set crowded 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
@@ -327,6 +327,77 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net {*}$grid_only} error]} {
     fail "check_power_grid $net: $error"
   }
+}
+
+# ROUTING LAYERS
+# Signal wires run on M2 to M7 only. A via from M1 reaches the cell pins and is
+# the one shape allowed below M2.
+if {$stage eq "routed"} {
+  set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+  set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set outside {}
+  set unrouted 0
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+        if {$unrouted <= 5} { fail "net [$net getName] has no route" }
+      }
+      continue
+    }
+    incr routed
+    $walker begin $wire
+    while {[$walker getNextPath $path]} {
+      while {[$walker getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set bottom [[$via getBottomLayer] getRoutingLevel]
+          set top [[$via getTopLayer] getRoutingLevel]
+          set layer [$via getName]
+          set bad [expr {$top > $highest || $bottom < $lowest - 1}]
+        } else {
+          set level [[$shape getTechLayer] getRoutingLevel]
+          set layer [[$shape getTechLayer] getName]
+          set bad [expr {$level < $lowest || $level > $highest}]
+        }
+        if {$bad} { dict lappend outside $layer [$net getName] }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          set layer [$via getName]
+          set bad [expr {[[$via getTopLayer] getRoutingLevel] > $highest ||
+                         [[$via getBottomLayer] getRoutingLevel] < $lowest - 1}]
+        } else {
+          set level [[$box getTechLayer] getRoutingLevel]
+          set layer [[$box getTechLayer] getName]
+          set bad [expr {$level < $lowest || $level > $highest}]
+        }
+        if {$bad} { dict lappend outside "$layer (special wire)" [$net getName] }
+      }
+    }
+  }
+  if {$unrouted > 5} { fail "[expr {$unrouted - 5}] more nets have no route" }
+  if {!$routed} { fail "no signal net is routed" }
+  dict for {layer nets} $outside {
+    set nets [lsort -unique $nets]
+    fail "[llength $nets] signal nets use $layer, outside $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), such as [lrange $nets 0 2]"
+  }
+  puts "routing: $routed signal nets routed, [dict size $outside] layers or vias outside $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
 }
 
 # SCAN
