@@ -341,6 +341,19 @@ only a quarter of a beat per cycle. Reads win over fill writes on a bank.
 ``axi_rready`` is low while either eye has fewer than three free entries. A beat with an
 error response is written like any other and sets the sticky ``AXI_ERROR`` status bit.
 
+Each bank is offered the oldest beat for it through a registered one-hot select, so the
+entry multiplexer into the four bank registers starts from a flop. The select for the
+next cycle is formed for both outcomes of the bank's accept, which arrives late with the
+issue: the same entry when the bank is read, otherwise the oldest other entry of the
+bank, or a beat being inserted when the bank has nothing older. A beat is therefore
+offered in the cycle after it enters the buffer and leaves at the edge that loads its
+bank register.
+
+A burst is recorded in its eye's FIFO one cycle after it enters the AR register, from a
+copy of its row slot, first pair and length kept beside the AR register. Until then it
+counts against the depth of 16. Its first beat cannot arrive before the AR handshake,
+which is at that edge at the earliest. The head of each FIFO is a one-hot select.
+
 At each frame start, after the drain, every valid, pending and owner bit is cleared, so
 that no window data from an earlier frame can hit.
 
@@ -353,34 +366,43 @@ Pixel path
    * - stage
      - work
    * - 1
-     - interpolator step
+     - interpolator step, low 16 bits of each sum
    * - 2
-     - level mapping into the packed buffer
+     - interpolator step, high 17 bits of each sum
    * - 3
-     - window slot and bank select, hit lookup into a register
+     - level mapping into the packed buffer
    * - 4
-     - hit wait and issue
+     - window slot and bank select, hit lookup into a register
    * - 5
-     - address register at the macros
+     - hit wait and issue
    * - 6
-     - SRAM read, data registered beside the macro
+     - address register at the macros
    * - 7
+     - SRAM read, data registered beside the macro
+   * - 8
      - quad select and unpack
-   * - 8 to 9
+   * - 9 to 10
      - horizontal interpolation
-   * - 10 to 11
+   * - 11 to 12
      - vertical interpolation
-   * - 12 to 13
+   * - 13 to 14
      - seam blend
-   * - 14
-     - rounding and clamp
    * - 15
+     - rounding and clamp
+   * - 16
      - output register
 
-The budget is 18 cycles on a window hit and the pipeline uses 15. A miss in either lane
-holds stages 1 to 4 of both lanes, and later stages drain.
+The budget is 18 cycles on a window hit and the pipeline uses 16. A miss in either lane
+holds stages 1 to 5 of both lanes, and later stages drain.
 
-Stages 5 to 15 never stall, so the SRAM read needs no hold register. Instead the hit
+A 33-bit sum of the interpolator does not fit one cycle at SS, so stage 1 adds its low
+half and registers the carry, and stage 2 adds the high half one pixel later. Each of
+the filter's weighted sums (``top``, ``bot``, ``bil``, ``blend``) is reduced to a
+carry-save pair in one stage and added in the next. An add too long for one stage is
+split at a register: the low bits with their carry, the high bits both with and without
+a carry in, and the following stage picks one.
+
+Stages 6 to 16 never stall, so the SRAM read needs no hold register. Instead the hit
 check issues a pixel only against a credit of the output buffer: the buffer has 16
 entries, and a pixel is issued only while fewer than 16 pixels are issued and not yet
 accepted at the port. The head of the buffer is the output register, and ``pix_ready``
@@ -399,8 +421,8 @@ no cycle. It starts a tile row only when both its vertex rows are complete. Read
 over writes on the port.
 
 The grid unit computes rows 0 and 1 at the frame start, then row t+2 during tile row t.
-One row needs 81 x 2 eyes x 2 divides of about 16 cycles, 5,200 cycles, against 81,920
-available.
+One row needs 81 x 2 eyes x about 40 cycles a vertex, 28 of them in the divider, about
+6,500 cycles against 81,920 available.
 
 Pose input
 ----------
@@ -524,7 +546,7 @@ The modules and their files are:
    * - ``atw_tile_setup``
      - corner reads, tile decision and descriptor, one per lane
    * - ``atw_interp``
-     - pixel stages 1 to 3, one per lane
+     - pixel stages 1 to 4, one per lane
    * - ``atw_window``
      - slot state, hit check, row release, bank address registers and read data, one per
        eye
@@ -535,9 +557,9 @@ The modules and their files are:
    * - ``atw_fill_buffer``
      - six-entry fill buffer with out-of-order drain, one per eye
    * - ``atw_filter``
-     - pixel stages 7 to 14, one per lane
+     - pixel stages 8 to 15, one per lane
    * - ``atw_output``
-     - stage 15, the output buffer and its credit
+     - stage 16, the output buffer and its credit
    * - ``atw_clock_gate``, ``atw_sync``, ``atw_reset_sync``
      - wrappers of the kit's ICG and of two-flop synchronizers
    * - ``atw_sram_256x128``, ``atw_sram_256x64``
@@ -578,7 +600,7 @@ synthesized area, so the figures below are estimates.
      - 22,640
 
 Flops dominate the cell area. The main groups are the window slot state (2 x 512
-slots x 5 bits, 5,120 flops), the pixel pipelines of both lanes (about 6,500 including
+slots x 5 bits, 5,120 flops), the pixel pipelines of both lanes (about 7,500 including
 the bank registers and the read data beside the macros), the held and shadow
 configuration (about 2,000), the grid unit (about 2,300), the fill buffers (1,670) and
 the output buffer (about 1,000).
@@ -703,10 +725,13 @@ The two ready inputs of outgoing streams are the only combinational paths throug
 port:
 
 * ``pix_ready`` drives the hold enable of the output register (60 data bits,
-  ``pix_sof``, ``pix_eot`` and the valid bit) and the credit count. A buffer tree of
-  three levels, the mux and the setup take about 150 ps of the 585 ps.
-* ``axi_arready`` drives the hold enable of the 59-bit AR register, the round-robin
-  pointer and the push of both outstanding FIFOs, about 170 ps of the 445 ps.
+  ``pix_sof``, ``pix_eot`` and the valid bit), of the buffer's one-hot read select and
+  waiting count, and the count of pixels not yet accepted. A buffer tree of three
+  levels, the mux and the setup take about 150 ps of the 585 ps.
+* ``axi_arready`` drives the clock gate of the AR register, which also holds the
+  burst's FIFO record, the hold of ``axi_arvalid``, the flag that writes the record one
+  cycle later, and the pop of both predictors' burst queues. The outstanding counters
+  and the FIFO write enables start from that flag.
 
 Both margins allow the registers concerned to sit a little away from their pins. With
 a minimum external delay of 0, a port register whose clock arrives later than the mean
@@ -855,7 +880,7 @@ Clock tree
 
 ``clk`` enters at the middle of the south edge. The four root gates (grid, lane 0,
 lane 1 and fill) sit at the top of the tree, so that a closed gate stops its whole
-subtree. Their subtrees are about 2,300 flops for the grid unit, 2,800 for each lane,
+subtree. Their subtrees are about 2,300 flops for the grid unit, 3,300 for each lane,
 and 9,900 flops and the eight window macros for the fill path. The frame controller,
 pose input, configuration shadow, output buffer, AR side of the AXI master and vertex
 stores stay on the ungated branch, each behind its own local gates.

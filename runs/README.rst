@@ -60,6 +60,16 @@ global routing's. No run has reached detailed routing, so no DRC count exists.
      - not run
      - 33,943 (57%)
      - cts-1.rst
+   * - r5
+     - d9b8aa2
+     - detailed placement
+     - -161
+     - -262
+     - not run
+     - not run
+     - not run
+     - 33,056 (55%)
+     - place-4.rst
    * - ci
      - ebf9f16
      - global placement
