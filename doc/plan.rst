@@ -102,10 +102,11 @@ The pose word carries a unit quaternion (w, x, y, z), each Q1.15. The nine produ
      - ``(2*(p_yz - p_wx)) >>> 15``, ``(2*(p_yz + p_wx)) >>> 15``
 
 Each entry keeps the low 18 bits (Q2.15), one integer bit more than Q1.15 because an
-entry can equal 1.0. A unit quaternion never wraps. One multiplier forms the nine
-products in sequence. Only bits 32 to 15 of each matrix sum reach an entry, so any intermediate
-width of at least 33 bits gives the same entries. M is exact in 30 bits, and C, A and B
-are exact before the 40-bit wrap.
+entry can equal 1.0. A unit quaternion never wraps. One multiply-accumulate unit forms
+each entry from its two products in a carry-save accumulator, 18 products in sequence,
+and the same unit forms M and C below. Only bits 32 to 15 of each matrix sum reach an
+entry, so any intermediate width of at least 33 bits gives the same entries. M is exact
+in 30 bits, and C, A and B are exact before the 40-bit wrap.
 
 Ray vectors
 ~~~~~~~~~~~
@@ -143,9 +144,11 @@ divider reference, section 3.1.3). It normalizes Z by its leading zeros into
 d in [1/2, 1), shifts the dividend alike, and runs 11 digit steps
 ``w[j+1] = 4*w[j] - q[j+1]*d`` on a non-redundant partial remainder. The quotient digit
 comes from a selection table indexed by the four most significant bits of d (b = 8 to
-15) and the six most significant bits of 4*w (P, in units of 1/8, -32 to 31). A final
-step subtracts one from the quotient when the last remainder is negative, so the result
-is the exact floor.
+15) and the six most significant bits of 4*w (P, in units of 1/8, -32 to 31). The digits
+are converted on the fly into the quotient and the quotient less one, and the second is
+taken when the last remainder is negative, so the result is the exact floor. A step takes
+two cycles, and the steps of qx and qy alternate on the same divisor, so both quotients
+of a vertex are ready 28 cycles after the start.
 
 The table in the reference prints q = -1 for b = 11, P from 2 to 8, where the digit must
 be +1. We therefore use our own table, computed from the containment condition: digit k
@@ -308,8 +311,9 @@ Predictor
 ~~~~~~~~~
 
 The predictor takes the next tile's descriptor as soon as the tile setup has it, and
-once its parity's owner bits are all clear. It then steps through the footprint one row
-a cycle. For each word pair of the row, at slot s:
+once its parity's owner bits are all clear. It first forms the address of the first row,
+which takes 34 cycles, and then steps through the footprint one row a cycle. For each
+word pair of the row, at slot s:
 
 1. If the other live tile owns s and the pair lies in that tile's footprint at the same
    level, the content is shared: set the new tile's owner bit.

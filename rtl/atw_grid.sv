@@ -19,20 +19,22 @@ module atw_grid
 
   typedef enum logic [4:0] {
     IDLE,
-    QUATERNION,
-    QUATERNION_WAIT,
+    ENTRY,
+    ENTRY_SECOND,
+    ENTRY_WAIT,
     FOCAL,
     FOCAL_WAIT,
     RAY,
     RAY_WAIT,
     RAY_STORE,
     DEPTH,
-    START_X,
-    WAIT_X,
-    START_Y,
-    WAIT_Y,
+    START,
+    DIVIDE,
+    COORDINATE_LOW,
     COORDINATE,
-    CLASSIFY,
+    DISTANCE_LOW,
+    DISTANCE,
+    CLIP,
     NEAREST,
     SEAM,
     WRITE,
@@ -41,7 +43,7 @@ module atw_grid
 
   state_t     state;
   state_t     state_next;
-  logic [3:0] index;                // quaternion product, or matrix column j
+  logic [3:0] index;                // matrix entry, or matrix column j
   logic [1:0] matrix_row;           // k
   logic       eye;
   logic [6:0] column;               // vertex i
@@ -49,7 +51,7 @@ module atw_grid
   logic       row_end;
   logic       grid_end;
 
-  logic       product_valid;
+  logic       result_valid;
   logic       depth_ok;
   logic       divide_done;
   logic       write_taken;
@@ -63,33 +65,38 @@ module atw_grid
     state_next = state;
     unique case (state)
       IDLE: ;
-      QUATERNION:
-        state_next = QUATERNION_WAIT;
-      QUATERNION_WAIT:
-        if (product_valid) state_next = index == 4'd8 ? FOCAL : QUATERNION;
+      ENTRY:
+        if (term_ready) state_next = ENTRY_SECOND;
+      ENTRY_SECOND:
+        if (term_ready) state_next = ENTRY_WAIT;
+      ENTRY_WAIT:
+        if (result_valid) state_next = index == 4'd8 ? FOCAL : ENTRY;
       FOCAL:
-        state_next = matrix_row == 2'd2 ? RAY : FOCAL_WAIT;
+        if (matrix_row == 2'd2) state_next = RAY;
+        else if (term_ready) state_next = FOCAL_WAIT;
       FOCAL_WAIT:
-        if (product_valid) state_next = index == 4'd2 ? RAY : FOCAL;
+        if (result_valid) state_next = index == 4'd2 ? RAY : FOCAL;
       RAY:
-        state_next = RAY_WAIT;
+        if (term_ready && index == 4'd2) state_next = RAY_WAIT;
       RAY_WAIT:
-        if (product_valid) state_next = index == 4'd2 ? RAY_STORE : RAY;
+        if (result_valid) state_next = RAY_STORE;
       RAY_STORE:
         state_next = matrix_row == 2'd2 && eye ? DEPTH : FOCAL;
       DEPTH:
-        state_next = START_X;
-      START_X:
-        state_next = depth_ok ? WAIT_X : COORDINATE;
-      WAIT_X:
-        if (divide_done) state_next = START_Y;
-      START_Y:
-        state_next = WAIT_Y;
-      WAIT_Y:
-        if (divide_done) state_next = COORDINATE;
+        state_next = START;
+      START:
+        state_next = depth_ok ? DIVIDE : COORDINATE_LOW;
+      DIVIDE:
+        if (divide_done) state_next = COORDINATE_LOW;
+      COORDINATE_LOW:
+        state_next = COORDINATE;
       COORDINATE:
-        state_next = CLASSIFY;
-      CLASSIFY:
+        state_next = DISTANCE_LOW;
+      DISTANCE_LOW:
+        state_next = DISTANCE;
+      DISTANCE:
+        state_next = CLIP;
+      CLIP:
         state_next = NEAREST;
       NEAREST:
         state_next = SEAM;
@@ -102,7 +109,7 @@ module atw_grid
       default:
         state_next = IDLE;
     endcase
-    if (frame_start) state_next = QUATERNION;
+    if (frame_start) state_next = ENTRY;
   end
 
   always_ff @(posedge clk) begin
@@ -111,15 +118,15 @@ module atw_grid
   end
 
   // SEQUENCE COUNTERS
-  // The setup walks eye, matrix row k and column j. The vertex loop walks row
-  // j, column i and eye, and reuses the eye bit.
+  // The setup walks the matrix entries, then eye, matrix row k and column j.
+  // The vertex loop walks row j, column i and eye, and reuses the eye bit.
   logic counter_enable;
   logic clk_counter;
 
   assign counter_enable = frame_start
-                       || (product_valid && state inside {QUATERNION_WAIT, FOCAL_WAIT, RAY_WAIT})
-                       || state == RAY_STORE
-                       || state == STEP;
+                       || (result_valid && state inside {ENTRY_WAIT, FOCAL_WAIT})
+                       || (state == RAY && term_ready)
+                       || state inside {RAY_STORE, STEP};
 
   atw_clock_gate u_gate_counter (
     .clk        (clk),
@@ -137,9 +144,9 @@ module atw_grid
       row <= '0;
     end else begin
       unique case (state)
-        QUATERNION_WAIT:
+        ENTRY_WAIT:
           index <= index == 4'd8 ? 4'd0 : index + 4'd1;
-        FOCAL_WAIT, RAY_WAIT:
+        FOCAL_WAIT, RAY:
           index <= index == 4'd2 ? 4'd0 : index + 4'd1;
         RAY_STORE: begin
           matrix_row <= matrix_row == 2'd2 ? 2'd0 : matrix_row + 2'd1;
@@ -182,251 +189,265 @@ module atw_grid
   assign y = pose[47:32];
   assign z = pose[63:48];
 
-  // MULTIPLIER OPERANDS
-  // Products come in the order xx, yy, zz, xy, wz, xz, wy, yz, wx, so that every
-  // matrix entry can be formed when the last of its products arrives.
+  // MATRIX TERMS
+  // Each entry is one multiply-accumulate pass over two products. The
+  // diagonal starts from 2^29 and subtracts both squares, because
+  // (ONE - 2 * sum) >>> 15 is (2^29 - sum) >>> 14. Entries keep bits 31:14
+  // of the sum, which is the 18-bit wrap of the shifted value.
   logic signed [17:0] matrix [3][3];          // Q2.15
   logic signed [29:0] folded [3];             // M, units 2^-15
-  logic signed [17:0] corner_ray [3];         // c, U12.4 with sign
+  logic signed [17:0] corner_ray [3];         // |c|, U12.4
   logic signed [15:0] first_factor;
   logic signed [15:0] second_factor;
-  logic signed [29:0] factor_a;
-  logic signed [17:0] factor_b;
-  logic               multiply;
+  logic               entry_negative;
+  logic               entry_diagonal;
 
-  assign corner_ray[0] = -$signed({2'b00, cfg.panel_cx});
-  assign corner_ray[1] = -$signed({2'b00, cfg.panel_cy});
+  // The first two components of c are negative. Their products are
+  // subtracted instead, so that no negation of the configuration lies in
+  // front of the operand stage.
+  assign corner_ray[0] = $signed({2'b00, cfg.panel_cx});
+  assign corner_ray[1] = $signed({2'b00, cfg.panel_cy});
   assign corner_ray[2] = $signed({2'b00, cfg.panel_focal});
 
+  // Entries 0 to 8 are R00, R11, R22, R01, R10, R02, R20, R12 and R21.
   always_comb begin
+    logic second;
+
+    second = state == ENTRY_SECOND;
+    entry_diagonal = index < 4'd3;
     unique case (index)
-      4'd0:    {first_factor, second_factor} = {x, x};
-      4'd1:    {first_factor, second_factor} = {y, y};
-      4'd2:    {first_factor, second_factor} = {z, z};
-      4'd3:    {first_factor, second_factor} = {x, y};
-      4'd4:    {first_factor, second_factor} = {w, z};
-      4'd5:    {first_factor, second_factor} = {x, z};
-      4'd6:    {first_factor, second_factor} = {w, y};
-      4'd7:    {first_factor, second_factor} = {y, z};
-      default: {first_factor, second_factor} = {w, x};
+      4'd0:    {first_factor, second_factor} = second ? {z, z} : {y, y};
+      4'd1:    {first_factor, second_factor} = second ? {z, z} : {x, x};
+      4'd2:    {first_factor, second_factor} = second ? {y, y} : {x, x};
+      4'd3,
+      4'd4:    {first_factor, second_factor} = second ? {w, z} : {x, y};
+      4'd5,
+      4'd6:    {first_factor, second_factor} = second ? {w, y} : {x, z};
+      default: {first_factor, second_factor} = second ? {w, x} : {y, z};
     endcase
+    entry_negative = entry_diagonal || (second && index inside {4'd3, 4'd6, 4'd7});
   end
 
-  assign multiply = state inside {QUATERNION, RAY} || (state == FOCAL && matrix_row != 2'd2);
+  // MULTIPLY-ACCUMULATE
+  // A term a * b, 30 x 18 bits signed, is added to or subtracted from an
+  // accumulator held in carry-save form. The operand stage registers a and
+  // the radix-4 Booth digits of b, already negated for a subtraction. The
+  // term then takes two cycles: digits 0 to 4 and then digits 5 to 8, with a
+  // moved up ten bits, are compressed with their correction row and the
+  // accumulator to two rows. The first term of a pass replaces the
+  // accumulator with its start value. After the last term the two rows are
+  // added eleven bits a cycle, shifted out at the bottom, in five cycles.
+  localparam int ACCUMULATOR_BITS = 51;
+  localparam logic [ACCUMULATOR_BITS-1:0] HALF_ONE = ACCUMULATOR_BITS'(1) << 29;
+
+  typedef logic [ACCUMULATOR_BITS-1:0] row_t;
+
+  logic               term;
+  logic               term_ready;
+  logic               term_first;
+  logic               term_last;
+  logic               term_negative;
+  logic signed [29:0] term_a;
+  logic signed [17:0] term_b;
+
+  assign term = (state inside {ENTRY, ENTRY_SECOND, RAY} || (state == FOCAL && matrix_row != 2'd2))
+              && term_ready && !frame_start;
+  assign term_first = state inside {ENTRY, FOCAL} || (state == RAY && index == 4'd0);
+  assign term_last = state inside {ENTRY_SECOND, FOCAL} || (state == RAY && index == 4'd2);
+  assign term_negative = (state inside {ENTRY, ENTRY_SECOND} && entry_negative)
+                      || (state == RAY && index != 4'd2);
 
   always_comb begin
     unique case (state)
-      QUATERNION: begin
-        factor_a = 30'(first_factor);
-        factor_b = 18'(second_factor);
+      ENTRY, ENTRY_SECOND: begin
+        term_a = 30'(first_factor);
+        term_b = 18'(second_factor);
       end
       FOCAL: begin
-        factor_a = 30'(matrix[matrix_row][index[1:0]]);
-        factor_b = $signed({2'b00, cfg.eye[eye].focal});
+        term_a = 30'(matrix[matrix_row][index[1:0]]);
+        term_b = $signed({2'b00, cfg.eye[eye].focal});
       end
       default: begin
-        factor_a = folded[index[1:0]];
-        factor_b = corner_ray[index[1:0]];
+        term_a = folded[index[1:0]];
+        term_b = corner_ray[index[1:0]];
       end
     endcase
   end
 
-  // SETUP MULTIPLIER
-  // A 30 x 18 signed product in three stages: operand registers, a radix-4
-  // Booth carry-save array down to two rows, and the final add. The operand
-  // registers load zero in every cycle without a product, so the array is
-  // quiet between products.
-  logic signed [29:0] operand_a;
-  logic signed [17:0] operand_b;
-  logic [47:0]        sum_row;
-  logic [47:0]        carry_row;
-  logic signed [47:0] product;
-  logic [2:0]         stage_valid;
-  logic               clk_operand;
-  logic               clk_carry_save;
-  logic               clk_product;
+  // Booth digit r takes (b[2r+1], b[2r], b[2r-1]) and selects one or two
+  // times a, negated when its sign is set. A zero digit is never negative.
+  typedef struct packed {
+    logic negative;
+    logic once;
+    logic twice;
+  } booth_digit_t;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || frame_start) stage_valid <= '0;
-    else stage_valid <= {stage_valid[1:0], multiply};
-  end
+  row_t                   operand_a;
+  booth_digit_t [8:0]     operand_b;
+  logic                   operand_valid;
+  logic                   operand_upper;    // digits 5 to 8 in place
+  logic                   operand_first;
+  logic                   operand_last;
+  logic                   operand_start;    // start value 2^29
+  logic                   clk_operand;
 
-  assign product_valid = stage_valid[2];
+  assign term_ready = !operand_valid || operand_upper;
 
   atw_clock_gate u_gate_operand (
     .clk        (clk),
-    .enable     (multiply | stage_valid[0] | !rst_n),
+    .enable     (term | operand_valid | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (clk_operand)
   );
 
   always_ff @(posedge clk_operand) begin
-    operand_a <= multiply ? factor_a : '0;
-    operand_b <= multiply ? factor_b : '0;
-  end
-
-  // Booth rows
-  // Row r takes digit (b[2r+1], b[2r], b[2r-1]). A negative row is the one's
-  // complement of its multiple, and its missing +1 goes into the correction
-  // row at bit 2r.
-  logic [9:0][47:0] booth_row;
-
-  always_comb begin
     logic [18:0] digits;
-    logic [47:0] multiple;
-    logic        negative;
 
-    digits = {operand_b, 1'b0};
-    booth_row[9] = '0;
-    for (int r = 0; r < 9; r++) begin
-      unique case (digits[2 * r +: 3])
-        3'b001, 3'b010: multiple = 48'(operand_a);
-        3'b011:         multiple = 48'(operand_a) << 1;
-        3'b100:         multiple = 48'(operand_a) << 1;
-        3'b101, 3'b110: multiple = 48'(operand_a);
-        default:        multiple = '0;
-      endcase
-      negative = digits[2 * r + 2] && !(digits[2 * r +: 2] == 2'b11);
-      booth_row[r] = (negative ? ~multiple : multiple) << (2 * r);
-      booth_row[9][2 * r] = negative;
+    digits = {term_b, 1'b0};
+    if (operand_valid && !operand_upper) begin
+      operand_upper <= 1'b1;
+      operand_a <= operand_a << 10;
+      operand_b <= operand_b >> 15;
+    end else begin
+      operand_valid <= rst_n && term;
+      operand_upper <= 1'b0;
+      operand_first <= term_first;
+      operand_last <= term_last;
+      operand_start <= state == ENTRY && entry_diagonal;
+      operand_a <= term ? row_t'(term_a) : '0;
+      for (int r = 0; r < 9; r++) begin
+        logic [2:0] digit;
+        logic       nonzero;
+
+        digit = term ? digits[2 * r +: 3] : 3'b000;
+        nonzero = digit != 3'b000 && digit != 3'b111;
+        operand_b[r].once <= digit[1] ^ digit[0];
+        operand_b[r].twice <= digit == 3'b011 || digit == 3'b100;
+        operand_b[r].negative <= nonzero && (digit[2] ^ term_negative);
+      end
     end
   end
 
-  // Carry-save reduction, ten rows to two in five levels
-  function automatic logic [1:0][47:0] compress(input logic [47:0] a, input logic [47:0] b,
-                                                input logic [47:0] c);
+  row_t [5:0] booth_row;                      // row 5 holds the corrections
+
+  always_comb begin
+    row_t multiple;
+
+    booth_row[5] = '0;
+    for (int r = 0; r < 5; r++) begin
+      multiple = operand_b[r].once ? operand_a : operand_b[r].twice ? operand_a << 1 : '0;
+      booth_row[r] = (operand_b[r].negative ? ~multiple : multiple) << (2 * r);
+      booth_row[5][2 * r] = operand_b[r].negative;
+    end
+  end
+
+  function automatic row_t [1:0] compress(input row_t a, input row_t b, input row_t c);
     compress[0] = a ^ b ^ c;
     compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  logic [1:0][47:0] level1_a;
-  logic [1:0][47:0] level1_b;
-  logic [1:0][47:0] level1_c;
-  logic [1:0][47:0] level2_a;
-  logic [1:0][47:0] level2_b;
-  logic [1:0][47:0] level3;
-  logic [1:0][47:0] level4;
-  logic [1:0][47:0] level5;
+  row_t accumulator_sum;
+  row_t accumulator_carry;
+  row_t held_sum;
+  row_t held_carry;
+  logic held_fresh;
+  row_t [1:0] level1_a;
+  row_t [1:0] level1_b;
+  row_t [1:0] level2_a;
+  row_t [1:0] level2_b;
+  row_t [1:0] level3;
+  row_t [1:0] level4;
+
+  assign held_fresh = operand_first && !operand_upper;
+  assign held_sum = held_fresh ? (operand_start ? HALF_ONE : '0) : accumulator_sum;
+  assign held_carry = held_fresh ? '0 : accumulator_carry;
 
   assign level1_a = compress(booth_row[0], booth_row[1], booth_row[2]);
   assign level1_b = compress(booth_row[3], booth_row[4], booth_row[5]);
-  assign level1_c = compress(booth_row[6], booth_row[7], booth_row[8]);
   assign level2_a = compress(level1_a[0], level1_a[1], level1_b[0]);
-  assign level2_b = compress(level1_b[1], level1_c[0], level1_c[1]);
+  assign level2_b = compress(level1_b[1], held_sum, held_carry);
   assign level3 = compress(level2_a[0], level2_a[1], level2_b[0]);
   assign level4 = compress(level3[0], level3[1], level2_b[1]);
-  assign level5 = compress(level4[0], level4[1], booth_row[9]);
 
-  atw_clock_gate u_gate_carry_save (
+  logic       resolving;
+  logic [2:0] resolve_step;
+  logic       resolve_carry;
+  logic [54:0] result;
+  logic        clk_accumulator;
+  logic        clk_result;
+
+  atw_clock_gate u_gate_accumulator (
     .clk        (clk),
-    .enable     (stage_valid[0] | !rst_n),
+    .enable     (operand_valid | resolving | !rst_n),
     .test_enable(scan_en),
-    .gated_clk  (clk_carry_save)
+    .gated_clk  (clk_accumulator)
   );
 
-  always_ff @(posedge clk_carry_save) begin
-    sum_row <= level5[0];
-    carry_row <= level5[1];
+  always_ff @(posedge clk_accumulator) begin
+    if (operand_valid) begin
+      accumulator_sum <= level4[0];
+      accumulator_carry <= level4[1];
+    end else begin
+      accumulator_sum <= accumulator_sum >> 11;
+      accumulator_carry <= accumulator_carry >> 11;
+    end
   end
 
-  atw_clock_gate u_gate_product (
+  always_ff @(posedge clk) begin
+    if (!rst_n || frame_start) begin
+      resolving <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= resolving && resolve_step == 3'd4;
+      if (operand_valid && operand_upper && operand_last) resolving <= 1'b1;
+      else if (resolve_step == 3'd4) resolving <= 1'b0;
+    end
+  end
+
+  atw_clock_gate u_gate_result (
     .clk        (clk),
-    .enable     (stage_valid[1] | !rst_n),
+    .enable     (resolving | (operand_valid && operand_upper && operand_last) | !rst_n),
     .test_enable(scan_en),
-    .gated_clk  (clk_product)
+    .gated_clk  (clk_result)
   );
 
-  always_ff @(posedge clk_product) begin
-    product <= $signed(sum_row + carry_row);
+  always_ff @(posedge clk_result) begin
+    logic [11:0] digit_sum;
+
+    digit_sum = {1'b0, accumulator_sum[10:0]} + {1'b0, accumulator_carry[10:0]} + 12'(resolve_carry);
+    if (!resolving) begin
+      resolve_step <= '0;
+      resolve_carry <= 1'b0;
+    end else begin
+      resolve_step <= resolve_step + 3'd1;
+      resolve_carry <= digit_sum[11];
+      result <= {digit_sum[10:0], result[54:11]};
+    end
   end
 
   // ROTATION MATRIX
-  // Entries keep bits 31:14 of a sum or difference of two products, which is
-  // (2 * sum) >>> 15 wrapped to 18 bits. The diagonal uses 2^29 - sum in place
-  // of ONE - 2 * sum for the same reason. All three diagonal entries are
-  // written when zz arrives, with xx and yy still held, and the held products
-  // keep 2^29 minus their value so that every entry needs one adder.
-  localparam logic signed [33:0] HALF_ONE = 34'sd536870912;
+  localparam int ENTRY_ROW [9] = '{0, 1, 2, 0, 1, 0, 2, 1, 2};
+  localparam int ENTRY_COLUMN [9] = '{0, 1, 2, 1, 0, 2, 0, 2, 1};
 
-  logic signed [33:0] latest;
-  logic signed [33:0] previous;
-  logic signed [33:0] previous_rest;        // 2^29 - previous
-  logic signed [33:0] earlier_rest;         // 2^29 - the product before
-  logic signed [33:0] sum;
-  logic signed [33:0] difference;
-  logic signed [33:0] diagonal_near;
-  logic signed [33:0] diagonal_far;
-  logic signed [33:0] diagonal_last;
-  logic               quaternion_product;
-  logic               clk_held;
+  for (genvar entry = 0; entry < 9; entry++) begin : g_entry
+    localparam int ROW = ENTRY_ROW[entry];
+    localparam int COLUMN = ENTRY_COLUMN[entry];
 
-  assign latest = product[33:0];
-  assign sum = previous + latest;
-  assign difference = previous - latest;
-  assign diagonal_near = previous_rest - latest;
-  assign diagonal_far = earlier_rest - latest;
-  assign diagonal_last = earlier_rest - previous;
-  assign quaternion_product = state == QUATERNION_WAIT && product_valid;
+    logic               clk_entry;
+    logic signed [17:0] value;
 
-  atw_clock_gate u_gate_held (
-    .clk        (clk),
-    .enable     (quaternion_product | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_held)
-  );
-
-  always_ff @(posedge clk_held) begin
-    previous <= latest;
-    previous_rest <= HALF_ONE - latest;
-    earlier_rest <= previous_rest;
-  end
-
-  logic clk_diagonal;
-
-  atw_clock_gate u_gate_diagonal (
-    .clk        (clk),
-    .enable     ((quaternion_product && index == 4'd2) | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_diagonal)
-  );
-
-  logic signed [17:0] diagonal [3];
-
-  always_ff @(posedge clk_diagonal) begin
-    diagonal[0] <= diagonal_near[31:14];
-    diagonal[1] <= diagonal_far[31:14];
-    diagonal[2] <= diagonal_last[31:14];
-  end
-
-  for (genvar k = 0; k < 3; k++) begin : g_diagonal
-    assign matrix[k][k] = diagonal[k];
-  end
-
-  // The pairs (0, 1), (0, 2) and (1, 2) complete with wz, wy and wx. Only R02
-  // takes the sum in its upper entry.
-  for (genvar pair = 0; pair < 3; pair++) begin : g_pair
-    localparam int ROW = pair == 2 ? 1 : 0;
-    localparam int COLUMN = pair == 0 ? 1 : 2;
-    localparam bit UPPER_SUM = pair == 1;
-
-    logic               clk_pair;
-    logic signed [17:0] upper;
-    logic signed [17:0] lower;
-
-    atw_clock_gate u_gate_pair (
+    atw_clock_gate u_gate_entry (
       .clk        (clk),
-      .enable     ((quaternion_product && index == 4'(4 + 2 * pair)) | !rst_n),
+      .enable     ((state == ENTRY_WAIT && result_valid && index == 4'(entry)) | !rst_n),
       .test_enable(scan_en),
-      .gated_clk  (clk_pair)
+      .gated_clk  (clk_entry)
     );
 
-    always_ff @(posedge clk_pair) begin
-      upper <= UPPER_SUM ? sum[31:14] : difference[31:14];
-      lower <= UPPER_SUM ? difference[31:14] : sum[31:14];
+    always_ff @(posedge clk_entry) begin
+      value <= result[31:14];
     end
 
-    assign matrix[ROW][COLUMN] = upper;
-    assign matrix[COLUMN][ROW] = lower;
+    assign matrix[ROW][COLUMN] = value;
   end
 
   // FOLDED ROWS
@@ -436,7 +457,7 @@ module atw_grid
     logic               clk_folded;
     logic signed [29:0] entry;
 
-    assign load = (state == FOCAL_WAIT && product_valid && index == 4'(j))
+    assign load = (state == FOCAL_WAIT && result_valid && index == 4'(j))
                || (state == FOCAL && matrix_row == 2'd2);
 
     atw_clock_gate u_gate_folded (
@@ -450,29 +471,10 @@ module atw_grid
       if (state == FOCAL)
         entry <= 30'(matrix[2][j]);
       else
-        entry <= product[33:4];
+        entry <= result[33:4];
     end
 
     assign folded[j] = entry;
-  end
-
-  // RAY ACCUMULATOR
-  // Cleared while the folded row is formed, ahead of its three products.
-  logic signed [50:0] accumulator;
-  logic               clk_accumulator;
-
-  atw_clock_gate u_gate_accumulator (
-    .clk        (clk),
-    .enable     ((state == FOCAL || (state == RAY_WAIT && product_valid)) | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_accumulator)
-  );
-
-  always_ff @(posedge clk_accumulator) begin
-    if (state == FOCAL)
-      accumulator <= '0;
-    else
-      accumulator <= accumulator + 51'(product);
   end
 
   // PER-EYE RAYS
@@ -486,48 +488,47 @@ module atw_grid
   logic signed [39:0]       ray_sum [3];
   logic signed [RAY_BITS-1:0] start_ray;
 
-  assign start_ray = accumulator[50:11];
+  assign start_ray = result[50:11];
 
-  // The step operands of the current eye are picked a few cycles ahead, in the
-  // seam cycle. The add is split at bit 20: the write cycle registers both
-  // halves, the low one with its carry, and the step adds the carry.
+  // The next ray of the current eye is added in the background of the
+  // vertex, ten bits a cycle from the depth test on, shifted out at the
+  // bottom of the operands and in at the top of the sum. It is stored at the
+  // step, at least eight cycles later.
   logic signed [39:0] step_base [3];
   logic signed [27:0] step_increment [3];
-  logic        [20:0] step_low [3];
-  logic        [19:0] step_high [3];
-  logic               clk_step_operand;
-  logic               clk_step_sum;
+  logic [3:0]         step_digits;            // one bit a digit still to add
+  logic [2:0]         step_carry;
+  logic               clk_step;
 
-  atw_clock_gate u_gate_step_operand (
+  atw_clock_gate u_gate_step (
     .clk        (clk),
-    .enable     ((state == SEAM) | !rst_n),
+    .enable     ((state == DEPTH || step_digits != '0) | !rst_n),
     .test_enable(scan_en),
-    .gated_clk  (clk_step_operand)
+    .gated_clk  (clk_step)
   );
 
-  always_ff @(posedge clk_step_operand) begin
-    for (int k = 0; k < 3; k++) begin
-      step_base[k] <= row_end ? row_ray[eye][k] : vertex_ray[k];
-      step_increment[k] <= row_end ? step_y[eye][k] : step_x[eye][k];
+  always_ff @(posedge clk_step) begin
+    if (!rst_n) begin
+      step_digits <= '0;
+    end else if (state == DEPTH) begin
+      step_digits <= '1;
+      step_carry <= '0;
+      for (int k = 0; k < 3; k++) begin
+        step_base[k] <= row_end ? row_ray[eye][k] : vertex_ray[k];
+        step_increment[k] <= row_end ? step_y[eye][k] : step_x[eye][k];
+      end
+    end else begin
+      step_digits <= step_digits >> 1;
+      for (int k = 0; k < 3; k++) begin
+        logic [10:0] digit_sum;
+
+        digit_sum = {1'b0, step_base[k][9:0]} + {1'b0, step_increment[k][9:0]} + 11'(step_carry[k]);
+        step_carry[k] <= digit_sum[10];
+        ray_sum[k] <= {digit_sum[9:0], ray_sum[k][39:10]};
+        step_base[k] <= step_base[k] >>> 10;
+        step_increment[k] <= step_increment[k] >>> 10;
+      end
     end
-  end
-
-  atw_clock_gate u_gate_step_sum (
-    .clk        (clk),
-    .enable     ((state == WRITE) | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_step_sum)
-  );
-
-  always_ff @(posedge clk_step_sum) begin
-    for (int k = 0; k < 3; k++) begin
-      step_low[k] <= {1'b0, step_base[k][19:0]} + {1'b0, step_increment[k][19:0]};
-      step_high[k] <= step_base[k][39:20] + {{12{step_increment[k][27]}}, step_increment[k][27:20]};
-    end
-  end
-
-  for (genvar k = 0; k < 3; k++) begin : g_ray_sum
-    assign ray_sum[k] = {step_high[k] + 20'(step_low[k][20]), step_low[k][19:0]};
   end
 
   for (genvar e = 0; e < 2; e++) begin : g_eye
@@ -588,15 +589,23 @@ module atw_grid
 
   // VERTEX CONFIGURATION
   // The vertex loop alternates the eyes, so both eyes' parameters and level
-  // edges are loaded at the end of the setup and swapped at every step,
-  // which keeps the eye select off the vertex arithmetic. The ray of the
-  // next vertex is copied at the same points, ahead of its depth test and
-  // divides.
+  // rectangles are loaded at the end of the setup and swapped at every step,
+  // which keeps the eye select off the vertex arithmetic. A rectangle is kept
+  // as its origin and its size in full-resolution pixels, and the far edge is
+  // added into the distance itself. The ray of the next vertex is copied at
+  // the same points, ahead of its depth test and divides.
   typedef struct packed {
-    logic        [31:0]    depth_min;
-    logic signed [21:0]    center_x;
-    logic signed [21:0]    center_y;
-    logic [1:0][3:0][15:0] level_edge;     // left, right, top, bottom
+    logic [15:0] left;
+    logic [15:0] width;
+    logic [15:0] top;
+    logic [15:0] height;
+  } box_t;
+
+  typedef struct packed {
+    logic        [31:0] depth_min;
+    logic signed [21:0] center_x;
+    logic signed [21:0] center_y;
+    box_t        [1:0]  box;
   } vertex_config_t;
 
   function automatic vertex_config_t vertex_config(input eye_config_t eye_cfg);
@@ -607,10 +616,10 @@ module atw_grid
       level_config_t rectangle;
 
       rectangle = eye_cfg.level[level];
-      vertex_config.level_edge[level][0] = 16'(rectangle.origin_x);
-      vertex_config.level_edge[level][1] = 16'(rectangle.origin_x) + (16'(rectangle.width) << level) - 16'd1;
-      vertex_config.level_edge[level][2] = 16'(rectangle.origin_y);
-      vertex_config.level_edge[level][3] = 16'(rectangle.origin_y) + (16'(rectangle.height) << level) - 16'd1;
+      vertex_config.box[level].left = 16'(rectangle.origin_x);
+      vertex_config.box[level].width = 16'(rectangle.width) << level;
+      vertex_config.box[level].top = 16'(rectangle.origin_y);
+      vertex_config.box[level].height = 16'(rectangle.height) << level;
     end
   endfunction
 
@@ -619,7 +628,6 @@ module atw_grid
   logic        [31:0] depth_min;
   logic signed [21:0] center_x;
   logic signed [21:0] center_y;
-  logic signed [15:0] level_edge [2][4];    // left, right, top, bottom
   logic               load_vertex_cfg;
   logic               clk_vertex_cfg;
 
@@ -648,12 +656,6 @@ module atw_grid
   assign center_x = vertex_cfg.center_x;
   assign center_y = vertex_cfg.center_y;
 
-  always_comb begin
-    for (int level = 0; level < 2; level++)
-      for (int side = 0; side < 4; side++)
-        level_edge[level][side] = vertex_cfg.level_edge[level][side];
-  end
-
   // DEPTH TEST
   logic signed [39:0] depth;
   logic               clk_depth;
@@ -672,126 +674,158 @@ module atw_grid
   end
 
   // DIVIDES
-  // Both quotients share the divider. Z is positive here because it passed the
-  // depth test against an unsigned minimum.
-  logic               divide_start;
-  logic               divide_overflow;
-  logic signed [21:0] divide_quotient;
-
-  assign divide_start = (state == START_X && depth_ok) || state == START_Y;
-
-  atw_srt_divider u_divider (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .scan_en  (scan_en),
-    .start    (divide_start),
-    .dividend (state == START_Y ? vertex_ray[1] : vertex_ray[0]),
-    .divisor  (depth),
-    .busy     (),
-    .done     (divide_done),
-    .overflow (divide_overflow),
-    .quotient (divide_quotient)
-  );
-
-  logic signed [21:0] quotient_x;
-  logic signed [21:0] quotient_y;
+  // Both quotients come from one pass of the divider. Z is positive here
+  // because it passed the depth test against an unsigned minimum.
   logic               overflow_x;
   logic               overflow_y;
-  logic               clk_quotient_x;
-  logic               clk_quotient_y;
+  logic signed [21:0] quotient_x;
+  logic signed [21:0] quotient_y;
 
-  atw_clock_gate u_gate_quotient_x (
+  atw_srt_divider u_divider (
     .clk        (clk),
-    .enable     ((state == WAIT_X && divide_done) | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_quotient_x)
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .start      (state == START && depth_ok),
+    .dividend_x (vertex_ray[0]),
+    .dividend_y (vertex_ray[1]),
+    .divisor    (depth),
+    .done       (divide_done),
+    .overflow_x (overflow_x),
+    .overflow_y (overflow_y),
+    .quotient_x (quotient_x),
+    .quotient_y (quotient_y)
   );
-
-  always_ff @(posedge clk_quotient_x) begin
-    quotient_x <= divide_quotient;
-    overflow_x <= divide_overflow;
-  end
-
-  atw_clock_gate u_gate_quotient_y (
-    .clk        (clk),
-    .enable     ((state == WAIT_Y && divide_done) | !rst_n),
-    .test_enable(scan_en),
-    .gated_clk  (clk_quotient_y)
-  );
-
-  always_ff @(posedge clk_quotient_y) begin
-    quotient_y <= divide_quotient;
-    overflow_y <= divide_overflow;
-  end
 
   // EYE-BUFFER COORDINATES
-  logic signed [22:0] u_sum;
-  logic signed [22:0] v_sum;
+  // The sums are split at bit 11, the low halves and their carries first.
+  logic [11:0]        u_low;
+  logic [11:0]        v_low;
   logic signed [21:0] u;
   logic signed [21:0] v;
   logic               vertex_valid;
   logic               clk_coordinate;
 
-  assign u_sum = 23'(center_x) + 23'(quotient_x);
-  assign v_sum = 23'(center_y) + 23'(quotient_y);
-
   atw_clock_gate u_gate_coordinate (
     .clk        (clk),
-    .enable     ((state == COORDINATE) | !rst_n),
+    .enable     ((state == COORDINATE_LOW || state == COORDINATE) | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (clk_coordinate)
   );
 
   always_ff @(posedge clk_coordinate) begin
-    u <= u_sum[21:0];
-    v <= v_sum[21:0];
-    vertex_valid <= depth_ok && !overflow_x && !overflow_y
-                 && u_sum[22] == u_sum[21] && v_sum[22] == v_sum[21];
+    if (state == COORDINATE_LOW) begin
+      u_low <= {1'b0, center_x[10:0]} + {1'b0, quotient_x[10:0]};
+      v_low <= {1'b0, center_y[10:0]} + {1'b0, quotient_y[10:0]};
+    end else begin
+      logic [11:0] u_high;
+      logic [11:0] v_high;
+
+      u_high = {center_x[21], center_x[21:11]} + {quotient_x[21], quotient_x[21:11]} + 12'(u_low[11]);
+      v_high = {center_y[21], center_y[21:11]} + {quotient_y[21], quotient_y[21:11]} + 12'(v_low[11]);
+      u <= {u_high[10:0], u_low[10:0]};
+      v <= {v_high[10:0], v_low[10:0]};
+      vertex_valid <= depth_ok && !overflow_x && !overflow_y
+                   && u_high[11] == u_high[10] && v_high[11] == v_high[10];
+    end
   end
 
   // LEVEL RECTANGLES
-  // Edge distances of (ui, vi) to levels 0 and 1, all four non-negative when the
-  // point lies inside that rectangle.
+  // Edge distances of (ui, vi) to levels 0 and 1, all four non-negative when
+  // the point lies inside that rectangle. Each is the sum of three terms,
+  // because the far edge less one less the position is left + width + ~ui.
+  // The sums are split at bit 8 over two states.
   logic signed [13:0] ui;
   logic signed [13:0] vi;
-  logic signed [15:0] distance [2][4];        // left, right, top, bottom
+  logic [15:0]        distance_term [2][4][3];   // left, right, top, bottom
+  logic [9:0]         distance_low [2][4];       // with a carry of two bits
+  logic [7:0]         distance_high [2][4];
   logic               clk_distance;
 
   assign ui = u[21:8];
   assign vi = v[21:8];
 
+  always_comb begin
+    for (int level = 0; level < 2; level++) begin
+      box_t box;
+
+      box = vertex_cfg.box[level];
+      distance_term[level][0] = '{16'(ui), ~box.left, 16'd1};
+      distance_term[level][1] = '{box.left, box.width, ~16'(ui)};
+      distance_term[level][2] = '{16'(vi), ~box.top, 16'd1};
+      distance_term[level][3] = '{box.top, box.height, ~16'(vi)};
+    end
+  end
+
   atw_clock_gate u_gate_distance (
     .clk        (clk),
-    .enable     ((state == CLASSIFY) | !rst_n),
+    .enable     ((state == DISTANCE_LOW || state == DISTANCE) | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (clk_distance)
   );
 
   always_ff @(posedge clk_distance) begin
     for (int level = 0; level < 2; level++) begin
-      distance[level][0] <= 16'(ui) - level_edge[level][0];
-      distance[level][1] <= level_edge[level][1] - 16'(ui);
-      distance[level][2] <= 16'(vi) - level_edge[level][2];
-      distance[level][3] <= level_edge[level][3] - 16'(vi);
+      for (int side = 0; side < 4; side++) begin
+        logic [15:0] a;
+        logic [15:0] b;
+        logic [15:0] c;
+
+        a = distance_term[level][side][0];
+        b = distance_term[level][side][1];
+        c = distance_term[level][side][2];
+        if (state == DISTANCE_LOW)
+          distance_low[level][side] <= {2'b00, a[7:0]} + {2'b00, b[7:0]} + {2'b00, c[7:0]};
+        else
+          distance_high[level][side] <= a[15:8] + b[15:8] + c[15:8] + 8'(distance_low[level][side][9:8]);
+      end
     end
   end
 
   // NEAREST EDGE
-  // Only distances below 32 give a seam weight, so each is clipped to 32 before
-  // the minimum is taken.
-  function automatic logic [5:0] clip(input logic signed [15:0] value);
-    if (value[15]) clip = 6'd0;
-    else if (value > 16'sd32) clip = 6'd32;
-    else clip = value[5:0];
-  endfunction
-
-  function automatic logic [5:0] smaller(input logic [5:0] a, input logic [5:0] b);
-    smaller = a < b ? a : b;
-  endfunction
-
+  // Only distances below 32 give a seam weight, so each is clipped to 32
+  // before the least is taken, from its six pairwise compares.
   logic [1:0]      in_level;
+  logic [5:0]      clipped [2][4];
   logic [1:0][5:0] nearest;
+  logic            clk_clip;
   logic            clk_nearest;
+
+  atw_clock_gate u_gate_clip (
+    .clk        (clk),
+    .enable     ((state == CLIP) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_clip)
+  );
+
+  always_ff @(posedge clk_clip) begin
+    for (int level = 0; level < 2; level++) begin
+      logic [3:0] non_negative;
+
+      for (int side = 0; side < 4; side++) begin
+        logic [7:0] high;
+        logic [7:0] low;
+
+        high = distance_high[level][side];
+        low = distance_low[level][side][7:0];
+        non_negative[side] = !high[7];
+        if (high[7]) clipped[level][side] <= 6'd0;
+        else if (high != '0 || low > 8'd32) clipped[level][side] <= 6'd32;
+        else clipped[level][side] <= low[5:0];
+      end
+      in_level[level] <= &non_negative;
+    end
+  end
+
+  function automatic logic [5:0] least(input logic [5:0] value [4]);
+    logic [5:0] above;                    // pair (i, j), i < j: value i is the larger
+
+    above = {value[2] > value[3], value[1] > value[3], value[1] > value[2],
+             value[0] > value[3], value[0] > value[2], value[0] > value[1]};
+    least = ({6{!above[0] && !above[1] && !above[2]}} & value[0])
+          | ({6{above[0] && !above[3] && !above[4]}} & value[1])
+          | ({6{above[1] && above[3] && !above[5]}} & value[2])
+          | ({6{above[2] && above[4] && above[5]}} & value[3]);
+  endfunction
 
   atw_clock_gate u_gate_nearest (
     .clk        (clk),
@@ -801,12 +835,8 @@ module atw_grid
   );
 
   always_ff @(posedge clk_nearest) begin
-    for (int level = 0; level < 2; level++) begin
-      in_level[level] <= !distance[level][0][15] && !distance[level][1][15]
-                      && !distance[level][2][15] && !distance[level][3][15];
-      nearest[level] <= smaller(smaller(clip(distance[level][0]), clip(distance[level][1])),
-                                smaller(clip(distance[level][2]), clip(distance[level][3])));
-    end
+    for (int level = 0; level < 2; level++)
+      nearest[level] <= least(clipped[level]);
   end
 
   // LEVEL AND SEAM WEIGHT

@@ -25,16 +25,23 @@ module atw_tile_setup
   output logic       busy
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     IDLE,
     START,
     ROW_WAIT,
     READ,
     CORNERS,
+    ORDER,
     BOUNDS,
     CLASSIFY,
     MAP,
+    OFFSET,
+    SHIFT,
+    SCALE,
+    PLACE_LOW,
+    PLACE,
     FIT,
+    DECIDE,
     OFFER
   } state_t;
 
@@ -71,10 +78,12 @@ module atw_tile_setup
   logic start_column;
   logic next_tile;
 
+  logic last_row;
+  logic [7:0] rows_wanted;              // row + 2
+
   assign first_tile = column == 7'd0 && row == 7'd0;
-  assign row_end = column == cfg.tiles_x - 7'd1;
-  assign last_tile = row_end && row == cfg.tiles_y - 7'd1;
-  assign rows_available = {1'b0, rows_ready} >= {1'b0, row} + 8'd2;
+  assign last_tile = row_end && last_row;
+  assign rows_available = {1'b0, rows_ready} >= rows_wanted;
 
   // HANDSHAKES
   // Tile stop withdraws the interpolator offer at once. The fetch offer stays,
@@ -123,15 +132,29 @@ module atw_tile_setup
       READ:
         if (issue_index == 2'd3) state_next = CORNERS;
       CORNERS:
-        if (read_data_valid && receive_index == 2'd3) state_next = BOUNDS;
+        if (read_data_valid && receive_index == 2'd3) state_next = ORDER;
+      ORDER:
+        state_next = BOUNDS;
       BOUNDS:
         state_next = CLASSIFY;
       CLASSIFY:
-        if (any_invalid || outside) state_next = OFFER;
-        else state_next = MAP;
+        state_next = MAP;
       MAP:
+        if (border) state_next = OFFER;
+        else state_next = OFFSET;
+      OFFSET:
+        state_next = SHIFT;
+      SHIFT:
+        state_next = SCALE;
+      SCALE:
+        state_next = PLACE_LOW;
+      PLACE_LOW:
+        state_next = PLACE;
+      PLACE:
         state_next = FIT;
       FIT:
+        state_next = DECIDE;
+      DECIDE:
         if (fits || level == 2'd2) state_next = OFFER;
         else state_next = MAP;
       OFFER:
@@ -158,10 +181,16 @@ module atw_tile_setup
   assign busy = state != IDLE;
 
   // TILE POSITION
+  // The row-end and last-row flags are kept with the position, so that no
+  // compare against the configured size lies in front of the state machine.
   logic position_enable;
   logic clk_position;
+  logic [6:0] column_next;
+  logic [6:0] row_next;
 
   assign position_enable = frame_start || next_tile;
+  assign column_next = row_end ? 7'd0 : column + 7'd1;
+  assign row_next = row_end ? row + 7'd1 : row;
 
   atw_clock_gate u_gate_position (
     .clk        (clk),
@@ -175,14 +204,16 @@ module atw_tile_setup
       column <= '0;
       row <= '0;
       parity <= 1'b0;
+      row_end <= cfg.tiles_x == 7'd1;
+      last_row <= cfg.tiles_y == 7'd1;
+      rows_wanted <= 8'd2;
     end else begin
       parity <= !parity;
-      if (row_end) begin
-        column <= '0;
-        row <= row + 7'd1;
-      end else begin
-        column <= column + 7'd1;
-      end
+      column <= column_next;
+      row <= row_next;
+      row_end <= column_next == cfg.tiles_x - 7'd1;
+      last_row <= row_next == cfg.tiles_y - 7'd1;
+      rows_wanted <= {1'b0, row_next} + 8'd2;
     end
   end
 
@@ -327,90 +358,211 @@ module atw_tile_setup
     end
   end
 
-  // BOUNDS OF THE CORNERS
-  function automatic logic signed [13:0] pixel_of(logic signed [21:0] coordinate);
-    return coordinate[21:8];
-  endfunction
-
-  function automatic logic signed [13:0] min2(logic signed [13:0] a, logic signed [13:0] b);
-    return a < b ? a : b;
-  endfunction
-
-  function automatic logic signed [13:0] max2(logic signed [13:0] a, logic signed [13:0] b);
-    return a > b ? a : b;
-  endfunction
-
+  // CORNER ORDER
+  // The six pairwise compares of each axis are registered first, for the
+  // pairs (0, 1), (0, 2), (0, 3), (1, 2), (1, 3) and (2, 3) from bit 0. The
+  // least and largest corner then come from a one-hot select, in which equal
+  // values go to the lower index for the least and to the higher for the
+  // largest.
   logic signed [13:0] corner_u [4];
   logic signed [13:0] corner_v [4];
-  logic [1:0] level_max_low;
-  logic [1:0] level_max_high;
 
   for (genvar index = 0; index < 4; index++) begin : g_corner_pixel
-    assign corner_u[index] = pixel_of(corner[index].u);
-    assign corner_v[index] = pixel_of(corner[index].v);
+    assign corner_u[index] = corner[index].u[21:8];
+    assign corner_v[index] = corner[index].v[21:8];
   end
 
-  always_comb begin
-    level_max_low = corner[0].level > corner[1].level ? corner[0].level : corner[1].level;
-    level_max_high = corner[2].level > corner[3].level ? corner[2].level : corner[3].level;
+  logic [5:0]      u_above;             // corner i lies right of corner j
+  logic [5:0]      v_above;             // corner i lies below corner j
+  logic [1:0]      v_equal;             // V00 and V01, V10 and V11
+  logic [1:0]      fraction_rising;
+  logic [1:0][1:0] level_max;           // left pair, right pair
+  logic [1:0]      level_invalid;
+  logic            clk_order;
+
+  atw_clock_gate u_gate_order (
+    .clk        (clk),
+    .enable     ((state == ORDER) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_order)
+  );
+
+  always_ff @(posedge clk_order) begin
+    u_above <= {corner_u[2] > corner_u[3], corner_u[1] > corner_u[3], corner_u[1] > corner_u[2],
+                corner_u[0] > corner_u[3], corner_u[0] > corner_u[2], corner_u[0] > corner_u[1]};
+    v_above <= {corner_v[2] > corner_v[3], corner_v[1] > corner_v[3], corner_v[1] > corner_v[2],
+                corner_v[0] > corner_v[3], corner_v[0] > corner_v[2], corner_v[0] > corner_v[1]};
+    v_equal <= {corner_v[2] == corner_v[3], corner_v[0] == corner_v[1]};
+    fraction_rising <= {corner[3].v[7:0] >= corner[2].v[7:0], corner[1].v[7:0] >= corner[0].v[7:0]};
+    level_max[0] <= corner[0].level > corner[1].level ? corner[0].level : corner[1].level;
+    level_max[1] <= corner[2].level > corner[3].level ? corner[2].level : corner[3].level;
+    level_invalid <= {corner[2].level == 2'd3 || corner[3].level == 2'd3,
+                      corner[0].level == 2'd3 || corner[1].level == 2'd3};
   end
 
-  // Rectangle 2 covers the whole eye buffer, so a box that misses it needs no fetch.
-  logic signed [15:0] coarse_left;
+  function automatic logic [3:0] least_of(logic [5:0] above);
+    least_of[0] = !above[0] && !above[1] && !above[2];
+    least_of[1] = above[0] && !above[3] && !above[4];
+    least_of[2] = above[1] && above[3] && !above[5];
+    least_of[3] = above[2] && above[4] && above[5];
+  endfunction
+
+  function automatic logic [3:0] largest_of(logic [5:0] above);
+    largest_of[0] = above[0] && above[1] && above[2];
+    largest_of[1] = !above[0] && above[3] && above[4];
+    largest_of[2] = !above[1] && !above[3] && above[5];
+    largest_of[3] = !above[2] && !above[4] && !above[5];
+  endfunction
+
+  function automatic logic signed [13:0] pick(logic [3:0] select, logic signed [13:0] value [4]);
+    pick = '0;
+    for (int index = 0; index < 4; index++)
+      pick |= select[index] ? value[index] : '0;
+  endfunction
+
+  // Rectangle 2 covers the whole eye buffer, so a box that misses it needs no
+  // fetch. Its far edges are fixed for the frame and registered at its start.
   logic signed [15:0] coarse_right;
-  logic signed [15:0] coarse_top;
   logic signed [15:0] coarse_bottom;
+  logic clk_coarse;
 
-  assign coarse_left = $signed({3'b000, coarse_cfg.origin_x});
-  assign coarse_top = $signed({3'b000, coarse_cfg.origin_y});
-  assign coarse_right = coarse_left + $signed({2'b00, coarse_cfg.width, 2'b00});
-  assign coarse_bottom = coarse_top + $signed({2'b00, coarse_cfg.height, 2'b00});
+  atw_clock_gate u_gate_coarse (
+    .clk        (clk),
+    .enable     (frame_start | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_coarse)
+  );
 
-  assign outside = $signed({{2{u_max[13]}}, u_max}) < coarse_left
+  always_ff @(posedge clk_coarse) begin
+    coarse_right <= $signed({3'b000, coarse_cfg.origin_x}) + $signed({2'b00, coarse_cfg.width, 2'b00});
+    coarse_bottom <= $signed({3'b000, coarse_cfg.origin_y}) + $signed({2'b00, coarse_cfg.height, 2'b00});
+  end
+
+  assign outside = $signed({{2{u_max[13]}}, u_max}) < $signed({3'b000, coarse_cfg.origin_x})
                 || $signed({{2{u_min[13]}}, u_min}) >= coarse_right
-                || $signed({{2{v_max[13]}}, v_max}) < coarse_top
+                || $signed({{2{v_max[13]}}, v_max}) < $signed({3'b000, coarse_cfg.origin_y})
                 || $signed({{2{v_min[13]}}, v_min}) >= coarse_bottom;
 
   // FOOTPRINT MAPPING
   // The level mapping is monotone, so the least X0 comes from the least u and
-  // the largest X1 from the largest u. Integer pixels are enough here.
-  function automatic logic [12:0] packed_position(
-    logic signed [13:0] position,
-    logic [12:0]        origin,
-    logic [11:0]        size,
-    logic [12:0]        packed_origin,
-    logic [1:0]         shift,
-    logic               upper
-  );
-    logic signed [14:0] offset;
-    logic signed [14:0] scaled;
-    logic [11:0] limit;
-    logic [11:0] index;
-
-    limit = size - 12'd1;
-    offset = $signed({position[13], position}) - $signed({2'b00, origin});
-    scaled = offset >>> shift;
-    if (scaled < 0) index = '0;
-    else if (scaled > $signed({3'b000, limit})) index = limit;
-    else index = scaled[11:0];
-    if (upper && index != limit) index = index + 12'd1;
-    return packed_origin + {1'b0, index};
+  // the largest X1 from the largest u. Integer pixels are enough here. Bounds
+  // 0 to 3 are the least and largest column, then the least and largest row.
+  // The level's origins and sizes are registered when the level is chosen.
+  // Every add is split at bit 7 over two states, with the low half and its
+  // carry held in partial, because synthesis maps a longer carry chain to a
+  // ripple that does not fit the cycle.
+  function automatic level_config_t config_of(logic [1:0] chosen);
+    unique case (chosen)
+      2'd0: config_of = eye_cfg.level[0];
+      2'd1: config_of = eye_cfg.level[1];
+      default: config_of = eye_cfg.level[2];
+    endcase
   endfunction
 
-  always_comb begin
-    unique case (level)
-      2'd0: level_cfg = eye_cfg.level[0];
-      2'd1: level_cfg = eye_cfg.level[1];
-      default: level_cfg = eye_cfg.level[2];
-    endcase
+  assign level_cfg = config_of(level);
+
+  logic [1:0]    level_next;
+  level_config_t next_cfg;
+  logic [12:0]   map_origin [2];          // x, y
+  logic [12:0]   map_packed [2];
+  logic [11:0]   map_size [2];
+  logic [11:0]   map_limit [2];
+
+  assign level_next = state == CLASSIFY ? (any_invalid ? 2'd2 : coarsest) : level + 2'd1;
+  assign next_cfg = config_of(level_next);
+
+  logic signed [13:0] bound [4];
+  logic [7:0]         partial [4];
+  logic signed [14:0] offset [4];
+  logic [3:0]         below;                // offset below 0
+  logic [3:0]         above;                // offset beyond the last pixel
+  logic [3:0]         at_limit;
+  logic [11:0]        index [4];
+
+  assign bound[0] = u_min;
+  assign bound[1] = u_max;
+  assign bound[2] = v_min;
+  assign bound[3] = v_max;
+
+  logic partial_enable;
+  logic clk_partial;
+
+  assign partial_enable = state == MAP || state == PLACE_LOW;
+
+  atw_clock_gate u_gate_partial (
+    .clk        (clk),
+    .enable     (partial_enable | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_partial)
+  );
+
+  always_ff @(posedge clk_partial) begin
+    for (int b = 0; b < 4; b++) begin
+      if (state == MAP)
+        partial[b] <= {1'b0, bound[b][6:0]} + {1'b0, ~map_origin[b / 2][6:0]} + 8'd1;
+      else
+        partial[b] <= {1'b0, map_packed[b / 2][6:0]} + {1'b0, index[b][6:0]}
+                    + 8'(b % 2 == 1 && !at_limit[b]);
+    end
   end
 
-  logic [9:0] pair_span;
-  logic [12:0] row_span;
+  // Offsets are completed, then shifted into the level in place.
+  logic clk_offset;
 
-  assign pair_span = column_max[12:3] - column_min[12:3];
-  assign row_span = row_max - row_min;
-  assign fits = pair_span <= 10'd7 && row_span <= 13'd63;
+  atw_clock_gate u_gate_offset (
+    .clk        (clk),
+    .enable     ((state == OFFSET || state == SHIFT || state == SCALE) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_offset)
+  );
+
+  // The clamp compares are registered, and the index into the level is
+  // selected from them in front of the packed-origin add. An upper bound
+  // moves one pixel on unless it already stands on the last one, which is
+  // added as a carry.
+  always_ff @(posedge clk_offset) begin
+    for (int b = 0; b < 4; b++) begin
+      logic [11:0] last;
+
+      last = map_limit[b / 2];
+      if (state == OFFSET) begin
+        logic [7:0] high;
+
+        high = {bound[b][13], bound[b][13:7]} + ~{2'b00, map_origin[b / 2][12:7]} + 8'(partial[b][7]);
+        offset[b] <= $signed({high, partial[b][6:0]});
+      end else if (state == SHIFT) begin
+        offset[b] <= offset[b] >>> level;
+      end else begin
+        below[b] <= offset[b] < 0;
+        above[b] <= offset[b] > $signed({3'b000, last});
+        at_limit[b] <= offset[b] >= $signed({3'b000, last}) || last == '0;
+      end
+    end
+    if (state == SHIFT) begin
+      map_limit[0] <= map_size[0] - 12'd1;
+      map_limit[1] <= map_size[1] - 12'd1;
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_index
+    assign index[b] = below[b] ? 12'd0 : above[b] ? map_limit[b / 2] : offset[b][11:0];
+  end
+
+  // The spans are split at bit 7 like the adds. Their low halves are taken
+  // from partial while the bounds are completed.
+  logic [12:0] packed_bound [4];
+  logic [7:0]  row_span_low;            // with its carry
+  logic [4:0]  pair_span_low;
+  logic [5:0]  row_span_high;
+  logic [5:0]  pair_span_high;
+
+  for (genvar b = 0; b < 4; b++) begin : g_packed_bound
+    assign packed_bound[b] = {map_packed[b / 2][12:7] + {1'b0, index[b][11:7]} + 6'(partial[b][7]),
+                              partial[b][6:0]};
+  end
+
+  assign row_span_high = row_max[12:7] + ~row_min[12:7] + 6'(row_span_low[7]);
+  assign pair_span_high = column_max[12:7] + ~column_min[12:7] + 6'(pair_span_low[4]);
 
   // DECISION REGISTERS
   logic bounds_enable;
@@ -421,8 +573,8 @@ module atw_tile_setup
   logic clk_level;
 
   assign bounds_enable = state == BOUNDS;
-  assign footprint_enable = state == MAP;
-  assign level_enable = state == CLASSIFY || (state == FIT && !fits);
+  assign footprint_enable = state == PLACE;
+  assign level_enable = state == CLASSIFY || (state == DECIDE && !fits);
 
   atw_clock_gate u_gate_bounds (
     .clk        (clk),
@@ -432,15 +584,14 @@ module atw_tile_setup
   );
 
   always_ff @(posedge clk_bounds) begin
-    u_min <= min2(min2(corner_u[0], corner_u[1]), min2(corner_u[2], corner_u[3]));
-    u_max <= max2(max2(corner_u[0], corner_u[1]), max2(corner_u[2], corner_u[3]));
-    v_min <= min2(min2(corner_v[0], corner_v[1]), min2(corner_v[2], corner_v[3]));
-    v_max <= max2(max2(corner_v[0], corner_v[1]), max2(corner_v[2], corner_v[3]));
-    coarsest <= level_max_low > level_max_high ? level_max_low : level_max_high;
-    any_invalid <= corner[0].level == 2'd3 || corner[1].level == 2'd3
-                || corner[2].level == 2'd3 || corner[3].level == 2'd3;
-    monotone <= $signed(corner[1].v) >= $signed(corner[0].v)
-             && $signed(corner[3].v) >= $signed(corner[2].v);
+    u_min <= pick(least_of(u_above), corner_u);
+    u_max <= pick(largest_of(u_above), corner_u);
+    v_min <= pick(least_of(v_above), corner_v);
+    v_max <= pick(largest_of(v_above), corner_v);
+    coarsest <= level_max[0] > level_max[1] ? level_max[0] : level_max[1];
+    any_invalid <= |level_invalid;
+    monotone <= !v_above[0] && (!v_equal[0] || fraction_rising[0])
+             && !v_above[5] && (!v_equal[1] || fraction_rising[1]);
   end
 
   atw_clock_gate u_gate_footprint (
@@ -451,14 +602,25 @@ module atw_tile_setup
   );
 
   always_ff @(posedge clk_footprint) begin
-    column_min <= packed_position(u_min, level_cfg.origin_x, level_cfg.width,
-                                  level_cfg.packed_x, level, 1'b0);
-    column_max <= packed_position(u_max, level_cfg.origin_x, level_cfg.width,
-                                  level_cfg.packed_x, level, 1'b1);
-    row_min <= packed_position(v_min, level_cfg.origin_y, level_cfg.height,
-                               level_cfg.packed_y, level, 1'b0);
-    row_max <= packed_position(v_max, level_cfg.origin_y, level_cfg.height,
-                               level_cfg.packed_y, level, 1'b1);
+    column_min <= packed_bound[0];
+    column_max <= packed_bound[1];
+    row_min <= packed_bound[2];
+    row_max <= packed_bound[3];
+    row_span_low <= {1'b0, partial[3][6:0]} + {1'b0, ~partial[2][6:0]} + 8'd1;
+    pair_span_low <= {1'b0, partial[1][6:3]} + {1'b0, ~partial[0][6:3]} + 5'd1;
+  end
+
+  logic clk_fits;
+
+  atw_clock_gate u_gate_fits (
+    .clk        (clk),
+    .enable     ((state == FIT) | !rst_n),
+    .test_enable(scan_en),
+    .gated_clk  (clk_fits)
+  );
+
+  always_ff @(posedge clk_fits) begin
+    fits <= row_span_high == '0 && !row_span_low[6] && pair_span_high == '0 && !pair_span_low[3];
   end
 
   // A tile that fits at no level up to 2 becomes a border tile.
@@ -470,13 +632,17 @@ module atw_tile_setup
   );
 
   always_ff @(posedge clk_level) begin
-    if (state == CLASSIFY) begin
-      border <= any_invalid || outside;
-      level <= any_invalid ? 2'd2 : coarsest;
-    end else if (level == 2'd2) begin
-      border <= 1'b1;
-    end else begin
-      level <= level + 2'd1;
+    if (state == CLASSIFY) border <= any_invalid || outside;
+    else if (level == 2'd2) border <= 1'b1;
+
+    if (state == CLASSIFY || level != 2'd2) begin
+      level <= level_next;
+      map_origin[0] <= next_cfg.origin_x;
+      map_origin[1] <= next_cfg.origin_y;
+      map_packed[0] <= next_cfg.packed_x;
+      map_packed[1] <= next_cfg.packed_y;
+      map_size[0] <= next_cfg.width;
+      map_size[1] <= next_cfg.height;
     end
   end
 
