@@ -29,12 +29,47 @@ proc serpentine {entries} {
   }
   return $order
 }
+
+# CHAIN ENDS
+# The last flop of a chain drives its scan_out port in functional mode too, and
+# the first one takes scan_in while the flow leaves scan_en free. Each clk chain
+# therefore starts and ends on the free clk flop nearest to its port, and its
+# serpentine part joins them with one long hop that only shift mode times.
+proc port_xy {name} {
+  global block dbu
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc take_nearest {name} {
+  global flops
+  lassign [port_xy $name] px py
+  set best -1
+  set best_distance inf
+  set index 0
+  foreach entry $flops(clk) {
+    set distance [expr {abs([lindex $entry 1] - $px) + abs([lindex $entry 2] - $py)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set entry [lindex $flops(clk) $best]
+  set flops(clk) [lreplace $flops(clk) $best $best]
+  return [lindex $entry 0]
+}
+for {set k 0} {$k < 3} {incr k} {
+  set first($k) [take_nearest "scan_in\[$k\]"]
+  set last($k) [take_nearest "scan_out\[$k\]"]
+}
+
 set clk_order [serpentine $flops(clk)]
 set length [expr {([llength $clk_order] + 2) / 3}]
 set chains [list \
-  [lrange $clk_order 0 [expr {$length - 1}]] \
-  [lrange $clk_order $length [expr {2 * $length - 1}]] \
-  [lrange $clk_order [expr {2 * $length}] end] \
+  [list $first(0) {*}[lrange $clk_order 0 [expr {$length - 1}]] $last(0)] \
+  [list $first(1) {*}[lrange $clk_order $length [expr {2 * $length - 1}]] $last(1)] \
+  [list $first(2) {*}[lrange $clk_order [expr {2 * $length}] end] $last(2)] \
   [serpentine $flops(pclk)]]
 
 # PORT NETS
