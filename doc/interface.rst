@@ -313,9 +313,11 @@ qualifier is first asserted. A dash marks an input.
      - 4
      - out
      - as ``scan_in``
-     - 0
+     - 0 in the RTL, not reset in the layout
      - scan chain outputs, tied low in the RTL and connected when the chains are
-       stitched after placement
+       stitched after placement. In the layout each one follows the last flop of its
+       chain, which is a functional flop without reset, so its value after reset is
+       unknown until the chain has been shifted
 
 Pose input
 ----------
