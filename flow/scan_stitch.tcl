@@ -10,22 +10,49 @@ foreach inst [$block getInsts] {
   if {$property eq "NULL"} continue
   set box [$inst getBBox]
   lappend flops([$property getValue]) [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [[[$inst findITerm CLK] getNet] getName]]
 }
 
-# ORDER BY LOCATION
-# Flops are taken in bands 10 um high, west to east and back, from the south
-# edge up. The clk flops are cut into three chains of equal length.
-proc serpentine {entries} {
+# ORDER BY CLOCK GATE AND LOCATION
+# A hop between two flops on different gated clocks sees their whole skew in
+# hold, which the tree leaves at 150 ps or more. The flops of one gated clock
+# net are therefore chained together, in bands 10 um high, west to east and
+# back, from the south edge up. The gated nets follow each other in the same
+# order by their centre, in bands 40 um high. The clk flops are then cut into
+# three chains of equal length.
+proc serpentine {entries height} {
   set bands {}
   foreach entry $entries {
-    dict lappend bands [expr {int([lindex $entry 2] / 10.0)}] $entry
+    dict lappend bands [expr {int([lindex $entry 2] / $height)}] $entry
   }
   set order {}
   foreach band [lsort -integer [dict keys $bands]] {
     set row [lsort -real -index 1 [dict get $bands $band]]
     if {$band % 2} { set row [lreverse $row] }
     foreach entry $row { lappend order [lindex $entry 0] }
+  }
+  return $order
+}
+
+proc gated_order {entries} {
+  set groups {}
+  foreach entry $entries {
+    dict lappend groups [lindex $entry 3] $entry
+  }
+  set centres {}
+  dict for {net members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach entry $members {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set count [llength $members]
+    lappend centres [list $net [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set order {}
+  foreach net [serpentine $centres 40.0] {
+    lappend order {*}[serpentine [dict get $groups $net] 10.0]
   }
   return $order
 }
@@ -64,13 +91,13 @@ for {set k 0} {$k < 3} {incr k} {
   set last($k) [take_nearest "scan_out\[$k\]"]
 }
 
-set clk_order [serpentine $flops(clk)]
+set clk_order [gated_order $flops(clk)]
 set length [expr {([llength $clk_order] + 2) / 3}]
 set chains [list \
   [list $first(0) {*}[lrange $clk_order 0 [expr {$length - 1}]] $last(0)] \
   [list $first(1) {*}[lrange $clk_order $length [expr {2 * $length - 1}]] $last(1)] \
   [list $first(2) {*}[lrange $clk_order [expr {2 * $length}] end] $last(2)] \
-  [serpentine $flops(pclk)]]
+  [gated_order $flops(pclk)]]
 
 # PORT NETS
 # buffer_ports may have put a buffer behind a scan input. The chain then starts on
