@@ -63,13 +63,14 @@ proc gated_order {entries} {
 # therefore starts and ends on the free clk flop nearest to its port, and its
 # serpentine part joins them with one long hop that only shift mode times.
 proc port_xy {name} {
-  global block dbu
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set box [[$block findBTerm $name] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 proc take_nearest {name} {
-  global flops
+  upvar 1 flops flops
   lassign [port_xy $name] px py
   set best -1
   set best_distance inf
