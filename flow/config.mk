@@ -73,6 +73,10 @@ export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
+# Timing is repaired after the tree (cts_post.tcl), not at global routing. The
+# stock repair there made 370 moves in 15 minutes on 6,017 failing endpoints of
+# run r5 with the total slack nearly unchanged.
+export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

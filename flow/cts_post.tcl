@@ -87,11 +87,12 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # TIMING REPAIR
-# Setup repair takes the worst 20% of the failing endpoints, as after placement;
+# Setup repair takes the worst 20% of the failing endpoints, as after placement,
+# and stops after 2,000 moves, about 20 minutes on this design.
 # CTS_SETUP_REPAIR=0 leaves it out, for a trial run whose setup is far off.
 # Hold is repaired in full at both corners.
 if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns 20 -verbose
+  repair_timing -setup -repair_tns 20 -max_iterations 2000 -verbose
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
