@@ -70,6 +70,16 @@ global routing's. No run has reached detailed routing, so no DRC count exists.
      - not run
      - 33,056 (55%)
      - place-4.rst
+   * - r6
+     - 3987d0b
+     - detailed placement
+     - -40.4
+     - -1.1
+     - not run
+     - not run
+     - not run
+     - 32,383 (54%)
+     - place-5.rst
    * - ci
      - ebf9f16
      - global placement
