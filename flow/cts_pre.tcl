@@ -31,12 +31,19 @@ detailed_placement
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well before
 # the registers that face them. Their clock pins leave the net here and rejoin the
-# register tree after it is built (cts_post.tcl).
+# register tree after it is built (cts_post.tcl). A gated net that clocks only a
+# macro stays, so that the tree builder buffers it: unbuffered, the vertex store
+# gates of run r6 reached their macros about 190 ps after the flops that drive them.
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   set net [$pin getNet]
+  set sinks 0
+  foreach load [$net getITerms] {
+    if {$load ne $pin && [$load isInputSignal]} { incr sinks }
+  }
+  if {$sinks == 0} continue
   lappend ::macro_clock_pins [list [$inst getName] [$net getName]]
   $pin disconnect
 }
