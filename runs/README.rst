@@ -80,6 +80,26 @@ global routing's. No run has reached detailed routing, so no DRC count exists.
      - not run
      - 32,383 (54%)
      - place-5.rst
+   * - r5
+     - d9b8aa2
+     - clock tree and hold repair
+     - -797
+     - -576
+     - -140
+     - not run
+     - not run
+     - not read
+     - cts-2.rst
+   * - r6
+     - 3987d0b
+     - clock tree, setup and hold repair
+     - -70
+     - -0.7
+     - -105
+     - not run
+     - not run
+     - not read
+     - cts-2.rst
    * - ci
      - ebf9f16
      - global placement
