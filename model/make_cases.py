@@ -375,7 +375,8 @@ def case_commit():
 
 
 LIMIT_FRAMES = ("identity", "180 degree roll", "large yaw against DEPTH_MIN", "tiles outside the eye buffer",
-                "45 degree roll with 1.3x eye focal", "corners beyond the 13.8 range")
+                "45 degree roll with 1.3x eye focal", "corners beyond the 13.8 range",
+                "last vertex column at the top of the 13.8 range")
 
 
 def limits_config(focal_scale=1.0, depth_min=0, panel_focal=120, size=(448, 320)):
@@ -399,6 +400,7 @@ def case_limits():
         (limits_config(size=(256, 192)), pose(yaw=22.0, pitch=-6.0, frame=3)),
         (limits_config(focal_scale=1.3), pose(roll=45.0, frame=4)),
         (limits_config(), pack_pose(LIMITS_EDGE_POSE, 0x0000_0100_0020_0005)),
+        (range_edge_config(), pack_pose((32767, 0, 0, 0), 0x0000_0100_0020_0006)),
     ]
 
     def notes(results):
@@ -442,9 +444,40 @@ def case_limits():
                         lines.append("      %s: %s" % (name, tile_list(config, indices)))
                 for reason, names in sorted(invalid.items()):
                     lines.append("      invalid vertices (j,i), %s: %s" % (reason, " ".join(names)))
+        check_range_edge(results[6])
+        lines.append("      valid vertices at u = 2^21 - 1, the top of the 13.8 range: (0,2) (1,2)")
         return lines
 
     return "Limits of the tile decision, one rule per frame.", frames, notes
+
+
+# Identity pose, 2x1 tiles, eye focal 1.1 times the panel focal: vertex column 2 has qx = 9011.
+# EYE_CX then puts that column on u = 2^21 - 1 in eye 1, the largest valid sum, and on 2^21 in
+# eye 0, the smallest one out of range. qx is not a multiple of 2^11, so a sum formed in two
+# parts carries into the upper part in eye 0 and not in eye 1. The quarter layer is 2080 pixels
+# wide, so that eye 1 fetches tile (0,1) from its right edge.
+RANGE_EDGE_QUOTIENT = 9011
+
+
+def range_edge_config():
+    panel_focal = 300
+    eyes = []
+    for number in range(2):
+        center_x = ((1 << 21) - RANGE_EDGE_QUOTIENT - number) / 256
+        eyes.append(make_eye((8320, 256), (0, 0, 16, 16), (0, 0, 32, 32), (center_x, 128.25), 1.1 * panel_focal,
+                             base_address(9, number), BORDER_COLOURS[number]))
+    return make_config((2, 1), panel_focal, eyes)
+
+
+def check_range_edge(result):
+    for row in result.grids[1]:
+        if not row[2].valid or row[2].u != (1 << 21) - 1:
+            raise AssertionError("limits case: eye 1 vertex column 2 is not at u = 2^21 - 1")
+    for row in result.grids[0]:
+        if row[2].reason != "coordinate":
+            raise AssertionError("limits case: eye 0 vertex column 2 does not leave the 13.8 range")
+    if result.decisions[1][1].border or not result.decisions[0][1].border:
+        raise AssertionError("limits case: tile (0,1) is not fetched in eye 1 and a border tile in eye 0")
 
 
 # Yaw of 50.47 degrees and roll of -0.15 degrees. Vertex column 6 then holds a valid vertex near
