@@ -9,27 +9,28 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 ![placement](runs/place.png)
 
 **Status: not signed off.** The RTL, the testbench, the flow through the clock tree and
-global routing, and the project's own simulation checks are in place. Timing at
-placement is still short of 943 ps, the clock tree spreads twice the skew target, and
-no run has reached detailed routing, GDS or a whole sign-off run yet.
+global routing, and the project's own checks are in place, and RTL freeze is declared
+(below). Timing after detailed placement meets the 5% bar (run r6). After the tree the
+clock spreads far more than the 80 ps target and leaves setup and hold misses of
+70 ps and 105 ps. Detailed routing, GDS and a whole sign-off run are still open.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: WNS -161 ps after detailed placement and setup repair, ideal clocks | runs r5, d9b8aa2 |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | after detailed placement WNS -40.4 ps, TNS -1.1 ns, ideal clocks, within the -47 ps bar; after the tree and repair -70 ps setup and -105 ps hold, not met | runs r6, 3987d0b (`runs/place-5.rst`, `runs/cts-2.rst`) |
 | window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 | bench `test=workload`, 065df76 |
 | pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | d9b8aa2 |
-| starting utilization | 54% | 55% after detailed placement, 60% after the tree and hold repair (`make design-figures`) | runs r5; r4 |
+| starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um) | runs r6, 3987d0b |
 | SLVT share | at most 35% of cells | 7.3% after the tree (`make design-figures`) | runs r4, 025097b |
 | flops behind clock gates | at least 90% | 99.4% (`make design-figures`) | runs r4, 025097b |
 | signal layers | M2 to M7, M8 and M9 power | set in the flow (MAX_ROUTING_LAYER = M7, grid to M9); not routed yet | fa0ae34 |
-| clock skew | 80 ps | not met: 157 ps spread of clk insertion delay (494 to 651 ps) at SS with placement parasitics, on the r4 placement; no routed tree yet | runs/cts-1.rst, f12d20d |
+| clock skew | 80 ps | not met: 337 ps at SS with placement parasitics, clk arrivals 466 to 803 ps (`make skew`); pclk 54 ps | runs r6, 0f47be4 (`runs/cts-2.rst`) |
 | static IR drop | 3% per rail | not measured | |
 | idle power | at most 15% of full load | not measured on a final netlist; 2.9% on the r2 placement without a clock tree (`make power`), which says little | runs r2 |
 | 90 Hz power | at most 70% of full load | not measured on a final netlist; 58.7% on the r2 placement (`make power`) | runs r2 |
-| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 97.5% of branches (signoff coverage) | 025097b |
-| global routing | no overflow | no overflow, 25% of the routing resource used | runs r4, 025097b |
+| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 96.9% of branches (signoff coverage) | 0f47be4 |
+| global routing | no overflow | no overflow, 26% of the routing resource used, 1.47 m of wire | runs r6, 0f47be4 |
 | sign-off | SIGNOFF PASS | not run beyond lock, design, bench, coverage, mutants and the early checks (all pass) | |
 
 
@@ -73,22 +74,36 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make pixel-path` | measures the pixel path on a window hit in an RTL simulation, against 18 cycles |
 | `python3 -m tests.model.selftest` | model self tests |
 
+## RTL freeze
+
+The RTL is frozen at commit 7f256cd, the RTL of runs r6. A later RTL change needs a
+reason from a report, a review or a failing test, written in its commit and in `runs/`.
+
 ## Open items
 
-- Timing at placement (run r5: WNS -161 ps, `runs/place-4.rst`). The tile setup, grid,
-  predictor, frame controller and the scan output stitch hold the worst paths.
-- The clock tree spreads 157 ps of insertion delay against the 80 ps target
-  (`runs/cts-1.rst`); the tree builder balances the gated nets with delay chains, and
-  the spread turns into hold repair on the scan shift paths. Our own trunk to the local
-  gates is the next work.
-- No run has reached detailed routing, so GDS, the whole `signoff` run in both modes,
+- The clock tree spreads 337 ps at SS on run r6 against the 80 ps target
+  (`runs/cts-2.rst`). The tree builder balances the gated and free branches with
+  delay-buffer chains, and hold repair then adds about 21,000 buffers. Our own trunk to
+  the local clock gates is the next work. After the tree and repair, setup misses by
+  70 ps at the clock gates' enables and hold by 105 ps at the vertex stores' `ce_in`.
+  The vertex stores' clock is fixed in the tree hooks from 94ef0d3, which no run has
+  used yet.
+- After detailed placement the worst path is the core reset synchronizer into the
+  output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
+- No run has finished detailed routing, so GDS, the whole `signoff` run in both modes,
   the scan flush and power on the final netlist, IR drop, DRC and LVS are not run, and
-  signoff/pending lists nothing for them yet. RTL freeze is not declared.
-- Mutants passed 27 of 30 and 18 of 20 at 025097b; the RTL has changed since, and the
-  current figures are those of the last CI run.
-- The bench's twelve runs take about 63 to 67 s together, over the 40 s the sign-off
-  tool advises for gate-level simulation and mutants. The power check's gate-level
-  build takes about 43 minutes.
+  signoff/pending lists nothing for them yet.
+- Mutants at 0f47be4: 29 of 30 and 17 of 20 caught. Three survivors give the same
+  behaviour at the ports as the RTL, as far as we can see, and no bench check catches
+  them: the lane 1 vertex store's `ram_ce` stuck at 1 (the macro repeats its last
+  operation), the reset term dropped from one window row's gate enable (the frame-start
+  clear wipes the row first), and the predictor's pair comparison loaded in every walk
+  cycle (its inputs are stable while it is used).
+- The bench's twelve runs take about 62 s together, over the 40 s the sign-off tool
+  advises for gate-level simulation and mutants. The power check's gate-level build
+  takes about 43 minutes.
+- The bench's assertions are not enabled in the sign-off bench build, so the RTL's
+  assertions go unchecked there.
 - The power check counts toggles (Verilator's toggle coverage) rather than tracing,
   because tracing this bench stops Verilator 5.046 with an internal error; every pin
   then gets a duty of 0.5.
