@@ -3,9 +3,10 @@ Runs
 
 Each row is one flow run of ``bulbul_atw`` at 943 ps, SS corner, with its flow variant
 under ``build/flow``. Rows that stop at detailed placement give its slack with ideal
-clocks (``3_detailed_place.rpt``). The global-route row gives the slack after the clock
-tree and hold repair, with propagated clocks and placement parasitics; its overflow is
-global routing's. No run has reached detailed routing, so no DRC count exists.
+clocks (``3_detailed_place.rpt``, or OpenSTA on ``3_place.odb`` where the record says
+so). Clock-tree rows give the slack after the tree and repair, with propagated clocks
+and placement parasitics, and global-route rows the router's overflow. No run has
+finished detailed routing, so no DRC count exists.
 
 .. list-table::
    :header-rows: 1
@@ -100,6 +101,16 @@ global routing's. No run has reached detailed routing, so no DRC count exists.
      - not run
      - not read
      - cts-2.rst
+   * - r6
+     - 3987d0b
+     - global route (no repair)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - route-1.rst
    * - ci
      - ebf9f16
      - global placement

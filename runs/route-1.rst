@@ -1,0 +1,58 @@
+Routing of run r6
+=================
+
+Run r6 (``cts-2.rst``) went on from its tree to global and detailed routing with the
+flow of 0f47be4. Global routing does no repair there (SKIP_INCREMENTAL_REPAIR).
+
+Global routing
+--------------
+
+The global router needed no more than its usual extra iterations and ended with no
+overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1244888        504917           40.56%             0 /  0 /  0
+   M3             1736588        664818           38.28%             0 /  0 /  0
+   M4             1332348        383244           28.76%             0 /  0 /  0
+   M5             1409605        230407           16.35%             0 /  0 /  0
+   M6             1018836        222969           21.88%             0 /  0 /  0
+   M7             1092434         34664            3.17%             0 /  0 /  0
+   Total          7834699       2041019           26.05%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1469351 um
+
+Pin access took 22 minutes and routing 9, on 7 threads.
+
+Detailed routing
+----------------
+
+On 14 threads the router's memory grew through its first pass until the kernel ended it,
+at 70% of that pass::
+
+   Number of components:     162615
+   Number of nets:           153940
+       Completing 20% with 0 violations.
+       elapsed time = 00:06:09, memory = 30653.43 (MB).
+       Completing 50% with 14400 violations.
+       elapsed time = 00:20:24, memory = 41226.48 (MB).
+       Completing 70% with 27423 violations.
+       elapsed time = 00:37:43, memory = 42307.54 (MB).
+   Command terminated by signal 9
+   Elapsed time: 56:36.02[h:]min:sec. CPU time: user 42987.25 sys 525.36 (1281%). Peak memory: 48991252KB.
+
+The machine has 48 GiB and no swap. Run r5 (165,355 instances) was routed on 8 threads
+earlier, until it was stopped by hand at 40% of its first pass. It had reached 35.7 GB
+there, about what r6 used at that point on 14 threads, so the thread count is not the
+main term.
+
+Diagnosis and next steps
+------------------------
+
+* The router holds about 49 GB for 162,615 instances, of which 21,060 are hold buffers
+  and 310 delay buffers of the tree. A tree with less spread needs far fewer hold
+  buffers (``cts-2.rst``).
+* Until then, detailed routing needs swap on this machine. A second attempt ran with a
+  24 GB swap file (``DETAILED_ROUTE_END_ITERATION`` = 4, 14 threads); its result is
+  below.
+
+Not run: fill, the final report, GDS, the whole ``signoff`` run, and the project's
+checks on a final netlist.
