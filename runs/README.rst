@@ -127,5 +127,5 @@ chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its
 is read before ``repair_design`` and so says nothing about the design.
 
 ``synth-1.rst`` records the first synthesis and the cell count behind the
-specification's planned size. ``place.png`` is the placement of run r5: cells coloured
+specification's planned size. ``place.png`` is the placement of run r6: cells coloured
 by unit, flow-added cells grey, macros dark blue with their pin edge in yellow.
