@@ -51,8 +51,16 @@ Diagnosis and next steps
   and 310 delay buffers of the tree. A tree with less spread needs far fewer hold
   buffers (``cts-2.rst``).
 * Until then, detailed routing needs swap on this machine. A second attempt ran with a
-  24 GB swap file (``DETAILED_ROUTE_END_ITERATION`` = 4, 14 threads); its result is
-  below.
+  24 GB swap file made by hand under ``/var/cache`` (``DETAILED_ROUTE_END_ITERATION`` =
+  4, 14 threads). Its first pass finished in 66 minutes with up to 5 GB in swap::
+
+      Completing 100% with 45503 violations.
+      elapsed time = 01:05:53, memory = 46192.06 (MB).
+      [INFO DRT-0199]   Number of violations = 60355.
+      [INFO DRT-0267] cpu time = 14:15:39, elapsed time = 01:06:09, memory = 45884.55 (MB), peak = 47803.71 (MB)
+
+  The later passes were still running when the session ended, so no routed database
+  was written. The flow does not make the swap file itself yet.
 
 Not run: fill, the final report, GDS, the whole ``signoff`` run, and the project's
 checks on a final netlist.
