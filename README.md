@@ -90,6 +90,10 @@ reason from a report, a review or a failing test, written in its commit and in `
   used yet.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
+- Detailed routing of r6 (162,615 instances) needs about 48 GB, the whole machine: on
+  14 threads without swap the kernel ended it, and with a 24 GB swap file made by hand
+  its first pass ended at 60,355 violations (`runs/route-1.rst`). The flow does not
+  make swap itself.
 - No run has finished detailed routing, so GDS, the whole `signoff` run in both modes,
   the scan flush and power on the final netlist, IR drop, DRC and LVS are not run, and
   signoff/pending lists nothing for them yet.
