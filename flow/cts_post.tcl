@@ -1,3 +1,16 @@
+# Clock wires are estimated on M5, as in cts_pre.tcl.
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# CLOCK BALANCE
+# The groups of registers are brought to one arrival (clock_balance.tcl), and the
+# chain buffers are legalised before the macros rejoin the tree.
+source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+clock_balance
+detailed_placement
+estimate_parasitics -placement
+
 # MACRO CLOCK PINS
 # Each macro clock pin joins a net of its own clock's tree, at or below the net
 # it left before the tree was built. The net is the one whose arrival lies
@@ -7,9 +20,6 @@
 # hold misses of 80 ps that repair could not mend.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 proc sta_pin {name} {
   set pin [sta::find_pin $name]
@@ -56,6 +66,9 @@ foreach entry $::macro_clock_pins {
   foreach net [tree_nets [$block findNet $net_name]] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    # The clock pin's 25 fF would slow a delay chain's small buffer and the
+    # registers behind it: only the tree's own buffers drive a macro.
+    if {[info exists ::balance_cell] && [[[$driver getInst] getMaster] getName] eq $::balance_cell} continue
     set arrival [get_property [sta_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
     if {![string is double -strict $arrival]} continue
     lassign [$driver getAvgXY] found x y
