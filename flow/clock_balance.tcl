@@ -165,7 +165,7 @@ proc clock_balance {} {
         lappend gate_groups [list [$gate findITerm CLK] $sinks [$gate getName] 0.0]
       } elseif {[llength $macros]} {
         # A gate that clocks only a macro (the vertex stores): the macro is
-        # clocked 30 ps ahead of the registers, as in the macro step below.
+        # clocked 30 ps ahead of the registers, as in the macro step.
         lappend gate_groups [list [$gate findITerm CLK] $macros [$gate getName] -30.0]
       }
       continue

@@ -69,7 +69,11 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps. With 20 ps, 17,703 endpoints of run r7 were under
+# the margin, nearly every short path between flops, and repair added 19,948
+# buffers, an eighth of the instances, which the detailed router pays for in
+# memory and time (runs/cts-3.rst).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
