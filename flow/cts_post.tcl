@@ -46,8 +46,41 @@ proc tree_nets {net} {
 
 set ::macro_clock_lead 30.0
 set ::macro_buffer_delay 20.0
+set ::macro_passes 4
+
+# The net of the macro's tree whose driver's arrival lies nearest to WANTED, among
+# those whose driver stands within 40 um of the pin (else 80 or 160 um). The
+# macros' own buffers are left out, so that no macro hangs behind another.
+proc macro_pick {net_name wanted pin_x pin_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach reach {40 80 160} {
+    set best NULL
+    set best_cost inf
+    foreach net [tree_nets [$block findNet $net_name]] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[string match clkmacro_* [[$driver getInst] getName]]} continue
+      set arrival [get_property [sta_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance > $reach} continue
+      set cost [expr {abs($arrival - $wanted) + 0.2 * $distance}]
+      if {$cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne "NULL"} { return [list $best $best_arrival] }
+  }
+  return [list NULL 0]
+}
+
 set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set macro_buffers 0
+set placed_macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name net_name
   set inst [$block findInst $inst_name]
@@ -66,59 +99,52 @@ foreach entry $::macro_clock_pins {
   }
   if {$launch == inf} { error "no clocked flop launches into $inst_name" }
 
-  # The macro gets a buffer of the tree's kind next to its clock pin, fed from the
-  # net of its tree whose arrival plus that buffer's delay lies nearest to the
-  # lead ahead of the launch. Only nets whose driver stands within 40 um of the pin
-  # count, or 80 or 160 um if none does. On run r7 three window banks hung
-  # straight on one net whose driver stood about 300 um away, and their 25 fF
-  # clock pins came 200 ps after that driver at FF: hold missed by 196 ps.
-  set wanted [expr {$launch - $::macro_clock_lead - $::macro_buffer_delay}]
-  set best NULL
-  foreach reach {40 80 160} {
-    set best_cost inf
-    foreach net [tree_nets [$block findNet $net_name]] {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set arrival [get_property [sta_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
-      if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
-      lassign [$driver getAvgXY] found x y
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-      if {$distance > $reach} continue
-      set cost [expr {abs($arrival - $wanted) + 0.2 * $distance}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
-        set best_arrival $arrival
-      }
-    }
-    if {$best ne "NULL"} break
-  }
+  # The macro gets a buffer of the tree's kind next to its clock pin. The first
+  # pick counts 20 ps from the net to the pin; later passes count what the pin
+  # then showed. On run r7 three window banks hung straight on one net whose
+  # driver stood about 300 um away, and their 25 fF clock pins came 200 ps after
+  # that driver at FF: hold missed by 196 ps.
+  set wanted [expr {$launch - $::macro_clock_lead}]
+  lassign [macro_pick $net_name [expr {$wanted - $::macro_buffer_delay}] $pin_x $pin_y] best best_arrival
   # A gated net that clocks only the macro has no arrival until the pin is back.
   if {$best eq "NULL"} {
-    set best [$block findNet $net_name]
-    $pin connect $best
-    set best_arrival "no arrival"
-  } else {
-    set name "clkmacro_[incr macro_buffers]"
-    set buffer [odb::dbInst_create $block $macro_buffer_master $name]
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $best
-    set output [odb::dbNet_create $block "${name}_net"]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
-    set best_arrival [format "%.0f ps" $best_arrival]
+    $pin connect [$block findNet $net_name]
+    puts [format "Macro %s clock on its own net %s, earliest launch %.0f ps" $inst_name $net_name $launch]
+    continue
   }
-  puts [format "Macro %s clock on %s, %s, earliest launch %.0f ps" $inst_name [$best getName] $best_arrival $launch]
+  set name "clkmacro_[incr macro_buffers]"
+  set buffer [odb::dbInst_create $block $macro_buffer_master $name]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  $pin connect $output
+  lappend placed_macros [list $inst_name $net_name $buffer $wanted $pin_x $pin_y]
 }
 
-# The arrival that each macro's clock pin now has, against its earliest launch.
-estimate_parasitics -placement
-foreach entry $::macro_clock_pins {
-  set inst_name [lindex $entry 0]
-  set arrival [get_property [sta_pin "$inst_name/clk"] arrival_max_rise]
-  puts [format "Macro %s clock pin at %.0f ps" $inst_name $arrival]
+# Each pass times the pins and moves a buffer's input by what its pin missed.
+for {set pass 1} {$pass <= $::macro_passes} {incr pass} {
+  estimate_parasitics -placement
+  set moved 0
+  foreach item $placed_macros {
+    lassign $item inst_name net_name buffer wanted pin_x pin_y
+    set input [$buffer findITerm A]
+    set net [$input getNet]
+    set driver [$net getFirstOutput]
+    set at_net [get_property [sta_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]
+    set at_pin [get_property [sta_pin "$inst_name/clk"] arrival_max_rise]
+    puts [format "Macro %s pass %d: clock pin at %.0f ps, wanted %.0f, on %s" \
+      $inst_name $pass $at_pin $wanted [$net getName]]
+    if {abs($at_pin - $wanted) <= 8.0 || $pass == $::macro_passes} continue
+    lassign [macro_pick $net_name [expr {$wanted - ($at_pin - $at_net)}] $pin_x $pin_y] best best_arrival
+    if {$best eq "NULL" || $best eq $net} continue
+    $input disconnect
+    $input connect $best
+    incr moved
+  }
+  if {!$moved} break
 }
 
 # PORT BUDGETS

@@ -10,22 +10,26 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 
 **Status: not signed off.** The RTL, the testbench, the flow through the clock tree and
 global routing, and the project's own checks are in place, and RTL freeze is declared
-(below). Timing after detailed placement meets the 5% bar (run r6). After the tree the
-clock spreads far more than the 80 ps target and leaves setup and hold misses of
-70 ps and 105 ps. Detailed routing, GDS and a whole sign-off run are still open.
+(below). Timing after detailed placement meets the 5% bar (run r6). A clock balance step
+of our own after the tree builder (`flow/clock_balance.tcl`) took the spread of the
+clock sinks at SS from 257 ps to 89 to 125 ps in trials on r6's placement, before
+repair, but the 80 ps target is not met yet (`runs/cts-3.rst`). Detailed routing, GDS and a whole sign-off
+run are still open: no run has finished detailed routing, which takes four hours or
+more at this size and now runs in parts that each save their database
+(`make route-part`).
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | after detailed placement WNS -40.4 ps, TNS -1.1 ns, ideal clocks, within the -47 ps bar; after the tree and repair -70 ps setup and -105 ps hold, not met | runs r6, 3987d0b (`runs/place-5.rst`, `runs/cts-2.rst`) |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | after detailed placement WNS -40.4 ps, TNS -1.1 ns, ideal clocks, within the -47 ps bar; after the tree and repair -38 ps setup and -207 ps hold (window banks' clock, fixed in cf27b19), not met | runs r6 and r7, 3987d0b and 39c2786 (`runs/place-5.rst`, `runs/cts-3.rst`) |
 | window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 | bench `test=workload`, 065df76 |
 | pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | d9b8aa2 |
 | starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um) | runs r6, 3987d0b |
 | SLVT share | at most 35% of cells | 7.3% after the tree (`make design-figures`) | runs r4, 025097b |
 | flops behind clock gates | at least 90% | 99.4% (`make design-figures`) | runs r4, 025097b |
 | signal layers | M2 to M7, M8 and M9 power | set in the flow (MAX_ROUTING_LAYER = M7, grid to M9); not routed yet | fa0ae34 |
-| clock skew | 80 ps | not met: 337 ps at SS with placement parasitics, clk arrivals 466 to 803 ps (`make skew`); pclk 54 ps | runs r6, 0f47be4 (`runs/cts-2.rst`) |
+| clock skew | 80 ps | not met: 205 ps at SS and 230 ps at FF with placement parasitics, between two macros (`make skew`); registers alone 534 to 631 ps at SS; pclk 54 ps | run r7, 39c2786 (`runs/cts-3.rst`) |
 | static IR drop | 3% per rail | not measured | |
 | idle power | at most 15% of full load | not measured on a final netlist; 2.9% on the r2 placement without a clock tree (`make power`), which says little | runs r2 |
 | 90 Hz power | at most 70% of full load | not measured on a final netlist; 58.7% on the r2 placement (`make power`) | runs r2 |
@@ -68,6 +72,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | the later stages; `make orfs-TARGET` passes any other ORFS target, such as `orfs-do-cts` to rerun one stage alone |
+| `make route-part` | detailed routing in parts of `ROUTE_PART_ITER` router iterations, each saved; repeat until it writes `5_2_route.odb`, then `make orfs-do-5_3_fillcell` and on |
 | `make signoff` | builds the variant `release` to GDS, runs `signoff` on it and then the project's own checks |
 | `make scan-flush` | shifts a pattern through the four scan chains of the routed netlist in mode shift |
 | `make reset-xcheck` | four-state Icarus simulation of the synthesized netlist: no control output is X or Z after reset |
@@ -81,19 +86,22 @@ reason from a report, a review or a failing test, written in its commit and in `
 
 ## Open items
 
-- The clock tree spreads 337 ps at SS on run r6 against the 80 ps target
-  (`runs/cts-2.rst`). The tree builder balances the gated and free branches with
-  delay-buffer chains, and hold repair then adds about 21,000 buffers. Our own trunk to
-  the local clock gates is the next work. After the tree and repair, setup misses by
-  70 ps at the clock gates' enables and hold by 105 ps at the vertex stores' `ce_in`.
-  The vertex stores' clock is fixed in the tree hooks from 94ef0d3, which no run has
-  used yet.
+- The clock tree misses the 80 ps skew target. The tree builder balances the gated and
+  free branches with delay-buffer chains and leaves the clock sinks 257 ps apart on
+  r6's placement; our balance step brings groups of registers to one arrival and left
+  89 to 125 ps in trials, and 98 ps over the registers of run r7 (`runs/cts-3.rst`). The output buffer's sixteen slot gates stay
+  about 60 ps late: their trees take 125 ps from CLK to the registers and no early net
+  lies near them. The macros are clocked 30 ps ahead of their launching flops, which
+  counts in the figure. After the tree, setup misses by 38 ps (r7).
+- Hold repair to a margin of 20 ps added 19,948 buffers on r7. The margin is 10 ps from
+  cf27b19; no run has finished the tree with it yet.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
 - Detailed routing of r6 (162,615 instances) needs about 48 GB, the whole machine: on
   14 threads without swap the kernel ended it, and with a 24 GB swap file made by hand
-  its first pass ended at 60,355 violations (`runs/route-1.rst`). The flow does not
-  make swap itself.
+  its first pass ended at 60,355 violations after 66 to 78 minutes (`runs/route-1.rst`).
+  The flow does not make swap itself. A whole detailed route is more than one working
+  session, so `make route-part` runs it in saved parts; no part has run on this design.
 - No run has finished detailed routing, so GDS, the whole `signoff` run in both modes,
   the scan flush and power on the final netlist, IR drop, DRC and LVS are not run, and
   signoff/pending lists nothing for them yet.
