@@ -111,6 +111,16 @@ finished detailed routing, so no DRC count exists.
      - not run
      - not read
      - route-1.rst
+   * - r7
+     - 39c2786
+     - clock tree with balance step, setup and hold repair
+     - -38
+     - -0.5
+     - -207
+     - not run
+     - not run
+     - 34,630
+     - cts-3.rst
    * - ci
      - ebf9f16
      - global placement

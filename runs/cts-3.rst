@@ -72,6 +72,16 @@ did the trials; the committed step is the last version.
      - 613.0
      - 645.7
      - 125.4
+   * - committed step (5b6a4a3)
+     - 569.5
+     - 899
+     - 434
+     - 522.6
+     - 559.2
+     - 573.9
+     - 612.6
+     - 635.1
+     - 112.5
 
 What the trials showed:
 
@@ -90,7 +100,12 @@ What the trials showed:
   chains of a round, and only for groups late by more than 0.6 of a chain buffer.
 
 The committed step takes the 75th percentile of the groups' means as the target and
-runs six rounds.
+runs six rounds. In its trial (last row, with the macro step of 5b6a4a3) the earliest
+sinks are macros, clocked 30 ps ahead of their launching flops by design: the window
+banks at 521 to 554 ps and the vertex stores at 537 and 544 ps. The registers run
+from 550.8 to 635.1 ps (84 ps). The latest are the 164 registers straight on the clock
+port's tree (563.9 to 635.1 ps, behind 28 levels of the tree builder's buffers), the
+output buffer's write gate (626.8 ps) and its slot gates (about 613 ps).
 
 Run r7
 ------
@@ -106,10 +121,11 @@ corners (``4_1_cts.log``).
   hold buffers (the flow's count), worst -207 ps after repair.
 * Skew (``make skew`` on ``4_cts.odb``, placement parasitics): 205.1 ps at SS (arrivals
   532.7 to 737.7 ps) and 230.3 ps at FF, in both modes. Both ends are macros: the lane 1
-  vertex store earliest and window bank 0 of lane 0 latest. Over the registers alone
-  (the analysis script that made the table above) the arrivals run from 533.9 to
-  631.4 ps at SS, 1% to 99% from 541.2 to 631.0 ps; the latest are the output buffer's
-  slot gates, 60 ps after the target.
+  vertex store earliest and window bank 0 of lane 0 latest. Over all sinks (the
+  analysis script that made the table above) 1% to 99% run from 541.2 to 631.0 ps at
+  SS. The registers of the local gates run from 533.9 to 635.5 ps; the output
+  buffer's slot gates are about 60 ps after the target. The fill root's own sinks,
+  registers and banks together, were not split up.
 
 The worst hold paths, timed again at FF alone with placement parasitics, end at window
 bank write data (1,275 endpoints under 0 ps: 896 ``wd_in``, 53 ``addr_in``, 278 ``D``,

@@ -29,7 +29,7 @@ more at this size and now runs in parts that each save their database
 | SLVT share | at most 35% of cells | 7.3% after the tree (`make design-figures`) | runs r4, 025097b |
 | flops behind clock gates | at least 90% | 99.4% (`make design-figures`) | runs r4, 025097b |
 | signal layers | M2 to M7, M8 and M9 power | set in the flow (MAX_ROUTING_LAYER = M7, grid to M9); not routed yet | fa0ae34 |
-| clock skew | 80 ps | not met: 205 ps at SS and 230 ps at FF with placement parasitics, between two macros (`make skew`); registers alone 534 to 631 ps at SS; pclk 54 ps | run r7, 39c2786 (`runs/cts-3.rst`) |
+| clock skew | 80 ps | not met: 205 ps at SS and 230 ps at FF with placement parasitics, between two macros (`make skew`); pclk 54 ps | run r7, 39c2786 (`runs/cts-3.rst`) |
 | static IR drop | 3% per rail | not measured | |
 | idle power | at most 15% of full load | not measured on a final netlist; 2.9% on the r2 placement without a clock tree (`make power`), which says little | runs r2 |
 | 90 Hz power | at most 70% of full load | not measured on a final netlist; 58.7% on the r2 placement (`make power`) | runs r2 |
@@ -89,7 +89,8 @@ reason from a report, a review or a failing test, written in its commit and in `
 - The clock tree misses the 80 ps skew target. The tree builder balances the gated and
   free branches with delay-buffer chains and leaves the clock sinks 257 ps apart on
   r6's placement; our balance step brings groups of registers to one arrival and left
-  89 to 125 ps in trials, and 98 ps over the registers of run r7 (`runs/cts-3.rst`). The output buffer's sixteen slot gates stay
+  89 to 125 ps in trials (84 ps over the registers alone with the committed step),
+  and 205 ps on run r7, whose macro step was at fault (`runs/cts-3.rst`). The output buffer's sixteen slot gates stay
   about 60 ps late: their trees take 125 ps from CLK to the registers and no early net
   lies near them. The macros are clocked 30 ps ahead of their launching flops, which
   counts in the figure. After the tree, setup misses by 38 ps (r7).
