@@ -121,6 +121,16 @@ finished detailed routing, so no DRC count exists.
      - not run
      - 34,630
      - cts-3.rst
+   * - r10
+     - 5b6a4a3
+     - clock tree with balance step, setup and hold repair
+     - -39
+     - -0.2
+     - +10 (margin)
+     - not run
+     - not run
+     - not read
+     - cts-3.rst
    * - ci
      - ebf9f16
      - global placement

@@ -142,3 +142,92 @@ From cf27b19 each macro gets a ``BUFx12f`` of its own at its clock pin, fed from
 whose driver stands within 40 um (else 80 or 160), and hold is repaired to 10 ps
 instead of 20, since nearly every short path between flops was under 20 ps.
 Run r7 was stopped after its tree; it has no global route.
+
+Run r10
+-------
+
+Run r10 (flow 5b6a4a3, RTL 7f256cd) took r6's placement through the tree with the
+committed balance step, the macro step with a buffer per macro placed in four passes,
+setup repair bounded at 2,000 moves and hold repair to 10 ps at both corners
+(``4_1_cts.log``; 57 minutes on 12 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r6
+     - r7
+     - r10
+   * - instances after the tree and repair (counted in ``4_cts.odb``)
+     - 162,615
+     - 162,427
+     - 148,588
+   * - standard-cell area without tap cells (um2)
+     - 23,294
+     - 23,293
+     - 22,286
+   * - hold buffers
+     - 21,060
+     - 19,946
+     - 6,104
+   * - endpoints under the hold margin before repair
+     - 18,514 (20 ps)
+     - 17,703 (20 ps)
+     - 3,229 (10 ps)
+   * - setup WNS / TNS after repair (ps)
+     - -70 / -734
+     - -38 / -526
+     - -39 / -167
+   * - hold WNS after repair, as the flow reports it (ps)
+     - -105
+     - -207
+     - +10 (the margin)
+
+Timed again at FF alone with placement parasitics and clock wires on M5, one r10
+endpoint is under 0 ps of hold (-2.4 ps, a window bank's ``wd_in``).
+
+The macro step's last pass left the window banks between 3 ps early and 24 ps late
+against their aim of 30 ps ahead of the launching flops: banks 0 and 1 of lane 0 share
+one net and their pins came at 555 ps for aims of 531 and 538 ps.
+
+Skew of r10 (``make skew`` on ``4_cts.odb``, placement parasitics), in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk skew (ps)
+     - arrivals (ps)
+     - earliest
+     - latest
+     - pclk skew (ps)
+   * - SS
+     - 129.7
+     - 523.1 to 652.8
+     - window bank 2 of lane 0
+     - an output buffer slot register
+     - 53.5
+   * - TT
+     - 133.5
+     - 390.6 to 524.1
+     - lane 1 vertex store
+     - an output buffer slot register
+     - 46.1
+   * - FF
+     - 142.4
+     - 314.6 to 457.0
+     - lane 1 vertex store
+     - an output buffer slot register
+     - 43.3
+
+``make skew`` estimates clock wires with the platform's clock resistance (51 ohm/um),
+while the flow estimates them on M5 (19 ohm/um) and routes clock nets on M4 to M7. With
+clock wires on M5 (the analysis script) the r10 sinks run from 502.8 to 637.0 ps at SS;
+the registers behind local gates from 533.5 to 610.4 ps. The widest group is the fill
+root gate's own: 369 sinks, registers and window banks, behind 10 to 17 levels of the
+tree builder's buffers, from 502.8 to 637.0 ps. Neither estimate is the routed figure.
+
+Next steps for the tree, not done: split the fill root gate's own sinks into nets that
+the balance step can move, see whether setup repair's 33 clones after the step touch
+clock gates, aim the output buffer's slot gates at nets near them, and estimate clock
+wires in ``make skew`` as the flow does.

@@ -13,7 +13,8 @@ global routing, and the project's own checks are in place, and RTL freeze is dec
 (below). Timing after detailed placement meets the 5% bar (run r6). A clock balance step
 of our own after the tree builder (`flow/clock_balance.tcl`) took the spread of the
 clock sinks at SS from 257 ps to 89 to 125 ps in trials on r6's placement, before
-repair, but the 80 ps target is not met yet (`runs/cts-3.rst`). Detailed routing, GDS and a whole sign-off
+repair, and run r10 reads 130 ps after repair, so the 80 ps target is not met yet
+(`runs/cts-3.rst`). Hold repair on r10 added 6,104 buffers, against 21,060 on r6. Detailed routing, GDS and a whole sign-off
 run are still open: no run has finished detailed routing, which takes four hours or
 more at this size and now runs in parts that each save their database
 (`make route-part`).
@@ -22,14 +23,14 @@ more at this size and now runs in parts that each save their database
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | after detailed placement WNS -40.4 ps, TNS -1.1 ns, ideal clocks, within the -47 ps bar; after the tree and repair -38 ps setup and -207 ps hold (window banks' clock, fixed in cf27b19), not met | runs r6 and r7, 3987d0b and 39c2786 (`runs/place-5.rst`, `runs/cts-3.rst`) |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | after detailed placement WNS -40.4 ps, TNS -1.1 ns, ideal clocks, within the -47 ps bar; after the tree and repair -39 ps setup (TNS -0.17 ns), hold met to the 10 ps margin as the flow reports it, not met | runs r6 and r10, 3987d0b and 5b6a4a3 (`runs/place-5.rst`, `runs/cts-3.rst`) |
 | window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 | bench `test=workload`, 065df76 |
 | pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | d9b8aa2 |
 | starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um) | runs r6, 3987d0b |
 | SLVT share | at most 35% of cells | 7.3% after the tree (`make design-figures`) | runs r4, 025097b |
 | flops behind clock gates | at least 90% | 99.4% (`make design-figures`) | runs r4, 025097b |
 | signal layers | M2 to M7, M8 and M9 power | set in the flow (MAX_ROUTING_LAYER = M7, grid to M9); not routed yet | fa0ae34 |
-| clock skew | 80 ps | not met: 205 ps at SS and 230 ps at FF with placement parasitics, between two macros (`make skew`); pclk 54 ps | run r7, 39c2786 (`runs/cts-3.rst`) |
+| clock skew | 80 ps | not met: 129.7 ps at SS, 133.5 at TT, 142.4 at FF with placement parasitics (`make skew`); pclk 43 to 54 ps | run r10, 5b6a4a3 (`runs/cts-3.rst`) |
 | static IR drop | 3% per rail | not measured | |
 | idle power | at most 15% of full load | not measured on a final netlist; 2.9% on the r2 placement without a clock tree (`make power`), which says little | runs r2 |
 | 90 Hz power | at most 70% of full load | not measured on a final netlist; 58.7% on the r2 placement (`make power`) | runs r2 |
@@ -89,13 +90,14 @@ reason from a report, a review or a failing test, written in its commit and in `
 - The clock tree misses the 80 ps skew target. The tree builder balances the gated and
   free branches with delay-buffer chains and leaves the clock sinks 257 ps apart on
   r6's placement; our balance step brings groups of registers to one arrival and left
-  89 to 125 ps in trials (84 ps over the registers alone with the committed step),
-  and 205 ps on run r7, whose macro step was at fault (`runs/cts-3.rst`). The output buffer's sixteen slot gates stay
+  89 to 125 ps in trials (84 ps over the registers alone with the committed step).
+  Run r10 reads 130 ps at SS with `make skew` (`runs/cts-3.rst`). The output buffer's sixteen slot gates stay
   about 60 ps late: their trees take 125 ps from CLK to the registers and no early net
   lies near them. The macros are clocked 30 ps ahead of their launching flops, which
   counts in the figure. After the tree, setup misses by 38 ps (r7).
-- Hold repair to a margin of 20 ps added 19,948 buffers on r7. The margin is 10 ps from
-  cf27b19; no run has finished the tree with it yet.
+- Hold repair to a margin of 20 ps added 19,948 buffers on r7. With the balanced tree
+  and a margin of 10 ps, r10 needed 6,104 and has 148,588 instances against r6's
+  162,615. Whether 10 ps holds at sign-off is not known until a routed run.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
 - Detailed routing of r6 (162,615 instances) needs about 48 GB, the whole machine: on
