@@ -131,6 +131,16 @@ finished detailed routing, so no DRC count exists.
      - not run
      - not read
      - cts-3.rst
+   * - r10
+     - 5b6a4a3
+     - global route (no repair)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - cts-3.rst
    * - ci
      - ebf9f16
      - global placement

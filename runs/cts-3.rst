@@ -227,6 +227,10 @@ the registers behind local gates from 533.5 to 610.4 ps. The widest group is the
 root gate's own: 369 sinks, registers and window banks, behind 10 to 17 levels of the
 tree builder's buffers, from 502.8 to 637.0 ps. Neither estimate is the routed figure.
 
+Global routing of r10 (``5_1_grt.log``, 30 minutes on 12 threads) ended with no
+overflow, 25.6% of the resource used (M2 40.0%, M3 37.9%, M4 28.7%, M5 15.8%, M6 21.8%,
+M7 2.3%), against 26.1% on r6.
+
 Next steps for the tree, not done: split the fill root gate's own sinks into nets that
 the balance step can move, see whether setup repair's 33 clones after the step touch
 clock gates, aim the output buffer's slot gates at nets near them, and estimate clock

@@ -35,7 +35,7 @@ more at this size and now runs in parts that each save their database
 | idle power | at most 15% of full load | not measured on a final netlist; 2.9% on the r2 placement without a clock tree (`make power`), which says little | runs r2 |
 | 90 Hz power | at most 70% of full load | not measured on a final netlist; 58.7% on the r2 placement (`make power`) | runs r2 |
 | line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 96.9% of branches (signoff coverage) | 0f47be4 |
-| global routing | no overflow | no overflow, 26% of the routing resource used, 1.47 m of wire | runs r6, 0f47be4 |
+| global routing | no overflow | no overflow, 25.6% of the routing resource used | run r10, 5b6a4a3 |
 | sign-off | SIGNOFF PASS | not run beyond lock, design, bench, coverage, mutants and the early checks (all pass) | |
 
 
