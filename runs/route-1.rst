@@ -64,3 +64,22 @@ Diagnosis and next steps
 
 Not run: fill, the final report, GDS, the whole ``signoff`` run, and the project's
 checks on a final netlist.
+
+Run r10, first part of detailed routing
+---------------------------------------
+
+``make route-part VARIANT=r10 THREADS=15 ROUTE_PART_ITER=1`` (flow 5b6a4a3) ran the
+router's first iteration on r10's global route (148,588 instances) and saved
+``5_2_route_part.odb`` (``5_2_route_part.log``): pin access and guides about 20 minutes,
+the first iteration 56 minutes, peak 47.7 GB with the swap file in place, and 43,198
+violations left (r6's first pass: 60,355)::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    730      0    497      0     60      0     13      0
+   EOL                  0      0   3192      0    892      0    503      0     28      0      9      0      2
+   Metal Spacing      498      0   1572      0   4017      0   1146      0    275      0     55      0      3
+   Recheck             23      0   7901      0   5548      0   1672      0    414      0    153      0     23
+   Short                0      1   5813    272   1938     53   1033     64    276     29    204     15      8
+   eolKeepOut           0      0  16569      0   2935      0   2528      0    129      0     30      0      6
+
+The next part starts from that database. No later part has run.
