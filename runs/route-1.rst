@@ -59,8 +59,7 @@ Diagnosis and next steps
       [INFO DRT-0199]   Number of violations = 60355.
       [INFO DRT-0267] cpu time = 14:15:39, elapsed time = 01:06:09, memory = 45884.55 (MB), peak = 47803.71 (MB)
 
-  The later passes were still running when the session ended, so no routed database
-  was written. The flow does not make the swap file itself yet.
+  The later passes were stopped after the first, so no routed database was written. The flow does not make the swap file itself yet.
 
 Not run: fill, the final report, GDS, the whole ``signoff`` run, and the project's
 checks on a final netlist.

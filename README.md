@@ -103,8 +103,8 @@ reason from a report, a review or a failing test, written in its commit and in `
 - Detailed routing of r6 (162,615 instances) needs about 48 GB, the whole machine: on
   14 threads without swap the kernel ended it, and with a 24 GB swap file made by hand
   its first pass ended at 60,355 violations after 66 to 78 minutes (`runs/route-1.rst`).
-  The flow does not make swap itself. A whole detailed route is more than one working
-  session, so `make route-part` runs it in saved parts. The first part of run r10 (one
+  The flow does not make swap itself. A whole detailed route takes four hours or more,
+  and a stopped one keeps nothing, so `make route-part` runs it in saved parts. The first part of run r10 (one
   router iteration, 15 threads) left 43,198 violations after 56 minutes, peak 47.7 GB
   (`runs/route-1.rst`); no later part has run.
 - No run has finished detailed routing, so GDS, the whole `signoff` run in both modes,
