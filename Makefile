@@ -44,10 +44,12 @@ orfs-%:
 # (flow/route_part.tcl). Repeat until it writes 5_2_route.odb, then go on with
 # orfs-do-5_3_fillcell.
 ROUTE_PART_ITER ?= 3
+ROUTE_PART_LAST ?= 0
 .PHONY: route-part
 route-part:
 	$(ORFS_MAKE) vars >/dev/null
-	cd $(ORFS) && FLOW_HOME=$(ORFS) ROUTE_PART_ITER=$(ROUTE_PART_ITER) bash -c \
+	cd $(ORFS) && FLOW_HOME=$(ORFS) ROUTE_PART_ITER=$(ROUTE_PART_ITER) \
+		ROUTE_PART_LAST=$(ROUTE_PART_LAST) bash -c \
 		'source $(abspath $(OBJECTS))/vars.sh || exit 1; \
 		taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $$LOG_DIR/5_2_route_part.log $(CURDIR)/flow/route_part.tcl'

@@ -2,9 +2,21 @@
 # The stock stage routes in one run of four hours or more at this size (runs r5 and
 # r6, route-1.rst), and a run that is stopped keeps nothing. Here each part runs
 # ROUTE_PART_ITER iterations of the detailed router and saves its database. The
-# next part starts from that database: the router keeps the wires it finds and
-# works on what is still wrong. Once a part ends without violations, the database
-# is the stage's result, 5_2_route.odb, and the stock stages go on from there.
+# next part starts from that database. Once a part ends without violations, the
+# database is the stage's result, 5_2_route.odb, and the stock stages go on from
+# there.
+#
+# A next part does not resume the router's schedule: it redoes pin access and
+# track assignment and starts again at iteration 0, which rips up and reroutes
+# every net, with the saved wires as the starting point. On the ORFS gcd example a
+# part of two iterations ended with 9 violations and the next part's iteration 0
+# with 13 (runs/route-1.rst). At full size a part therefore costs pin access and
+# one full iteration (about 75 minutes on 15 threads) before it gains anything.
+#
+# ROUTE_PART_LAST=1 makes the part the last one: its database becomes
+# 5_2_route.odb whatever violations remain, so that fill, finish, GDS and the
+# sign-off can run on a routed design that is not yet clean. The violations stay
+# in reports/5_route_part_drc.rpt and are the sign-off's to report.
 #
 # Run from the flow's directory with its vars.sh sourced (make route-part).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -41,8 +53,13 @@ set stream [open $drc_report]
 set violations [regexp -all -line {^\s*violation type} [read $stream]]
 close $stream
 puts "Route part: $violations violations remain"
-if {$violations == 0} {
-  if {![design_is_routed]} { error "no violations, but the design has unrouted nets" }
+set last [expr {[info exists ::env(ROUTE_PART_LAST)] && $::env(ROUTE_PART_LAST) == 1}]
+if {$violations == 0 || $last} {
+  if {![design_is_routed]} { error "the design has unrouted nets" }
   file copy -force $part_file $::env(RESULTS_DIR)/5_2_route.odb
-  puts "Route part: routed, written as 5_2_route.odb"
+  if {$violations == 0} {
+    puts "Route part: routed, written as 5_2_route.odb"
+  } else {
+    puts "Route part: last part, written as 5_2_route.odb with $violations violations"
+  }
 }
