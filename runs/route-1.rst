@@ -81,4 +81,27 @@ violations left (r6's first pass: 60,355)::
    Short                0      1   5813    272   1938     53   1033     64    276     29    204     15      8
    eolKeepOut           0      0  16569      0   2935      0   2528      0    129      0     30      0      6
 
-The next part starts from that database. No later part has run.
+The next part starts from that database.
+
+A next part restarts the router
+-------------------------------
+
+The router has no option to resume its schedule. On the ORFS gcd example (asap7), a
+part of two iterations from global route left 9 violations; a second part loaded that
+database, redid pin access and track assignment, and began again at iteration 0,
+which rips up and reroutes every net (its count starts from 0 and rises through the
+pass, as in a first pass)::
+
+   first part   Start 0th optimization iteration. ... Number of violations = 63.
+                Start 1st optimization iteration. ... Number of violations = 9.
+   second part  Start 0th optimization iteration.
+                    Completing 10% with 0 violations.
+                    ...
+                [INFO DRT-0199]   Number of violations = 13.
+
+Its iteration 0 took 13 s of CPU against 20 s in the first part, so the saved wires
+help, but at full size a further part costs pin access and a full first iteration,
+about 75 minutes on 15 threads, before it gains anything. Parts are therefore few and
+long. ``ROUTE_PART_LAST=1`` makes a part the last one: its database becomes
+``5_2_route.odb`` with whatever violations remain, so that fill, finish, GDS and the
+whole sign-off can run on a layout that is not yet clean.
