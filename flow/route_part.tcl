@@ -12,6 +12,10 @@
 # part of two iterations ended with 9 violations and the next part's iteration 0
 # with 13 (runs/route-1.rst). At full size a part therefore costs pin access and
 # one full iteration (about 75 minutes on 15 threads) before it gains anything.
+# On run r10 a second part stopped 20 minutes into its iteration 0 with DRT-1231
+# (pins without an access point, on nets whose saved wires block the access), so at
+# full size a part is for now started from the global route, and a continuation is
+# not dependable.
 #
 # ROUTE_PART_LAST=1 makes the part the last one: its database becomes
 # 5_2_route.odb whatever violations remain, so that fill, finish, GDS and the

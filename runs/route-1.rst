@@ -105,3 +105,16 @@ about 75 minutes on 15 threads, before it gains anything. Parts are therefore fe
 long. ``ROUTE_PART_LAST=1`` makes a part the last one: its database becomes
 ``5_2_route.odb`` with whatever violations remain, so that fill, finish, GDS and the
 whole sign-off can run on a layout that is not yet clean.
+
+At full size the second part of r10 did not get that far. It loaded the first part's
+database, redid pin access (about 20 minutes) and stopped 20% into its iteration 0::
+
+   [ERROR DRT-1231] Pin g_lane\[1\].u_fill_buffer.g_entry\[1\].data\[121\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin g_lane\[1\].u_window.g_row\[15\].own1\[1\]$_SDFF_PP0_/SI does not have access point
+   Error: route_part.tcl, 42 DRT-1231
+
+The saved wires of other nets block those pins' access points. Destroying the wires of
+the nets concerned and starting again might pass, but each attempt costs about 25
+minutes and shows only the pins met so far. The next part was therefore started from
+the global route (the first part's database kept aside as ``5_2_route_part1.odb``), with
+two iterations and ``ROUTE_PART_LAST=1``.
