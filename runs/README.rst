@@ -5,8 +5,10 @@ Each row is one flow run of ``bulbul_atw`` at 943 ps, SS corner, with its flow v
 under ``build/flow``. Rows that stop at detailed placement give its slack with ideal
 clocks (``3_detailed_place.rpt``, or OpenSTA on ``3_place.odb`` where the record says
 so). Clock-tree rows give the slack after the tree and repair, with propagated clocks
-and placement parasitics, and global-route rows the router's overflow. No run has
-finished detailed routing, so no DRC count exists.
+and placement parasitics, and global-route rows the router's overflow. The routed row
+gives the flow's final report (``6_finish.rpt``: extracted parasitics, slow corner for
+setup, fast for hold) and the router's own violation count; the sign-off's figures for
+the same layout are in ``signoff-1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +143,16 @@ finished detailed routing, so no DRC count exists.
      - not run
      - not read
      - cts-3.rst
+   * - r10
+     - 2fb02f9
+     - detailed route (two iterations, not clean), fill, finish, GDS
+     - -211
+     - -83.7
+     - -45.7 (fast)
+     - 0
+     - 11,289
+     - 35,167 (58%)
+     - route-1.rst, signoff-1.rst
    * - ci
      - ebf9f16
      - global placement

@@ -118,3 +118,59 @@ the nets concerned and starting again might pass, but each attempt costs about 2
 minutes and shows only the pins met so far. The next part was therefore started from
 the global route (the first part's database kept aside as ``5_2_route_part1.odb``), with
 two iterations and ``ROUTE_PART_LAST=1``.
+
+Where the first part's violations lie
+-------------------------------------
+
+The 43,198 violations of the first part's report, counted by their lower left corner in
+20 um squares (x to the right, y upwards, in um; read from ``5_route_part_drc.rpt``)::
+
+         0    20    40    60    80   100   120   140   160   180   200   220   240   260   280   300
+   200   0     0     0     0     1     0     5    35     0     0   102    85   149    87     0     0
+   180   0     0     0   271   362   191   286   367    58   568   892  1104  1232   657   328     1
+   160 119   325   407   221   480   450   376   448   349   744   936  1224  1314   715   488     3
+   140 197   393   184   129   166   112     0   194     0   158     0   268   130   247     0     0
+   120 277   402   120    95   105   117     0   111     0   131     0   152    78   342     0     0
+   100 587   436   202   114   110    54     0   130     8    90     0    93    45    58     0     0
+    80 392   737   237    93    44    74     0   176     0   105    41   124    92   361   187     0
+    60 313   431   440   335   323   304   396   291   401   453   379   450   364   246   219     3
+    40 314   392   386   346   216   386   293   326   739   916  1094   756   516   308   282     0
+    20 418   331   273   438   157   129   246   224   425   599   558   407   362   129   199     7
+     0 136    63    30    49     6    25    90   104   191   615   291     0     0     0     0     0
+
+Two places stand out: the band above the macros at the right (x 180 to 280, y 160 to
+200, up to 1,314 in a square) and the band below them in the middle (x 160 to 220, y 20
+to 60). The middle rows between the macro columns hold few. In the global-route
+database the right band has 12,158 cells on 58% of its area and 22.5 pins per um2, the
+lower one 9,299 cells on 59% and 23.1 pins per um2, and the left edge (x 0 to 40, y 80
+to 140, about 400 violations a square) 8,861 cells on 62% and 20.6 pins per um2. Cell
+density alone therefore does not explain the difference; the wires that cross those
+bands were not examined. Of the 72,687 net names in the violations, 4,758 are VDD or
+VSS and 7,673 clock nets.
+
+Run r10, last part from the global route
+----------------------------------------
+
+``make route-part VARIANT=r10 THREADS=15 CPUS=0-14 ROUTE_PART_ITER=2 ROUTE_PART_LAST=1``
+(flow 2fb02f9, whose flow files equal 5b6a4a3's but for ``route_part.tcl``) ran two
+router iterations from the global route and wrote ``5_2_route.odb`` with the violations
+left. Iteration 0 repeated the first part exactly (61,129 violations after 55 minutes,
+the same counts at each tenth); iteration 1 took 74 minutes and left 11,289::
+
+   [INFO DRT-0199]   Number of violations = 11289.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    295      0    131      0     14      0      2
+   EOL                  0    650      0    207      0    192      0      9      0      1      0
+   Metal Spacing      305    278      0   1783      0    270      0     39      0      2      0
+   Recheck             12    599      0    557      0     89      0      0      0      0      0
+   Short                0    550     15    458      2    258      0     13      0      0      0
+   eolKeepOut           0   2949      0    713      0    833      0     60      0      3      0
+   [INFO DRT-0267] cpu time = 16:37:51, elapsed time = 01:13:51, memory = 44529.76 (MB), peak = 47764.16 (MB)
+
+Pin access and guides took about 20 minutes, the whole part 2 h 47 min. In iteration 1
+up to 14 GB went to swap, so a second swap file of 16 GB was added by hand under
+``/var/cache`` while it ran (40 GB of swap in all). The count fell by a factor of 5.4 in
+one iteration; later iterations rip up only around violations and usually take less
+time, so a whole route probably needs several more hours on this machine, which did not
+fit the session. The layout therefore goes to fill, finish, GDS and the whole sign-off
+with these violations, which the sign-off's drc and lvs report.

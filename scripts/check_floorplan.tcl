@@ -100,6 +100,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  # Filler and decap cells of the routed layout are left out, as in the design
+  # figures check: counted, they took run r10 to 95.4%.
+  if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + $area}]
   if {[$master getType] eq "CORE_WELLTAP"} continue
   incr cells

@@ -202,13 +202,18 @@ def write_saif(toggles, saif, duration):
                      f'(DIVIDER / )\n(TIMESCALE 1 ps)\n(DURATION {duration})\n'
                      "(INSTANCE bulbul_atw_tb\n (INSTANCE dut\n")
         for instance in sorted(by_instance):
-            if instance:
-                stream.write(f"  (INSTANCE {instance}\n")
+            # A cell of a module kept whole in synthesis has the divider in its flat
+            # name (g_reset_copy[0].u_reset_copy/_1_). OpenSTA's SAIF reader stops on
+            # such a name, escaped or not, but finds the cell through one INSTANCE
+            # level for each part.
+            levels = instance.split("/") if instance else []
+            for level in levels:
+                stream.write(f"  (INSTANCE {level}\n")
             stream.write("   (NET\n")
             for pin, count in sorted(by_instance[instance]):
                 stream.write(f"    ({pin_name(pin)} (T0 {duration - half}) (T1 {half}) (TX 0) (TC {count}))\n")
             stream.write("   )\n")
-            if instance:
+            for level in levels:
                 stream.write("  )\n")
         stream.write(" )\n)\n)\n")
     return len(counts)
