@@ -168,6 +168,12 @@ The ci row is the clean-checkout run of ``make ci``: 130,349 synthesized cells, 
 chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its slack
 is read before ``repair_design`` and so says nothing about the design.
 
+``signoff.csv`` is written by ``signoff run signoff/bulbul_atw.toml --record``; the
+committed one comes from the whole run on r10 (``signoff-1.rst``), and the sign-off's
+record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
+routed layout (``final_routing`` of the final report, scaled down), with the router's
+violation markers in white.
+
 ``synth-1.rst`` records the first synthesis and the cell count behind the
 specification's planned size. ``place.png`` is the placement of run r6: cells coloured
 by unit, flow-added cells grey, macros dark blue with their pin edge in yellow.

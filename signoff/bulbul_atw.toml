@@ -91,8 +91,23 @@ reason = "handshake requests, acknowledges and control levels cross through two-
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_regs.held*", "u_config_shadow.status_held*"]
+from = ["u_apb_regs.g_held[*].word", "u_config_shadow.status_held"]
 reason = "held configuration and status words are stable while their four-phase request is high"
+
+# Interface fields that the specification fixes (Bulbul-ATW interface specification,
+# sections Ports, AXI4 read master and Pixel output): a burst is INCR of 16-byte
+# beats, its length is below 8, only bit 0 of the ID carries the eye, and pix_eye is
+# 0 with two lanes. The read channel's last flag and the upper ID bits are not
+# needed, since each eye counts its own beats.
+[[allow]]
+what = "constant_output"
+names = ["axi_arburst", "axi_arsize", "axi_arid[1]", "axi_arid[2]", "axi_arid[3]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "pix_eye"]
+reason = "fields fixed by the specification: INCR bursts of 16-byte beats, lengths below 8, ID bits 3:1 zero, pix_eye 0 with two lanes"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid[1]", "axi_rid[2]", "axi_rid[3]", "axi_rlast"]
+reason = "beats are steered by axi_rid[0] and counted per eye, so the upper ID bits and the last flag are not needed"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -8,35 +8,36 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 
 ![placement](runs/place.png)
 
-**Status: not signed off.** The RTL, the testbench, the flow through the clock tree and
-global routing, and the project's own checks are in place, and RTL freeze is declared
-(below). Timing after detailed placement meets the 5% bar (run r6). A clock balance step
-of our own after the tree builder (`flow/clock_balance.tcl`) took the spread of the
-clock sinks at SS from 257 ps to 89 to 125 ps in trials on r6's placement, before
-repair, and run r10 reads 130 ps after repair, so the 80 ps target is not met yet
-(`runs/cts-3.rst`). Hold repair on r10 added 6,104 buffers, against 21,060 on r6. Detailed routing, GDS and a whole sign-off
-run are still open: no run has finished detailed routing, which takes four hours or
-more at this size and now runs in parts that each save their database
-(`make route-part`).
+**Status: not signed off.** The RTL, the testbench, the whole flow to GDS and the
+project's own checks are in place, and RTL freeze is declared (below). Run r10 went
+through detailed routing, fill and GDS, and the whole sign-off ran on it in both modes:
+`SIGNOFF FAIL`, with 19 checks passed and rtl, structure, crossings, routing, drc,
+lvs, slack, clocks and electrical failed (`runs/signoff-1.rst`). The route had only two
+router iterations (11,289 violations left, `runs/route-1.rst`), and the layout misses
+follow from that: shorts, detoured nets that weak cells drive, and clock-slew and hold
+misses in the fill buffer. Structure and crossings failed on configuration entries,
+since mended. The clock tree misses the 80 ps skew target (133 ps at SS, routed).
+signoff/pending lists every open item with its figure and cause.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | after detailed placement WNS -40.4 ps, TNS -1.1 ns, ideal clocks, within the -47 ps bar; after the tree and repair -39 ps setup (TNS -0.17 ns), hold met to the 10 ps margin as the flow reports it, not met | runs r6 and r10, 3987d0b and 5b6a4a3 (`runs/place-5.rst`, `runs/cts-3.rst`) |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 | bench `test=workload`, 065df76 |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | d9b8aa2 |
-| starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um) | runs r6, 3987d0b |
-| SLVT share | at most 35% of cells | 7.3% after the tree (`make design-figures`) | runs r4, 025097b |
-| flops behind clock gates | at least 90% | 99.4% (`make design-figures`) | runs r4, 025097b |
-| signal layers | M2 to M7, M8 and M9 power | set in the flow (MAX_ROUTING_LAYER = M7, grid to M9); not routed yet | fa0ae34 |
-| clock skew | 80 ps | not met: 129.7 ps at SS, 133.5 at TT, 142.4 at FF with placement parasitics (`make skew`); pclk 43 to 54 ps | run r10, 5b6a4a3 (`runs/cts-3.rst`) |
-| static IR drop | 3% per rail | not measured | |
-| idle power | at most 15% of full load | not measured on a final netlist; 2.9% on the r2 placement without a clock tree (`make power`), which says little | runs r2 |
-| 90 Hz power | at most 70% of full load | not measured on a final netlist; 58.7% on the r2 placement (`make power`) | runs r2 |
-| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 96.9% of branches (signoff coverage) | 0f47be4 |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, setup -211 ps at SS (2,072 endpoints, TNS -83.7 ns), hold -45.7 ps at FF (563 endpoints), -35.8 at TT, -23.7 at SS (signoff slack); after the tree with placement parasitics -39 ps | run r10, 2fb02f9 (`runs/signoff-1.rst`, `runs/cts-3.rst`) |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | run r10 sign-off, RTL 7f256cd |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | 3371f3e |
+| starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um); 58.1% routed, fill left out (`make design-figures`) | runs r6 and r10 |
+| SLVT share | at most 35% of cells | 7.0% of 140,312 cells, routed (`make design-figures`) | run r10, 3371f3e |
+| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | run r10, 3371f3e |
+| signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, no wire or via outside (`make check-routed`) | run r10, 3371f3e |
+| clock skew | 80 ps | not met: 133.4 ps at SS, 111.7 at TT, 99.7 at FF, both modes, routed and extracted (`make skew`); pclk 25 to 37 ps | run r10, 3371f3e (`runs/signoff-1.rst`) |
+| static IR drop | 3% per rail | 1.85% on VDD and VSS (signoff ir, fed over the 14 M9 pin shapes of each rail) | run r10 sign-off |
+| idle power | at most 15% of full load | 4.9% (2.25 of 45.79 mW, TT, routed, extracted); the check itself fails on r10, since 2,091 drivers have no parasitics, over its 1% bar (`runs/signoff-1.rst`) | run r10 |
+| 90 Hz power | at most 70% of full load | 52.3% (23.97 of 45.79 mW), same run and same caveat | run r10 |
+| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 96.9% of branches (signoff coverage) | run r10 sign-off, RTL 7f256cd |
 | global routing | no overflow | no overflow, 25.6% of the routing resource used | run r10, 5b6a4a3 |
-| sign-off | SIGNOFF PASS | not run beyond lock, design, bench, coverage, mutants and the early checks (all pass) | |
+| detailed routing | no violations | not met: 11,289 violations after two router iterations; sign-off counts 9,579 | run r10, 2fb02f9 (`runs/route-1.rst`) |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 19 passed (lock, size, design, placement, bench, coverage, equiv, grid, mutants, gatesim, parasitics, corners, power, macros, ir, exceptions, constrained, sdc, goals); failed rtl, structure, crossings, routing, drc, lvs, slack, clocks, electrical | run r10, 2fb02f9 (`runs/signoff-1.rst`) |
 
 
 ## Layout of the repository
@@ -73,7 +74,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | the later stages; `make orfs-TARGET` passes any other ORFS target, such as `orfs-do-cts` to rerun one stage alone |
-| `make route-part` | detailed routing in parts of `ROUTE_PART_ITER` router iterations, each saved; repeat until it writes `5_2_route.odb`, then `make orfs-do-5_3_fillcell` and on |
+| `make route-part` | detailed routing of `ROUTE_PART_ITER` router iterations, saved as `5_2_route_part.odb` (from an earlier part's database if there is one, which at full size stopped with DRT-1231, else from the global route); it writes `5_2_route.odb` when no violation is left, or with `ROUTE_PART_LAST=1` whatever is left; then `make orfs-do-5_3_fillcell` and on |
 | `make signoff` | builds the variant `release` to GDS, runs `signoff` on it and then the project's own checks |
 | `make scan-flush` | shifts a pattern through the four scan chains of the routed netlist in mode shift |
 | `make reset-xcheck` | four-state Icarus simulation of the synthesized netlist: no control output is X or Z after reset |
@@ -87,30 +88,44 @@ reason from a report, a review or a failing test, written in its commit and in `
 
 ## Open items
 
-- The clock tree misses the 80 ps skew target. The tree builder balances the gated and
-  free branches with delay-buffer chains and leaves the clock sinks 257 ps apart on
-  r6's placement; our balance step brings groups of registers to one arrival and left
-  89 to 125 ps in trials (84 ps over the registers alone with the committed step).
-  Run r10 reads 130 ps at SS with `make skew` (`runs/cts-3.rst`). The output buffer's sixteen slot gates stay
-  about 60 ps late: their trees take 125 ps from CLK to the registers and no early net
-  lies near them. The macros are clocked 30 ps ahead of their launching flops, which
-  counts in the figure. After the tree, setup misses by 38 ps (r7).
-- Hold repair to a margin of 20 ps added 19,948 buffers on r7. With the balanced tree
-  and a margin of 10 ps, r10 needed 6,104 and has 148,588 instances against r6's
-  162,615. Whether 10 ps holds at sign-off is not known until a routed run.
+Each is in signoff/pending (sign-off items) or below (the project's own targets).
+
+- Detailed routing is not finished. It needs about 48 GB on 15 threads, the whole
+  machine with a swap file made by hand (24 GB, and 16 GB more added while r10's route
+  ran; the flow makes no swap itself). Iteration 0 takes 55 minutes and leaves 61,129
+  violations, iteration 1 74 minutes and 11,289. A further part restarts the router at
+  iteration 0 and, at full size, stopped with DRT-1231 (pins without access points), so
+  a clean route needs one run of several more iterations (`runs/route-1.rst`). Most
+  violations lie in two bands above and below the macro row at the right and in the
+  middle; cell density alone does not explain them.
+- All timing and electrical misses of r10 follow from that route: setup -211 ps at SS
+  where weak cells drive nets the router detoured (28.6 fF for a 16 um connection on
+  the worst path), hold -45.7 ps at FF, 660 clock pins over the 60 ps clock-slew bar
+  at TT and 2,362 pins over Liberty's slew limit at SS. Nothing repairs timing or slew
+  after routing yet; after a clean route that is an ECO stage on the routed database.
+- The sign-off's rtl check finds 2,094 of 25,354 registers whose next state differs from
+  the RTL, mostly in the filter's carry-save pipeline, and 4 vertex-store write-data
+  bits. It is not diagnosed. equiv (synthesized against final netlist) passes, and
+  gate-level simulation of both netlists passes all 12 runs from 4 starts each.
+- The clock tree misses the 80 ps skew target: 133.4 ps at SS on the routed layout
+  (`make skew`). The tree builder balances the gated and free branches with delay-buffer
+  chains and left 257 ps on r6's placement; our balance step brings groups of
+  registers to one arrival (`runs/cts-3.rst`). What remains: the fill root gate's own
+  sinks behind 10 to 17 levels of the builder's buffers, the output buffer's sixteen
+  slot gates about 60 ps late (no early net near them), the root's 164 registers behind
+  28 levels, and the macros clocked 30 ps ahead of their launching flops by design.
+- Hold repair to a margin of 10 ps added 6,104 buffers on r10 (19,948 at 20 ps on r7);
+  the routed layout misses hold, as above.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
-- Detailed routing of r6 (162,615 instances) needs about 48 GB, the whole machine: on
-  14 threads without swap the kernel ended it, and with a 24 GB swap file made by hand
-  its first pass ended at 60,355 violations after 66 to 78 minutes (`runs/route-1.rst`).
-  The flow does not make swap itself. A whole detailed route takes four hours or more,
-  and a stopped one keeps nothing, so `make route-part` runs it in saved parts. The first part of run r10 (one
-  router iteration, 15 threads) left 43,198 violations after 56 minutes, peak 47.7 GB
-  (`runs/route-1.rst`); no later part has run.
-- No run has finished detailed routing, so GDS, the whole `signoff` run in both modes,
-  the scan flush and power on the final netlist, IR drop, DRC and LVS are not run, and
-  signoff/pending lists nothing for them yet.
-- Mutants at 0f47be4: 29 of 30 and 17 of 20 caught. Three survivors give the same
+- The power check fails on r10: 2,091 of 139,915 drivers have no parasitics in the
+  final SPEF, over its 1% bar. Most are wireless dummy loads of the tree builder, but
+  125 clock and balance buffers with loads are among them, and why was not examined.
+  Its figures, 52.3% at 90 Hz and 4.9% at idle, are within the targets.
+- The pending rows were written after the whole run and have not yet been through a
+  whole run of their own; structure and crossings were mended in the configuration and
+  passed alone with `--only` on the same layout.
+- Mutants (signoff mutants on r10's run): 29 of 30 and 18 of 20 caught. Three survivors give the same
   behaviour at the ports as the RTL, as far as we can see, and no bench check catches
   them: the lane 1 vertex store's `ram_ce` stuck at 1 (the macro repeats its last
   operation), the reset term dropped from one window row's gate enable (the frame-start
