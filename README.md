@@ -8,6 +8,8 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 
 ![placement](runs/place.png)
 
+![routed layout of run r10, with the router's violations in white](runs/route-r10.png)
+
 **Status: not signed off.** The RTL, the testbench, the whole flow to GDS and the
 project's own checks are in place, and RTL freeze is declared (below). Run r10 went
 through detailed routing, fill and GDS, and the whole sign-off ran on it in both modes:
