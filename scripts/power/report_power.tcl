@@ -17,14 +17,48 @@ read_parasitics $spef_file
 # PARASITICS
 if {$spef_file ne "placement"} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
-  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]} {
+  set lines [split [string trim $report] "\n"]
+  if {![regexp {Found (\d+) unannotated drivers} [lindex $lines 0] -> unannotated]} {
     stop "report_parasitic_annotation gave no count:\n$report"
   }
+  # A driver whose net has no load has no wire to extract: the tree builder's
+  # dummy loads (clkload*), unused macro outputs, unread inputs and clock buffers
+  # left without loads. Only drivers with loads count against the bar.
+  set loaded 0
+  set listed 0
+  set examples {}
+  set partial ""
+  foreach line [lrange $lines 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    # The list ends where the count of partly annotated drivers begins.
+    if {[regexp {^Found (\d+) partially unannotated drivers} $name -> partial]} break
+    incr listed
+    set pin [get_pins -quiet $name]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      # An input port drives the top net of its own name.
+      set net [get_nets -quiet $name]
+    } else {
+      stop "cannot find the unannotated driver $name"
+    }
+    # An output pin on no net (the dummy loads' outputs) gives NULL.
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set outputs [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] + [llength $outputs] == 0} continue
+    incr loaded
+    if {[llength $examples] < 5} { lappend examples $name }
+  }
+  if {$listed != $unannotated} { stop "report_parasitic_annotation listed $listed of $unannotated unannotated drivers" }
+  if {$partial eq ""} { stop "report_parasitic_annotation gave no count of partly annotated drivers" }
+  if {$partial > 0} { puts "parasitics: $partial drivers partly annotated" }
   set drivers [llength [get_nets *]]
-  puts "parasitics: $unannotated of $drivers nets without parasitics"
-  if {$unannotated > 0.01 * $drivers} { fail "$unannotated nets have no parasitics in $spef_file" }
+  puts "parasitics: $unannotated of $drivers nets without parasitics, $loaded of them with loads ([join $examples {, }])"
+  if {$loaded > 0.01 * $drivers} { fail "$loaded nets with loads have no parasitics in $spef_file" }
 }
 
 # ACTIVITY

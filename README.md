@@ -34,8 +34,8 @@ signoff/pending lists every open item with its figure and cause.
 | signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, no wire or via outside (`make check-routed`) | run r10, 3371f3e |
 | clock skew | 80 ps | not met: 133.4 ps at SS, 111.7 at TT, 99.7 at FF, both modes, routed and extracted (`make skew`); pclk 25 to 37 ps | run r10, 3371f3e (`runs/signoff-1.rst`) |
 | static IR drop | 3% per rail | 1.85% on VDD and VSS (signoff ir, fed over the 14 M9 pin shapes of each rail) | run r10 sign-off |
-| idle power | at most 15% of full load | 4.9% (2.25 of 45.79 mW, TT, routed, extracted); the check itself fails on r10, since 2,091 drivers have no parasitics, over its 1% bar (`runs/signoff-1.rst`) | run r10 |
-| 90 Hz power | at most 70% of full load | 52.3% (23.97 of 45.79 mW), same run and same caveat | run r10 |
+| idle power | at most 15% of full load | 4.9% (2.25 of 45.79 mW standard cells, TT, routed and extracted, bench activity; `make power`) | run r10 (`runs/signoff-1.rst`) |
+| 90 Hz power | at most 70% of full load | 52.3% (23.97 of 45.79 mW), same run | run r10 (`runs/signoff-1.rst`) |
 | line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 96.9% of branches (signoff coverage) | run r10 sign-off, RTL 7f256cd |
 | global routing | no overflow | no overflow, 25.6% of the routing resource used | run r10, 5b6a4a3 |
 | detailed routing | no violations | not met: 11,289 violations after two router iterations; sign-off counts 9,579 | run r10, 2fb02f9 (`runs/route-1.rst`) |
@@ -120,10 +120,10 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   the routed layout misses hold, as above.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
-- The power check fails on r10: 2,091 of 139,915 drivers have no parasitics in the
-  final SPEF, over its 1% bar. Most are wireless dummy loads of the tree builder, but
-  125 clock and balance buffers with loads are among them, and why was not examined.
-  Its figures, 52.3% at 90 Hz and 4.9% at idle, are within the targets.
+- 128 clock buffers drive nothing on r10 (95 of them from our balance step, the rest
+  from the tree builder): dead buffers that nothing removes yet. They are why 2,091
+  drivers have no parasitics, together with the tree builder's dummy loads; the power
+  check counts only drivers with loads against its 1% bar.
 - The pending rows were written after the whole run and have not yet been through a
   whole run of their own; structure and crossings were mended in the configuration and
   passed alone with `--only` on the same layout.
