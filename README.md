@@ -100,7 +100,8 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   a clean route needs one run of several more iterations (`runs/route-1.rst`). Most
   violations lie in two bands above and below the macro row at the right and in the
   middle; cell density alone does not explain them.
-- All timing and electrical misses of r10 follow from that route: setup -211 ps at SS
+- The timing and electrical misses of r10 point to that route, as far as their worst
+  paths were read: setup -211 ps at SS
   where weak cells drive nets the router detoured (28.6 fF for a 16 um connection on
   the worst path), hold -45.7 ps at FF, 660 clock pins over the 60 ps clock-slew bar
   at TT and 2,362 pins over Liberty's slew limit at SS. Nothing repairs timing or slew
@@ -124,6 +125,8 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   from the tree builder): dead buffers that nothing removes yet. They are why 2,091
   drivers have no parasitics, together with the tree builder's dummy loads; the power
   check counts only drivers with loads against its 1% bar.
+- `make signoff` has not been run from a clean checkout; its flow would need the same
+  detailed route to convergence, which no run has reached.
 - The pending rows were written after the whole run and have not yet been through a
   whole run of their own; structure and crossings were mended in the configuration and
   passed alone with `--only` on the same layout.
