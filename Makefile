@@ -18,6 +18,8 @@ ORFS_MAKE = taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -C $(ORFS) \
 
 RESULTS = $(WORK)/results/asap7/bulbul_atw/$(VARIANT)
 OBJECTS = $(WORK)/objects/asap7/bulbul_atw/$(VARIANT)
+LOGS = $(WORK)/logs/asap7/bulbul_atw/$(VARIANT)
+REPORTS = $(WORK)/reports/asap7/bulbul_atw/$(VARIANT)
 
 # The check runs in the flow's own settings, which ORFS writes to vars.sh, once
 # for each mode's SDC. Its arguments are the stage and the database.
@@ -39,6 +41,12 @@ synth floorplan place cts route finish:
 # Any other ORFS target, such as orfs-do-cts to rerun a stage without its inputs
 orfs-%:
 	$(ORFS_MAKE) $*
+
+# The flow up to a stage (synth floorplan place cts grt route finish), keeping
+# every earlier stage whose inputs have the same content (scripts/flow_stage.sh)
+flow-%:
+	RESULTS=$(RESULTS) LOGS=$(LOGS) REPORTS=$(REPORTS) THREADS=$(THREADS) \
+		SETTINGS='DONT_USE=$(DONT_USE)' scripts/flow_stage.sh $* $(ORFS_MAKE)
 
 # Detailed routing in parts of ROUTE_PART_ITER iterations, each saved
 # (flow/route_part.tcl). Repeat until it writes 5_2_route.odb, then go on with
@@ -71,8 +79,7 @@ picture:
 	rm $(WORK)/place.ppm
 
 clean-flow:
-	rm -rf $(RESULTS) $(OBJECTS) $(WORK)/logs/asap7/bulbul_atw/$(VARIANT) \
-		$(WORK)/reports/asap7/bulbul_atw/$(VARIANT)
+	rm -rf $(RESULTS) $(OBJECTS) $(LOGS) $(REPORTS)
 
 # OWN CHECKS
 include scripts/sim.mk
@@ -81,16 +88,24 @@ OWN_CHECKS = scan-flush reset-xcheck pixel-path check-routed skew design-figures
 
 # SIGN-OFF
 # From a clean checkout: the flow to GDS in its own variant, the sign-off command
-# and the project's own checks. Every step runs, and the target fails if any did.
+# and the project's own checks. A flow stage or sign-off run whose inputs have the
+# same content as in an earlier run is kept (scripts/flow_stage.sh), so that the
+# run can go on from where an earlier one stopped. The thread count is part of
+# those inputs, since the placer and router give other results at another count.
+# Every check runs, and the target fails if any did.
 SIGNOFF_VARIANT ?= release
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_FLOW_CPUS ?= 0-13
+SIGNOFF_FLOW_THREADS ?= 14
 
 .PHONY: signoff
 signoff:
-	$(MAKE) finish VARIANT=$(SIGNOFF_VARIANT)
+	$(MAKE) flow-finish VARIANT=$(SIGNOFF_VARIANT) CPUS=$(SIGNOFF_FLOW_CPUS) \
+		THREADS=$(SIGNOFF_FLOW_THREADS)
 	status=0; \
-	taskset -c $(CPUS) signoff run signoff/bulbul_atw.toml -D variant=$(SIGNOFF_VARIANT) \
-		-j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
+		$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_VARIANT) $(SIGNOFF_OUT) \
+		$(SIGNOFF_FLOW_THREADS) $(SIGNOFF_VARIANT) || status=1; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) $$check VARIANT=$(SIGNOFF_VARIANT) || { echo "FAIL: $$check"; status=1; }; \
 	done; \

@@ -147,6 +147,8 @@ for {set pass 1} {$pass <= $::macro_passes} {incr pass} {
   if {!$moved} break
 }
 
+source $::env(PROJECT_DIR)/flow/clock_cleanup.tcl
+
 # PORT BUDGETS
 # The port delays count from the mean clock arrival, so the SDC is read again now
 # that the tree is built.

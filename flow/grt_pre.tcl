@@ -1,0 +1,7 @@
+# LAYER ADJUSTMENT
+# Three quarters of run r10's router violations lay on M2 and M3, where global
+# routing had used 40% and 38% of the tracks and M7 only 2%. Less of M2 and M3
+# goes to through wires, so that the router keeps room there for pin access.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-M7 0.2

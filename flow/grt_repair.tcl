@@ -1,0 +1,29 @@
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The placement estimate misses the routed wires. On run r10 the same layout read
+# -57 ps of setup with placement parasitics and -154 ps with global-route ones, and
+# 1,663 pins were over the slew limit. Slew, setup and hold are repaired here, once
+# the routes are known, and the moved cells are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 20 -max_iterations 2000 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# The stock stage wrote its guides before this hook.
+write_guides $::env(RESULTS_DIR)/route.guide
