@@ -67,7 +67,7 @@ stage_hash() {
 stage_files() {
   local stage=$1 prefix
   for prefix in ${prefixes[$stage]}; do
-    find "$RESULTS" "$LOGS" "$REPORTS" -maxdepth 1 -name "$prefix*" 2>/dev/null
+    find "$RESULTS" "$LOGS" "$REPORTS" -maxdepth 1 -name "$prefix*" 2>/dev/null || true
   done
 }
 
