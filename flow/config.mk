@@ -10,6 +10,9 @@ export DESIGN_NAME = bulbul_atw
 export DESIGN_NICKNAME = bulbul_atw
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 export SYNTH_HDL_FRONTEND = slang
+# The stock metrics took about ten minutes a stage at this size. Each hook
+# prints its own slack.
+export SKIP_REPORT_METRICS = 1
 
 # The flow reads the functional SDC through flow.sdc, because ORFS copies its SDC
 # elsewhere before reading it. FLOW_SCAN_FREE leaves scan_en unset there, so that
@@ -76,21 +79,6 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
-# ROUTING
-# Timing is repaired after the tree (cts_post.tcl) and again on the global
-# route (grt_repair.tcl) in place of the stock repair, which made 370 moves in 15
-# minutes on 6,017 failing endpoints of run r5 with the total slack nearly unchanged.
-export SKIP_INCREMENTAL_REPAIR = 1
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
-# The router stops after iteration 20 whatever is left, so that the stage ends
-# within a working day on 14 threads. Run r10 took 55 and 74 minutes for its first
-# two iterations, on 15 threads and 48 GB with swap. The kit has no antenna rules.
-export DETAILED_ROUTE_END_ITERATION = 20
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
 # CLOCK TREE
 # The tree is LVT, on BUFx12f, with the root gates and the macro clock pins set
 # by our own hooks. Timing repair runs in cts_post.tcl once the SDC has been read
@@ -102,3 +90,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Global and detailed routing have their settings apart, so that a change there
+# reruns the flow from global routing only (scripts/flow_stage.sh).
+include $(FLOW_DIR)/route.mk

@@ -34,7 +34,7 @@ declare -A inputs=(
   [floorplan]="flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl"
   [place]="flow/scan_stitch.tcl flow/repair_placed.tcl flow/supplies.tcl"
   [cts]="flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_cleanup.tcl"
-  [grt]="flow/grt_pre.tcl flow/grt_repair.tcl" [route]="" [finish]="")
+  [grt]="flow/route.mk flow/grt_pre.tcl flow/grt_repair.tcl" [route]="" [finish]="")
 
 found=0
 for stage in "${stages[@]}"; do [[ $stage == "$target" ]] && found=1; done
