@@ -1,6 +1,9 @@
 ORFS ?= /opt/orfs/flow
 WORK ?= build/flow
 VARIANT ?= base
+# Another ORFS design can be named here, to try a flow script on a small one.
+DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
+DESIGN_NICKNAME ?= bulbul_atw
 CPUS ?= 0-7
 THREADS ?= 8
 
@@ -10,16 +13,16 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
 # ORFS's own Makefile is not safe under a parallel make, which make ci uses.
 ORFS_MAKE = taskset -c $(CPUS) $(MAKE) -j1 --no-print-directory -C $(ORFS) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(abspath $(DESIGN_CONFIG)) \
 	WORK_HOME=$(abspath $(WORK)) \
 	FLOW_VARIANT=$(VARIANT) \
 	NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-RESULTS = $(WORK)/results/asap7/bulbul_atw/$(VARIANT)
-OBJECTS = $(WORK)/objects/asap7/bulbul_atw/$(VARIANT)
-LOGS = $(WORK)/logs/asap7/bulbul_atw/$(VARIANT)
-REPORTS = $(WORK)/reports/asap7/bulbul_atw/$(VARIANT)
+RESULTS = $(WORK)/results/asap7/$(DESIGN_NICKNAME)/$(VARIANT)
+OBJECTS = $(WORK)/objects/asap7/$(DESIGN_NICKNAME)/$(VARIANT)
+LOGS = $(WORK)/logs/asap7/$(DESIGN_NICKNAME)/$(VARIANT)
+REPORTS = $(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$(VARIANT)
 
 # The check runs in the flow's own settings, which ORFS writes to vars.sh, once
 # for each mode's SDC. Its arguments are the stage and the database.
@@ -61,6 +64,41 @@ route-part:
 		'source $(abspath $(OBJECTS))/vars.sh || exit 1; \
 		taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $$LOG_DIR/5_2_route_part.log $(CURDIR)/flow/route_part.tcl'
+
+# ECO
+# Repair after routing (flow/eco.tcl), from a routed variant into a variant of its
+# own. make orfs-do-6_report orfs-do-gds VARIANT=$(ECO_VARIANT) then gives
+# 6_final.odb, .v, .def, .spef and .gds.
+# New variant, written under WORK
+ECO_VARIANT ?= $(VARIANT)_eco
+# Routed database, the final one, from which sign-off extracted its SPEF
+ECO_DB ?= $(RESULTS)/6_final.odb
+# Constraints of that database
+ECO_SDC ?= $(RESULTS)/6_final.sdc
+# Sign-off's SPEF folder, SS.spef for the slow corner and FF.spef for the fast one (a corner without its file is extracted)
+ECO_SPEF_DIR ?= build/signoff/$(VARIANT)/parasitics
+# Router report on ECO_DB, whose violation count the incremental route must not exceed
+ECO_DRC_REPORT ?= $(firstword $(wildcard $(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$(VARIANT)/5_route*_drc.rpt))
+# Further arguments to setup repair (for example -max_iterations 2000)
+ECO_SETUP_ARGS ?=
+# 1 stops ahead of the incremental route, global and detailed, and writes no database
+ECO_REPAIR_ONLY ?= 0
+ECO_RESULTS = $(WORK)/results/asap7/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
+ECO_OBJECTS = $(WORK)/objects/asap7/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
+
+.PHONY: eco
+eco:
+	$(MAKE) --no-print-directory orfs-vars VARIANT=$(ECO_VARIANT) >/dev/null
+	mkdir -p $(ECO_RESULTS)
+	cp $(dir $(ECO_DB))1_2_yosys.v $(dir $(ECO_DB))1_2_yosys.sdc $(ECO_RESULTS)/
+	cd $(ORFS) && FLOW_HOME=$(ORFS) bash -c \
+		'source $(abspath $(ECO_OBJECTS))/vars.sh || exit 1; \
+		export ECO_DB=$(abspath $(ECO_DB)) ECO_SDC=$(abspath $(ECO_SDC)) \
+		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_DRC_REPORT=$(abspath $(ECO_DRC_REPORT)) \
+		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_REPAIR_ONLY=$(ECO_REPAIR_ONLY); \
+		mkdir -p $$LOG_DIR $$REPORTS_DIR; \
+		taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+		-log $$LOG_DIR/6_eco.log $(CURDIR)/flow/eco.tcl'
 
 # CI stops after global placement, where the scan chains are already stitched.
 ci-place:

@@ -1,0 +1,397 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+proc eco_step {name script} {
+  set start [clock seconds]
+  uplevel 1 $script
+  set seconds [expr {[clock seconds] - $start}]
+  lappend ::eco_times [list $name $seconds]
+  puts [format "ECO step %s took %d s" $name $seconds]
+}
+
+proc eco_is_filler {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_SPACER"}]
+}
+
+# Instance name to location, orientation, master and the nets on its signal pins,
+# fill left out.
+proc eco_snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[eco_is_filler $inst]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend nets ""
+      } elseif {[$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [$inst getLocation] [$inst getOrient] \
+      [[$inst getMaster] getName] $nets]
+  }
+  return $state
+}
+
+proc eco_figures {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![eco_is_filler $inst]} { incr cells }
+  }
+  return [dict create \
+    setup [sta::worst_slack_cmd max] \
+    tns [sta::total_negative_slack_cmd max] \
+    hold [sta::worst_slack_cmd min] \
+    slew [sta::max_slew_violation_count] \
+    cap [sta::max_capacitance_violation_count] \
+    cells $cells]
+}
+
+proc eco_count_violations {report} {
+  if {![file readable $report]} { error "no router report $report" }
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc eco_table {columns} {
+  set rows {
+    setup "setup WNS (ps)" ps
+    tns "setup TNS (ps)" ps
+    hold "hold WNS (ps)" ps
+    slew "slew violators" count
+    cap "cap violators" count
+    cells "cells" count
+  }
+  set header [format "%-16s" ""]
+  foreach {title figures} $columns { append header [format " %14s" $title] }
+  puts $header
+  foreach {key label kind} $rows {
+    set line [format "%-16s" $label]
+    foreach {title figures} $columns {
+      set value [dict get $figures $key]
+      if {$kind eq "ps"} {
+        append line [format " %14.1f" [expr {$value * 1e12}]]
+      } else {
+        append line [format " %14d" $value]
+      }
+    }
+    puts $line
+  }
+}
+
+proc eco_report {columns} {
+  puts "ECO RESULT"
+  eco_table $columns
+  puts "cells added $::added, resized $::resized, removed $::removed\
+    (dead clock buffers $::dead_buffers), fill removed $::fill_before"
+  foreach item $::eco_times { puts [format "step %-20s %6d s" {*}$item] }
+}
+
+set ::eco_times {}
+
+# INPUT
+foreach name {ECO_DB ECO_SDC} {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+    error "$name does not name a readable file"
+  }
+}
+eco_step load {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $::env(ECO_DB)
+  read_sdc $::env(ECO_SDC)
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  set_propagated_clock [all_clocks]
+}
+set block [ord::get_db_block]
+if {![design_is_routed]} { error "[file tail $::env(ECO_DB)] has unrouted nets" }
+
+# The router's count on the input is the bar for the incremental route, and the
+# routed result is extracted with the flow's rules.
+set repair_only [expr {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) == 1}]
+if {!$repair_only} {
+  set violations_before [eco_count_violations $::env(ECO_DRC_REPORT)]
+  if {![env_var_exists_and_non_empty RCX_RULES]} { error "the platform has no extraction rules" }
+}
+
+# PARASITICS
+# Sign-off writes one SPEF a corner (SS, TT, FF). A flow corner without one gets the
+# flow's own extraction, as in the final report.
+set spef_names {slow SS typical TT fast FF}
+set missing {}
+foreach corner $::env(CORNERS) {
+  set spef ""
+  if {[info exists ::env(ECO_SPEF_DIR)] && [dict exists $spef_names $corner]} {
+    set spef [file join $::env(ECO_SPEF_DIR) [dict get $spef_names $corner].spef]
+  }
+  if {$spef ne "" && [file readable $spef]} {
+    eco_step "read_spef $corner" { read_spef -corner $corner $spef }
+  } else {
+    lappend missing $corner
+  }
+}
+# The extraction runs in a session of its own. Run in this one, it left wires that
+# the detailed router later took for broken nets (checkConnectivity) and crashed on.
+if {[llength $missing]} {
+  if {![env_var_exists_and_non_empty RCX_RULES]} {
+    error "no SPEF for corners $missing and no extraction rules"
+  }
+  set extracted $::env(OBJECTS_DIR)/eco_input.spef
+  set script $::env(OBJECTS_DIR)/eco_extract.tcl
+  set stream [open $script w]
+  puts $stream "read_db $::env(ECO_DB)"
+  puts $stream "define_process_corner -ext_model_index 0 X"
+  puts $stream "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $stream "write_spef $extracted"
+  close $stream
+  file delete -force $extracted
+  eco_step extract {
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $script >@ stdout 2>@ stderr
+  }
+  foreach corner $missing {
+    read_spef -corner $corner $extracted
+  }
+}
+
+# Nearly every driver must have parasitics. On r10 the 2,091 without them are the
+# dead clock buffers and the tree builder's dummy loads, 1.5% of the nets.
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  error "no parasitic annotation count in: $annotation"
+}
+set nets [llength [$block getNets]]
+puts "ECO: $unannotated drivers without parasitics, $nets nets"
+if {$unannotated > 0.05 * $nets} { error "parasitics missing on $unannotated drivers of $nets nets" }
+
+# Nets that repair changes are estimated from placement, the others keep their
+# extracted parasitics. Without a source the resizer times new nets without wires
+# (EST-0027).
+est::set_parasitics_src placement
+
+# BEFORE
+eco_step before {
+  set before [eco_figures]
+  set cells_before [eco_snapshot]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# FILL
+set fill_before 0
+foreach inst [$block getInsts] {
+  if {[eco_is_filler $inst]} { incr fill_before }
+}
+remove_fillers
+
+# DEAD CLOCK BUFFERS
+# A buffer on a clock net whose output net has no load is removed, and then the
+# buffer ahead of it if that is left without load (the balance chains). The tree
+# builder's dummy loads, whose output is on no net, stay. remove_buffers is given
+# names only: with an empty list, or names that match nothing, it removes every
+# buffer in the design, the clock tree included. It runs ahead of the incremental
+# global route, which stops on a merged net without segments (GRT-0703); the nets
+# are routed again from their old guides.
+eco_step dead_buffers {
+  set buffer_masters [dict create]
+  set dead_buffers 0
+  set candidates [$block getInsts]
+  while {[llength $candidates]} {
+    set dead {}
+    set drivers {}
+    foreach inst $candidates {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $buffer_masters $master]} {
+        set cell [lindex [get_lib_cells -quiet */$master] 0]
+        dict set buffer_masters $master [expr {$cell ne "" && [get_property $cell is_buffer]}]
+      }
+      if {![dict get $buffer_masters $master]} continue
+      set input NULL
+      set output NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+      }
+      if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+      set loads [llength [$output getBTerms]]
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+      }
+      if {$loads} continue
+      lappend dead [$inst getName]
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL"} { lappend drivers [[$driver getInst] getName] }
+    }
+    if {![llength $dead]} break
+    set found [get_cells -quiet $dead]
+    if {[llength $found] != [llength $dead]} {
+      error "dead buffers [llength $dead], of which [llength $found] found by name"
+    }
+    puts "ECO: removing [llength $dead] clock buffers without load, such as [lrange $dead 0 4]"
+    remove_buffers {*}$dead
+    incr dead_buffers [llength $dead]
+
+    # Only the buffers that drove the removed ones can have lost their last load.
+    set candidates {}
+    foreach name [lsort -unique $drivers] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL"} { lappend candidates $inst }
+    }
+  }
+}
+
+# REPAIR
+global_route -start_incremental
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+eco_step repair_design { repair_design_helper }
+eco_step repair_setup { repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS] }
+eco_step repair_hold { repair_timing_helper -hold }
+set repaired [eco_figures]
+puts "ECO: figures after repair, ahead of legalization"
+eco_table [list before $before repaired $repaired]
+
+# LEGALIZATION
+# Cells that repair left as they were are locked, so that only new and resized
+# cells move. Each keeps its own status afterwards (taps are LOCKED already).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+eco_step detailed_placement {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+}
+foreach inst $locked { $inst setPlacementStatus PLACED }
+eco_step check_placement { check_placement -verbose }
+
+# CHANGES
+# Every net on a cell that is new, removed, resized, moved or connected anew loses
+# its detailed wires, so that the router draws it again from the new guides.
+eco_step snapshot { set cells_after [eco_snapshot] }
+set added 0
+set resized 0
+set removed 0
+set touched [dict create]
+dict for {name state} $cells_after {
+  if {[dict exists $cells_before $name]} {
+    set old [dict get $cells_before $name]
+    if {$old eq $state} continue
+    if {[lindex $old 2] ne [lindex $state 2]} { incr resized }
+    foreach net [lindex $old 3] { dict set touched $net 1 }
+  } else {
+    incr added
+  }
+  foreach net [lindex $state 3] { dict set touched $net 1 }
+}
+dict for {name state} $cells_before {
+  if {[dict exists $cells_after $name]} continue
+  incr removed
+  foreach net [lindex $state 3] { dict set touched $net 1 }
+}
+set rewired 0
+foreach name [dict keys $touched] {
+  if {$name eq ""} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rewired
+}
+puts "ECO: $added cells added, $resized resized, $removed removed, $rewired nets to route again"
+if {$repair_only} {
+  puts "ECO: ECO_REPAIR_ONLY=1, stopping ahead of the incremental route"
+  eco_report [list before $before repaired $repaired]
+  exit
+}
+
+eco_step global_route {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
+
+# DETAILED ROUTE
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+file delete -force $drc_report
+eco_step detailed_route {
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+    {*}$route_args -verbose 1
+}
+
+# Rerouted nets can break the antenna rule again, so the flow's antenna repair
+# follows as in the route stage.
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set iteration 0
+  while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    eco_step "detailed_route antenna" {
+      detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
+        {*}$route_args -verbose 1
+    }
+    incr iteration
+  }
+}
+if {![design_is_routed]} { error "the incremental route left unrouted nets" }
+set violations_after [eco_count_violations $drc_report]
+
+# FILL
+eco_step fill {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+check_placement -verbose
+
+# RESULT
+# The new variant gets the fill stage's result. Its final report and GDS then come
+# from ORFS (do-6_report, do-gds), and 6_final.sdc is written here because ORFS
+# copies it from 5_route.sdc, which this variant does not have. The database is
+# written ahead of the extraction below, which stores its RC network in the block.
+set failed [expr {$violations_after > $violations_before}]
+if {$failed} {
+  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+} else {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+}
+
+# AFTER
+# The changed layout is extracted with the flow's own rules for every corner.
+set extracted $::env(OBJECTS_DIR)/eco_output.spef
+define_process_corner -ext_model_index 0 X
+eco_step extract_after {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $extracted
+  foreach corner $::env(CORNERS) { read_spef -corner $corner $extracted }
+}
+set after [eco_figures]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+eco_report [list before $before repaired $repaired routed $after]
+puts "router violations: $violations_before before, $violations_after after"
+if {$failed} {
+  error "the router left $violations_after violations, $violations_before before the ECO"
+}
