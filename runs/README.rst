@@ -153,6 +153,26 @@ the same layout are in ``signoff-1.rst``.
      - 11,289
      - 35,167 (58%)
      - route-1.rst, signoff-1.rst
+   * - r11
+     - 09ea993
+     - global route of r10's tree with repair, M2 and M3 freer
+     - -21.7
+     - -0.25
+     - -12.1 (fast)
+     - 0
+     - not run
+     - 35,142 (58%) before repair
+     - route-2.rst
+   * - r11
+     - 09ea993
+     - detailed route, first iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 45,750
+     - not read
+     - route-2.rst
    * - ci
      - ebf9f16
      - global placement

@@ -21,6 +21,15 @@ misses in the fill buffer. Structure and crossings failed on configuration entri
 since mended. The clock tree misses the 80 ps skew target (133 ps at SS, routed).
 signoff/pending lists every open item with its figure and cause.
 
+Since r10 the flow repairs slew, setup and hold on the global route, keeps M2 and M3
+freer for pin access, removes clock buffers that drive nothing, and keeps the RTL's
+register names and state codes through synthesis. On r10's tree the global route then
+read -21.7 ps of setup instead of -153.5, and the router's first iteration left 45,750
+violations instead of 61,129 (run r11, `runs/route-2.rst`). The causes of the rtl
+check's mismatches are in `runs/rtl-1.rst`, and `make eco` (`runs/eco-1.rst`) repairs
+a routed layout. `make signoff` keeps each flow stage whose inputs are unchanged, so a
+release run can go on across working days; the first one has not reached GDS.
+
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
@@ -37,7 +46,7 @@ signoff/pending lists every open item with its figure and cause.
 | idle power | at most 15% of full load | 4.9% (2.25 of 45.79 mW standard cells, TT, routed and extracted, bench activity; `make power`) | run r10 (`runs/signoff-1.rst`) |
 | 90 Hz power | at most 70% of full load | 52.3% (23.97 of 45.79 mW), same run | run r10 (`runs/signoff-1.rst`) |
 | line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 96.9% of branches (signoff coverage) | run r10 sign-off, RTL 7f256cd |
-| global routing | no overflow | no overflow, 25.6% of the routing resource used | run r10, 5b6a4a3 |
+| global routing | no overflow | no overflow, 27.3% of the routing resource used; setup -21.7 ps, TNS -0.25 ns and hold -12.1 ps after repair on global-route parasitics | run r11, 09ea993 (`runs/route-2.rst`) |
 | detailed routing | no violations | not met: 11,289 violations after two router iterations; sign-off counts 9,579 | run r10, 2fb02f9 (`runs/route-1.rst`) |
 | sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 19 passed (lock, size, design, placement, bench, coverage, equiv, grid, mutants, gatesim, parasitics, corners, power, macros, ir, exceptions, constrained, sdc, goals); failed rtl, structure, crossings, routing, drc, lvs, slack, clocks, electrical | run r10, 2fb02f9 (`runs/signoff-1.rst`) |
 
@@ -106,14 +115,22 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   paths were read: setup -211 ps at SS
   where weak cells drive nets the router detoured (28.6 fF for a 16 um connection on
   the worst path), hold -45.7 ps at FF, 660 clock pins over the 60 ps clock-slew bar
-  at TT and 2,362 pins over Liberty's slew limit at SS. Nothing repairs timing or slew
-  after routing yet; after a clean route that is an ECO stage on the routed database.
-- The sign-off's rtl check finds 2,094 of 25,354 registers whose next state differs from
-  the RTL, mostly in the filter's carry-save pipeline, and 4 vertex-store write-data
-  bits. It is not diagnosed. equiv (synthesized against final netlist) passes, and
-  gate-level simulation of both netlists passes all 12 runs from 4 starts each.
+  at TT and 2,362 pins over Liberty's slew limit at SS. r10 had no repair after the
+  tree. The flow now repairs slew, setup and hold on the global route
+  (`flow/grt_repair.tcl`): on r10's tree that took setup from -170 to -21.7 ps and
+  hold from -43.6 to -12.1 ps at global route (run r11, `runs/route-2.rst`). `make eco`
+  repairs the routed database; on r10 only its repair part has run, and its
+  incremental global route had not ended after 69 minutes on two CPUs
+  (`runs/eco-1.rst`).
+- The sign-off's rtl check found 2,094 of 25,354 registers whose next state differs from
+  the RTL on r10, and 4 vertex-store write-data bits. Unit proofs found no difference
+  in function: synthesis had packed array words side by side, recoded state machines
+  and merged equal registers, so the check paired registers with the wrong RTL bits
+  (`runs/rtl-1.rst`). Synthesis keeps names and state codes from 8545be1; merged
+  registers remain, and no whole run has checked the change yet.
 - The clock tree misses the 80 ps skew target: 133.4 ps at SS on the routed layout
-  (`make skew`). The tree builder balances the gated and free branches with delay-buffer
+  (`make skew`), after three attempts on the tree (`runs/cts-1.rst` to `cts-3.rst`), so
+  it stays listed with that figure while the work goes on from the best layout. The tree builder balances the gated and free branches with delay-buffer
   chains and left 257 ps on r6's placement; our balance step brings groups of
   registers to one arrival (`runs/cts-3.rst`). What remains: the fill root gate's own
   sinks behind 10 to 17 levels of the builder's buffers, the output buffer's sixteen
@@ -124,9 +141,10 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
 - 128 clock buffers drive nothing on r10 (95 of them from our balance step, the rest
-  from the tree builder): dead buffers that nothing removes yet. They are why 2,091
-  drivers have no parasitics, together with the tree builder's dummy loads; the power
-  check counts only drivers with loads against its 1% bar.
+  from the tree builder). They are why 2,091 drivers have no parasitics, together with
+  the tree builder's dummy loads; the power check counts only drivers with loads
+  against its 1% bar. `flow/clock_cleanup.tcl` now removes them after the tree, with
+  the balance chains behind them (224 buffers on r10's tree).
 - `make signoff` has not been run from a clean checkout; its flow would need the same
   detailed route to convergence, which no run has reached.
 - The pending rows were written after the whole run and have not yet been through a
