@@ -39,12 +39,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 # held to 35% of cells by the specification.
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
-# Synthesis keeps the RTL's register names and state codes, so that the
-# sign-off's rtl check pairs each register with its RTL bit. On run r10 the
-# packed array words (bilinear_carry_11[0][26] held a bit of another word) and
-# the recoded state machines gave about 1,000 of the check's 2,094 mismatches.
-export SYNTH_ARGS = -noabc -nofsm
-export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/canonicalize.tcl
+export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 export SYNTH_HIERARCHICAL = 0
 # Each unit's registered reset copy stays a block of its own, because flat

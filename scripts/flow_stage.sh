@@ -30,7 +30,7 @@ declare -A targets=(
   [synth]="synth" [floorplan]="floorplan" [place]="place" [cts]="cts"
   [grt]="grt" [route]="route" [finish]="finish")
 declare -A inputs=(
-  [synth]="rtl/*.sv flow/config.mk flow/canonicalize.tcl flow/flow.sdc constraints/*.sdc"
+  [synth]="rtl/*.sv flow/config.mk flow/flow.sdc constraints/*.sdc"
   [floorplan]="flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl"
   [place]="flow/scan_stitch.tcl flow/repair_placed.tcl flow/supplies.tcl"
   [cts]="flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_cleanup.tcl"
