@@ -63,17 +63,46 @@ No group showed a difference in function. Unproven pairs per unit:
      - 993 of 3,010
      - 42 of 3,307
 
-Fix
----
+Fix tried and withdrawn
+-----------------------
 
-``flow/canonicalize.tcl`` (SYNTH_CANONICALIZE_TCL) turns each array word into registers
-of its own before synthesis, and SYNTH_ARGS gains ``-nofsm`` (8545be1). A trial
-synthesis gave 131,760 cells and 25,172 flops, against 131,402 and 25,193 before, with
-the RTL's state widths and the filter's words under their own names. Its timing was not
-measured before the release run.
+``flow/canonicalize.tcl`` (SYNTH_CANONICALIZE_TCL: ``memory_collect``,
+``memory_map``) turned each array word into registers of its own before synthesis,
+and SYNTH_ARGS gained ``-nofsm`` (8545be1). A trial synthesis gave 131,760 cells and
+25,172 flops, against 131,402 and 25,193 before, with the RTL's state widths and the
+filter's words under their own names.
 
-What remains are registers that synthesis merged or found constant (interp's
-``row_low[4:0]``, the grid's ``digit[2]``, the merges above). The check's help counts
-merged registers as handled; whether it pairs these ones will show in the next whole
-run. ``u_grid.accumulator_sum[50]`` (undecided) and lane 0's ``context1[47]`` were not
-examined.
+Its placement then missed timing by far more than r10's. Both netlists were placed
+again with the same flow, so that the thread count could be told apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synthesis
+     - placement threads
+     - setup after placement repair
+     - failing endpoints
+   * - r10's (release run of 178d740)
+     - 14
+     - -1.1 ps, TNS -3.2 ps
+     - 5
+   * - names and states kept (8545be1)
+     - 14
+     - -115.8 ps, TNS -165.0 ns
+     - 2,603
+   * - names and states kept (run r12)
+     - 6
+     - -115.8 ps, TNS -165.0 ns
+     - 2,603
+
+The placer gave the same result at 6 and 14 threads (r10's synthesis matched r10 to
+the resize counts), so the synthesis change alone made the difference. The worst path
+runs from lane 0's predictor through about 20 buffers into a window row's
+``own0`` register. The change was withdrawn (178d740); which of its two parts slows
+that path was not found.
+
+With names and states kept, the unit proofs left only registers that synthesis merged
+or found constant (interp's ``row_low[4:0]``, the grid's ``digit[2]``, the merges
+above), which the check's help counts as handled. ``u_grid.accumulator_sum[50]``
+(undecided) and lane 0's ``context1[47]`` were not examined. The flow's synthesis is
+r10's again, so the next whole run will report the same kind of mismatches.

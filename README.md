@@ -22,8 +22,7 @@ since mended. The clock tree misses the 80 ps skew target (133 ps at SS, routed)
 signoff/pending lists every open item with its figure and cause.
 
 Since r10 the flow repairs slew, setup and hold on the global route, keeps M2 and M3
-freer for pin access, removes clock buffers that drive nothing, and keeps the RTL's
-register names and state codes through synthesis. On r10's tree the global route then
+freer for pin access and removes clock buffers that drive nothing. On r10's tree the global route then
 read -21.7 ps of setup instead of -153.5, and the router's first iteration left 45,750
 violations instead of 61,129 (run r11, `runs/route-2.rst`). The causes of the rtl
 check's mismatches are in `runs/rtl-1.rst`, and `make eco` (`runs/eco-1.rst`) repairs
@@ -110,7 +109,9 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   iteration 0 and, at full size, stopped with DRT-1231 (pins without access points), so
   a clean route needs one run of several more iterations (`runs/route-1.rst`). Most
   violations lie in two bands above and below the macro row at the right and in the
-  middle; cell density alone does not explain them.
+  middle; cell density alone does not explain them. With M2 and M3 kept freer, r11's
+  first iteration left 45,750 (`runs/route-2.rst`). The route stage of the release
+  run stops after iteration 20 whatever is left.
 - The timing and electrical misses of r10 point to that route, as far as their worst
   paths were read: setup -211 ps at SS
   where weak cells drive nets the router detoured (28.6 fF for a 16 um connection on
@@ -126,8 +127,9 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   the RTL on r10, and 4 vertex-store write-data bits. Unit proofs found no difference
   in function: synthesis had packed array words side by side, recoded state machines
   and merged equal registers, so the check paired registers with the wrong RTL bits
-  (`runs/rtl-1.rst`). Synthesis keeps names and state codes from 8545be1; merged
-  registers remain, and no whole run has checked the change yet.
+  (`runs/rtl-1.rst`). A synthesis that keeps names and state codes removed most of
+  them in unit proofs, but its placement missed setup by 115.8 ps against 1.1, so it
+  was withdrawn; the cause of that loss is not found.
 - The clock tree misses the 80 ps skew target: 133.4 ps at SS on the routed layout
   (`make skew`), after three attempts on the tree (`runs/cts-1.rst` to `cts-3.rst`), so
   it stays listed with that figure while the work goes on from the best layout. The tree builder balances the gated and free branches with delay-buffer
@@ -145,8 +147,10 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   the tree builder's dummy loads; the power check counts only drivers with loads
   against its 1% bar. `flow/clock_cleanup.tcl` now removes them after the tree, with
   the balance chains behind them (224 buffers on r10's tree).
-- `make signoff` has not been run from a clean checkout; its flow would need the same
-  detailed route to convergence, which no run has reached.
+- `make signoff` has not yet reached GDS. Its first run from a clean variant (flow of
+  178d740, 14 threads) RELEASE_STATE. Stages are kept by the content of their inputs,
+  so the next run goes on from there; detailed routing alone is expected to take most
+  of a working day.
 - The pending rows were written after the whole run and have not yet been through a
   whole run of their own; structure and crossings were mended in the configuration and
   passed alone with `--only` on the same layout.
