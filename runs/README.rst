@@ -173,6 +173,26 @@ the same layout are in ``signoff-1.rst``.
      - 45,750
      - not read
      - route-2.rst
+   * - r12
+     - 8545be1
+     - detailed placement, synthesis keeping names and state codes
+     - -115.8
+     - -165.0
+     - not run
+     - not run
+     - not run
+     - not read
+     - rtl-1.rst
+   * - release
+     - 178d740
+     - detailed placement (the run goes on in later sessions)
+     - -1.1
+     - -0.003
+     - not run
+     - not run
+     - not run
+     - not read
+     - rtl-1.rst
    * - ci
      - ebf9f16
      - global placement

@@ -148,9 +148,10 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   against its 1% bar. `flow/clock_cleanup.tcl` now removes them after the tree, with
   the balance chains behind them (224 buffers on r10's tree).
 - `make signoff` has not yet reached GDS. Its first run from a clean variant (flow of
-  178d740, 14 threads) RELEASE_STATE. Stages are kept by the content of their inputs,
-  so the next run goes on from there; detailed routing alone is expected to take most
-  of a working day.
+  178d740, 14 threads) was stopped during the clock-tree stage. Its synthesis,
+  floorplan and placement (setup -1.1 ps after placement, as r10's) are stamped, and
+  the next run goes on from there; detailed routing alone is expected to take most of
+  a working day.
 - The pending rows were written after the whole run and have not yet been through a
   whole run of their own; structure and crossings were mended in the configuration and
   passed alone with `--only` on the same layout.
