@@ -22,12 +22,13 @@ since mended. The clock tree misses the 80 ps skew target (133 ps at SS, routed)
 signoff/pending lists every open item with its figure and cause.
 
 Since r10 the flow repairs slew, setup and hold on the global route, keeps M2 and M3
-freer for pin access and removes clock buffers that drive nothing. On r10's tree the global route then
-read -21.7 ps of setup instead of -153.5, and the router's first iteration left 45,750
-violations instead of 61,129 (run r11, `runs/route-2.rst`). The causes of the rtl
-check's mismatches are in `runs/rtl-1.rst`, and `make eco` (`runs/eco-1.rst`) repairs
-a routed layout. `make signoff` keeps each flow stage whose inputs are unchanged, so a
-release run can go on across working days; the first one has not reached GDS.
+freer for pin access and removes clock buffers that drive nothing. On r10's tree the
+global route then read -21.7 ps of setup instead of -153.5, and the router's first
+iteration left 45,750 violations instead of 61,129 (run r11, `runs/route-2.rst`). The
+causes of the rtl check's mismatches are in `runs/rtl-1.rst`, and `make eco`
+(`runs/eco-1.rst`) repairs a routed layout. `make signoff` keeps each flow stage whose
+inputs are unchanged, so a release run can go on across working days; the first one
+has not reached GDS.
 
 ## Targets and measured results
 
@@ -131,13 +132,14 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   them in unit proofs, but its placement missed setup by 115.8 ps against 1.1, so it
   was withdrawn; the cause of that loss is not found.
 - The clock tree misses the 80 ps skew target: 133.4 ps at SS on the routed layout
-  (`make skew`), after three attempts on the tree (`runs/cts-1.rst` to `cts-3.rst`), so
-  it stays listed with that figure while the work goes on from the best layout. The tree builder balances the gated and free branches with delay-buffer
-  chains and left 257 ps on r6's placement; our balance step brings groups of
-  registers to one arrival (`runs/cts-3.rst`). What remains: the fill root gate's own
-  sinks behind 10 to 17 levels of the builder's buffers, the output buffer's sixteen
-  slot gates about 60 ps late (no early net near them), the root's 164 registers behind
-  28 levels, and the macros clocked 30 ps ahead of their launching flops by design.
+  (`make skew`), after three attempts on the tree (`runs/cts-1.rst` to `cts-3.rst`),
+  so it stays listed with that figure while the work goes on from the best layout. The
+  tree builder balances the gated and free branches with delay-buffer chains and left
+  257 ps on r6's placement; our balance step brings groups of registers to one arrival
+  (`runs/cts-3.rst`). What remains: the fill root gate's own sinks behind 10 to 17
+  levels of the builder's buffers, the output buffer's sixteen slot gates about 60 ps
+  late (no early net near them), the root's 164 registers behind 28 levels, and the
+  macros clocked 30 ps ahead of their launching flops by design.
 - Hold repair to a margin of 10 ps added 6,104 buffers on r10 (19,948 at 20 ps on r7);
   the routed layout misses hold, as above.
 - After detailed placement the worst path is the core reset synchronizer into the
