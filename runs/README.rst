@@ -165,12 +165,12 @@ the same layout are in ``signoff-1.rst``.
      - route-2.rst
    * - r11
      - 09ea993
-     - detailed route, first iteration
+     - detailed route, two iterations (45,750 after the first)
      - not read
      - not read
      - not read
      - 0
-     - 45,750
+     - 7,054
      - not read
      - route-2.rst
    * - r12
@@ -185,10 +185,20 @@ the same layout are in ``signoff-1.rst``.
      - rtl-1.rst
    * - release
      - 178d740
-     - detailed placement (the run goes on in later sessions)
+     - detailed placement
      - -1.1
      - -0.003
      - not run
+     - not run
+     - not run
+     - not read
+     - rtl-1.rst
+   * - release
+     - 178d740
+     - clock tree with balance step, cleanup, setup and hold repair
+     - -34.0
+     - -0.18
+     - +10 (margin)
      - not run
      - not run
      - not read

@@ -120,3 +120,12 @@ M3::
      - 10 h 36 min
 
 M4 took more of the wire and a few more violations (1,161 shorts against 1,033).
+
+The second iteration left 7,054 violations against r10's 11,289, in 14 h 51 min of
+router CPU time against 16 h 38 min::
+
+   r11  [INFO DRT-0199]   Number of violations = 7054.
+        [INFO DRT-0267] cpu time = 14:50:42, elapsed time = 02:01:13, memory = 44791.60 (MB), peak = 45942.47 (MB)
+
+The part was saved as ``5_2_route_part.odb``; no later iteration, fill or sign-off ran
+on it.

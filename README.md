@@ -23,12 +23,12 @@ signoff/pending lists every open item with its figure and cause.
 
 Since r10 the flow repairs slew, setup and hold on the global route, keeps M2 and M3
 freer for pin access and removes clock buffers that drive nothing. On r10's tree the
-global route then read -21.7 ps of setup instead of -153.5, and the router's first
-iteration left 45,750 violations instead of 61,129 (run r11, `runs/route-2.rst`). The
-causes of the rtl check's mismatches are in `runs/rtl-1.rst`, and `make eco`
-(`runs/eco-1.rst`) repairs a routed layout. `make signoff` keeps each flow stage whose
-inputs are unchanged, so a release run can go on across working days; the first one
-has not reached GDS.
+global route then read -21.7 ps of setup instead of -153.5, and the router's first two
+iterations left 45,750 and 7,054 violations instead of 61,129 and 11,289 (run r11,
+`runs/route-2.rst`). The causes of the rtl check's mismatches are in `runs/rtl-1.rst`,
+and `make eco` (`runs/eco-1.rst`) repairs a routed layout. `make signoff` keeps each
+flow stage whose inputs are unchanged, so a release run can go on across working days;
+the first one has not reached GDS.
 
 ## Targets and measured results
 
@@ -107,12 +107,12 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   machine with a swap file made by hand (24 GB, and 16 GB more added while r10's route
   ran; the flow makes no swap itself). Iteration 0 takes 55 minutes and leaves 61,129
   violations, iteration 1 74 minutes and 11,289. A further part restarts the router at
-  iteration 0 and, at full size, stopped with DRT-1231 (pins without access points), so
-  a clean route needs one run of several more iterations (`runs/route-1.rst`). Most
+  iteration 0 and, at full size, stopped with DRT-1231 (pins without access points),
+  so a clean route needs one run of several more iterations (`runs/route-1.rst`). Most
   violations lie in two bands above and below the macro row at the right and in the
   middle; cell density alone does not explain them. With M2 and M3 kept freer, r11's
-  first iteration left 45,750 (`runs/route-2.rst`). The route stage of the release
-  run stops after iteration 20 whatever is left.
+  first two iterations left 45,750 and 7,054 (`runs/route-2.rst`). The route stage of
+  the release run stops after iteration 20 whatever is left.
 - The timing and electrical misses of r10 point to that route, as far as their worst
   paths were read: setup -211 ps at SS
   where weak cells drive nets the router detoured (28.6 fF for a 16 um connection on
@@ -150,10 +150,10 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   against its 1% bar. `flow/clock_cleanup.tcl` now removes them after the tree, with
   the balance chains behind them (224 buffers on r10's tree).
 - `make signoff` has not yet reached GDS. Its first run from a clean variant (flow of
-  178d740, 14 threads) was stopped during the clock-tree stage. Its synthesis,
-  floorplan and placement (setup -1.1 ps after placement, as r10's) are stamped, and
-  the next run goes on from there; detailed routing alone is expected to take most of
-  a working day.
+  178d740, 14 threads) was stopped during global routing. Its stages up to the clock
+  tree are stamped (setup -1.1 ps after placement, as r10's; -34.0 ps, TNS -0.18 ns
+  and hold +10 ps after the tree, placement parasitics), and the next run goes on from
+  there; detailed routing alone is expected to take most of a working day.
 - The pending rows were written after the whole run and have not yet been through a
   whole run of their own; structure and crossings were mended in the configuration and
   passed alone with `--only` on the same layout.
