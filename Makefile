@@ -158,6 +158,7 @@ SIGNOFF_CPUS ?= 8-14
 
 ci:
 	$(MAKE) ci-model
+	$(MAKE) bench-assert CPUS=0-7 SIM_THREADS=8
 	$(MAKE) -j2 ci-signoff ci-flow
 
 ci-model:

@@ -14,7 +14,7 @@ RESET_NETLIST ?= $(SIM_RESULTS)/1_2_yosys.v
 RESET_OPTIONS ?=
 PIXEL_CASE ?= tests/cases/workload
 
-.PHONY: scan-flush reset-xcheck pixel-path
+.PHONY: scan-flush reset-xcheck pixel-path bench-assert
 
 scan-flush:
 	taskset -c $(SIM_CPUS) python3 scripts/scan_flush.py --netlist $(SCAN_NETLIST) \
@@ -27,3 +27,9 @@ reset-xcheck:
 pixel-path:
 	taskset -c $(SIM_CPUS) python3 scripts/pixel_path.py --case $(PIXEL_CASE) \
 		--threads $(SIM_THREADS) --work $(SIM_DIR)/pixel_path
+
+# The top-level bench's runs with the RTL's assertions on (Verilator --assert),
+# which the sign-off command's bench build leaves off.
+bench-assert:
+	taskset -c $(SIM_CPUS) python3 scripts/bench_assert.py --threads $(SIM_THREADS) \
+		--work $(SIM_DIR)/bench_assert

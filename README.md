@@ -81,7 +81,7 @@ The test command is `make ci`, which `.ci/run` calls.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants under `signoff`, the model self tests, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | the test command: lock, design, bench and mutants under `signoff`, the model self tests, the bench with assertions on, the flow through global placement, `signoff --early` on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage into `build/flow` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | the later stages; `make orfs-TARGET` passes any other ORFS target, such as `orfs-do-cts` to rerun one stage alone |
@@ -92,6 +92,7 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make scan-flush` | shifts a pattern through the four scan chains of the routed netlist in mode shift |
 | `make reset-xcheck` | four-state Icarus simulation of the synthesized netlist: no control output is X or Z after reset |
 | `make pixel-path` | measures the pixel path on a window hit in an RTL simulation, against 18 cycles |
+| `make bench-assert` | builds the top-level bench and RTL in Verilator with `--assert` and runs its twelve runs; fails on an assertion, `BENCH FAIL`, an error or a run without `BENCH PASS` (`runs/assert-1.rst`) |
 | `python3 -m tests.model.selftest` | model self tests |
 
 ## RTL freeze
@@ -167,7 +168,9 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   advises for gate-level simulation and mutants. The power check's gate-level build
   takes about 43 minutes.
 - The bench's assertions are not enabled in the sign-off bench build, so the RTL's
-  assertions go unchecked there.
+  assertions go unchecked in its bench, mutant and coverage runs. `make bench-assert`,
+  which `make ci` runs, builds the same bench with them on; all twelve runs pass
+  (`runs/assert-1.rst`).
 - The power check counts toggles (Verilator's toggle coverage) rather than tracing,
   because tracing this bench stops Verilator 5.046 with an internal error; every pin
   then gets a duty of 0.5.
