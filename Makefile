@@ -83,6 +83,9 @@ ECO_DRC_REPORT ?= $(firstword $(wildcard $(WORK)/reports/asap7/$(DESIGN_NICKNAME
 ECO_SETUP_ARGS ?=
 # 1 stops ahead of the incremental route, global and detailed, and writes no database
 ECO_REPAIR_ONLY ?= 0
+# full: every repair move, then the change routed again; vt: threshold-voltage
+# swaps on failing setup paths only, in place, with no new route
+ECO_MODE ?= full
 ECO_RESULTS = $(WORK)/results/asap7/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_OBJECTS = $(WORK)/objects/asap7/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 
@@ -95,7 +98,8 @@ eco:
 		'source $(abspath $(ECO_OBJECTS))/vars.sh || exit 1; \
 		export ECO_DB=$(abspath $(ECO_DB)) ECO_SDC=$(abspath $(ECO_SDC)) \
 		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_DRC_REPORT=$(abspath $(ECO_DRC_REPORT)) \
-		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_REPAIR_ONLY=$(ECO_REPAIR_ONLY); \
+		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_REPAIR_ONLY=$(ECO_REPAIR_ONLY) \
+		ECO_MODE=$(ECO_MODE); \
 		mkdir -p $$LOG_DIR $$REPORTS_DIR; \
 		taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $$LOG_DIR/6_eco.log $(CURDIR)/flow/eco.tcl'
@@ -135,17 +139,28 @@ SIGNOFF_VARIANT ?= release
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLOW_CPUS ?= 0-13
 SIGNOFF_FLOW_THREADS ?= 14
+# The post-route ECO between the flow and sign-off (scripts/eco_stage.sh), in the
+# mode that make eco takes (vt or full), or none to sign off the flow's own layout.
+# It extracts the layout itself (no sign-off SPEF is read).
+SIGNOFF_ECO_MODE ?= vt
+SIGNOFF_LAYOUT = $(if $(filter none,$(SIGNOFF_ECO_MODE)),$(SIGNOFF_VARIANT),$(SIGNOFF_VARIANT)_eco)
 
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-finish VARIANT=$(SIGNOFF_VARIANT) CPUS=$(SIGNOFF_FLOW_CPUS) \
 		THREADS=$(SIGNOFF_FLOW_THREADS)
+ifneq ($(SIGNOFF_ECO_MODE),none)
+	scripts/eco_stage.sh $(SIGNOFF_VARIANT) $(SIGNOFF_LAYOUT) ECO_MODE=$(SIGNOFF_ECO_MODE) \
+		ECO_SPEF_DIR=none CPUS=$(SIGNOFF_FLOW_CPUS) THREADS=$(SIGNOFF_FLOW_THREADS)
+endif
 	status=0; \
 	taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
-		$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_VARIANT) $(SIGNOFF_OUT) \
-		$(SIGNOFF_FLOW_THREADS) $(SIGNOFF_VARIANT) || status=1; \
+		$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_LAYOUT) $(SIGNOFF_OUT) \
+		$(SIGNOFF_FLOW_THREADS) $(SIGNOFF_LAYOUT) || status=1; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) $$check VARIANT=$(SIGNOFF_VARIANT) || { echo "FAIL: $$check"; status=1; }; \
+		$(MAKE) $$check VARIANT=$(SIGNOFF_LAYOUT) \
+			RESET_NETLIST=$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_VARIANT)/1_2_yosys.v \
+			|| { echo "FAIL: $$check"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -91,6 +91,99 @@ proc eco_report {columns} {
 
 set ::eco_times {}
 
+# The outline, site, pin shapes and obstructions of a master, to compare flavours
+# of a cell. The flavours differ in their implant layers (RVTN, LVTN, SLVTN and the
+# P layers), drawn as obstructions: those count by shape under one name, IMPLANT.
+proc eco_master_layout {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins [list [$mterm getName] [lsort $shapes]]
+  }
+  set obstructions {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL"} {
+      set name ""
+    } elseif {[$layer getType] eq "IMPLANT"} {
+      set name IMPLANT
+    } else {
+      set name [$layer getName]
+    }
+    lappend obstructions [list $name \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [list [$master getWidth] [$master getHeight] [[$master getSite] getName] \
+    [lsort -index 0 $pins] [lsort $obstructions]]
+}
+
+# ECO_MODE=vt: setup repair by threshold-voltage swaps alone, in place and with
+# the extracted parasitics. The script stops if any cell was added, removed,
+# moved or reconnected, or took a master whose layout differs from its old one.
+proc eco_vt_swap {} {
+  global cells_before block before
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+  # The global router follows every master swap through a database callback,
+  # which crashed in addDirtyNet (signal 11) unless the router was started first.
+  # Its incremental route never ends here: no net is routed again.
+  global_route -start_incremental
+  eco_step repair_setup_vt {
+    repair_timing_helper -setup -sequence vt_swap -skip_pin_swap -skip_gate_cloning \
+      -skip_buffer_removal -skip_last_gasp {*}[env_var_or_empty ECO_SETUP_ARGS]
+  }
+  set cells_after [eco_snapshot]
+  set swapped 0
+  set layouts [dict create]
+  set faults {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} { lappend faults "$name added"; continue }
+    set old [dict get $cells_before $name]
+    if {$old eq $state} continue
+    lassign $old old_location old_orient old_master old_nets
+    lassign $state location orient master nets
+    if {$old_location ne $location || $old_orient ne $orient} { lappend faults "$name moved" }
+    if {$old_nets ne $nets} { lappend faults "$name connected anew" }
+    if {$old_master ne $master} {
+      incr swapped
+      foreach m [list $old_master $master] {
+        if {![dict exists $layouts $m]} {
+          dict set layouts $m [eco_master_layout [[ord::get_db] findMaster $m]]
+        }
+      }
+      if {[dict get $layouts $old_master] ne [dict get $layouts $master]} {
+        lappend faults "$name: $old_master and $master differ in layout"
+      }
+    }
+  }
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} { lappend faults "$name removed" }
+  }
+  if {[llength $faults]} {
+    error "threshold-voltage ECO changed more than flavours ([llength $faults]): [lrange $faults 0 9]"
+  }
+  set ::vt_swapped $swapped
+  set ::vt_figures [eco_figures]
+  puts "ECO: $swapped cells swapped to another threshold voltage, layout unchanged"
+  eco_table [list before $before swapped $::vt_figures]
+  if {$::repair_only} { exit }
+
+  # The fill stays: no wire or cell moved. The database goes to the fill stage of
+  # the new variant, and the final report extracts it again.
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+  puts "ECO RESULT"
+  eco_table [list before $before swapped $::vt_figures]
+  puts "cells swapped $swapped, none added, removed or moved"
+  foreach item $::eco_times { puts [format "step %-20s %6d s" {*}$item] }
+  exit
+}
+
 # INPUT
 foreach name {ECO_DB ECO_SDC} {
   if {![info exists ::env($name)] || ![file readable $::env($name)]} {
@@ -116,7 +209,14 @@ if {![design_is_routed]} { error "[file tail $::env(ECO_DB)] has unrouted nets" 
 # The router's count on the input is the bar for the incremental route, and the
 # routed result is extracted with the flow's rules.
 set repair_only [expr {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR_ONLY) == 1}]
-if {!$repair_only} {
+# ECO_MODE full repairs with every move and routes the change again; vt changes
+# only the threshold voltage of cells on failing setup paths. The kit's flavours
+# of a cell share their layout apart from the implant, so a swap leaves every
+# wire in place and needs no new route, only a new GDS.
+set mode full
+if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} { set mode $::env(ECO_MODE) }
+if {$mode ni {full vt}} { error "ECO_MODE is $mode, not full or vt" }
+if {!$repair_only && $mode eq "full"} {
   set violations_before [eco_count_violations $::env(ECO_DRC_REPORT)]
   if {![env_var_exists_and_non_empty RCX_RULES]} { error "the platform has no extraction rules" }
 }
@@ -174,8 +274,9 @@ if {$unannotated > 0.05 * $nets} { error "parasitics missing on $unannotated dri
 
 # Nets that repair changes are estimated from placement, the others keep their
 # extracted parasitics. Without a source the resizer times new nets without wires
-# (EST-0027).
-est::set_parasitics_src placement
+# (EST-0027). A threshold-voltage swap makes no new net, so in that mode every net
+# keeps its extracted parasitics.
+if {$mode eq "full"} { est::set_parasitics_src placement }
 
 # BEFORE
 eco_step before {
@@ -185,6 +286,8 @@ eco_step before {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+if {$mode eq "vt"} { eco_vt_swap }
 
 # FILL
 set fill_before 0
