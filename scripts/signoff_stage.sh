@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Runs the sign-off command on a built variant, or repeats the verdict of an earlier run on the same inputs.
 #
-# The stamp covers the finished layout (the flow's last stage stamp), the
-# sign-off configuration and the command's version. The run's log and exit code
+# The stamp covers the finished layout (the flow's last stage stamp, which covers
+# the RTL and constraints), the sign-off configuration, the command's version and
+# the other files the command reads: the design description, bench, test cases,
+# model and specification. The run's log and exit code
 # are kept beside its folder, since every run empties the folder first.
 #
 # Usage: signoff_stage.sh RESULTS OUT JOBS VARIANT
@@ -12,7 +14,12 @@ results=${1:?usage: signoff_stage.sh RESULTS OUT JOBS VARIANT}
 out=${2:?} jobs=${3:?} variant=${4:?}
 
 [[ -f $results/.stamp_finish ]] || { echo "signoff_stage: $results has no finished layout" >&2; exit 2; }
-stamp=$({ cat "$results/.stamp_finish"; signoff --version; cat signoff/*; } | sha256sum | cut -d' ' -f1)
+stamp=$({
+  cat "$results/.stamp_finish"
+  signoff --version
+  find signoff design.json tb tests/cases model doc -type f ! -name '*.pyc' -print0 | sort -z |
+    xargs -0 sha256sum
+} | sha256sum | cut -d' ' -f1)
 
 if [[ -f $out.stamp && $(cat "$out.stamp") == "$stamp" && -f $out.status && -f $out.log ]]; then
   echo "signoff_stage: inputs unchanged since the run logged in $out.log"
