@@ -26,7 +26,7 @@ beat). Eleven runs failed and the idle run, which moves no beat, passed::
 
    test=workload: fail in 0 s
    test=idle: pass in 1 s
-   BENCH ASSERT FAIL test=workload: exited with 1
+   BENCH ASSERT FAIL test=workload: bench exited with 1 (log .../test=workload.log): ...
    BENCH ASSERT FAIL test=workload: [4646000] %Error: atw_fill_buffer.sv:180: Assertion
    failed in bulbul_atw_tb.dut.g_lane[0].u_fill_buffer.overrun: 'assert' failed. (and 1 more)
    BENCH ASSERT FAIL test=workload: last line is not BENCH PASS

@@ -12,32 +12,17 @@ the pixel-path bench.
 import argparse
 import json
 import re
-import subprocess
 import sys
 import time
 from pathlib import Path
+
+from pixel_path import Failure, run
 
 ROOT = Path(__file__).resolve().parent.parent
 MODELS = ROOT / "tests" / "pixel_path"
 
 # Lines that fail a run wherever they stand in its output
 FAILURE = re.compile(r"BENCH FAIL|Assertion failed|%Error|%Fatal|\$error|Segmentation fault")
-
-
-class Failure(Exception):
-    pass
-
-
-def run(command, timeout, output):
-    started = time.monotonic()
-    with open(output, "w") as stream:
-        try:
-            result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, timeout=timeout, cwd=ROOT)
-        except subprocess.TimeoutExpired:
-            return None, time.monotonic() - started
-        except FileNotFoundError:
-            raise Failure(f"{command[0]} is not installed")
-    return result.returncode, time.monotonic() - started
 
 
 def main():
@@ -72,32 +57,33 @@ def main():
                    "--top-module", bench["top"], "--timescale", bench.get("timescale", "1ns/1ps"),
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "--Mdir", str(build),
                    "-o", "bench"] + [str(path) for path in files]
-        status, seconds = run(command, args.timeout, args.work / "build.log")
-        if status != 0:
-            tail = (args.work / "build.log").read_text().strip().splitlines()[-4:]
-            raise Failure(f"verilator build {'timed out' if status is None else f'exited with {status}'}: "
-                          + " | ".join(tail))
+        seconds = run(command, args.timeout, args.work / "build.log")
         print(f"verilator build with --assert: {seconds:.0f} s", flush=True)
 
         for plusargs in runs:
             name = plusargs.lstrip("+").replace("+", ",")
             log = args.work / (re.sub(r"[^A-Za-z0-9_.=,-]", "_", name) + ".log")
             words = ["+verilator+quiet"] + plusargs.split() + [f"+period_ns={period}"]
-            status, seconds = run([str(build / "bench")] + words, args.timeout, log)
+            started_run = time.monotonic()
+            try:
+                run([str(build / "bench")] + words, args.timeout, log)
+                failed_run = None
+            except Failure as failure:      # a time-out or a non-zero exit
+                failed_run = str(failure)
+            seconds = time.monotonic() - started_run
             # Verilator's own notes ("- FILE:LINE: Verilog $finish") follow the bench's last line.
             lines = [line for line in log.read_text(errors="replace").strip().splitlines()
                      if not line.startswith("- ")]
             failures = [line for line in lines if FAILURE.search(line)]
-            if status is None:
-                problems.append(f"{name}: timed out after {args.timeout} s")
-            elif status != 0:
-                problems.append(f"{name}: exited with {status}")
+            passed = lines and lines[-1].strip() == "BENCH PASS"
+            if failed_run:
+                problems.append(f"{name}: {failed_run}")
             if failures:
                 problems.append(f"{name}: {failures[0].strip()}"
                                 + (f" (and {len(failures) - 1} more)" if len(failures) > 1 else ""))
-            if not lines or lines[-1].strip() != "BENCH PASS":
+            if not passed:
                 problems.append(f"{name}: last line is not BENCH PASS")
-            verdict = "fail" if status != 0 or failures or not lines or lines[-1].strip() != "BENCH PASS" else "pass"
+            verdict = "pass" if passed and not failed_run and not failures else "fail"
             print(f"{name}: {verdict} in {seconds:.0f} s", flush=True)
     except Failure as failure:
         problems.append(str(failure))
