@@ -143,6 +143,9 @@ SIGNOFF_FLOW_THREADS ?= 14
 # mode that make eco takes (vt or full), or none to sign off the flow's own layout.
 # It extracts the layout itself (no sign-off SPEF is read).
 SIGNOFF_ECO_MODE ?= vt
+# Bounds the ECO's setup repair: about a second an iteration at full size, judged
+# from the global-route repair (548 iterations of a 984 s stage).
+SIGNOFF_ECO_ARGS ?= -max_iterations 1000
 SIGNOFF_LAYOUT = $(if $(filter none,$(SIGNOFF_ECO_MODE)),$(SIGNOFF_VARIANT),$(SIGNOFF_VARIANT)_eco)
 
 .PHONY: signoff
@@ -151,7 +154,8 @@ signoff:
 		THREADS=$(SIGNOFF_FLOW_THREADS)
 ifneq ($(SIGNOFF_ECO_MODE),none)
 	scripts/eco_stage.sh $(SIGNOFF_VARIANT) $(SIGNOFF_LAYOUT) ECO_MODE=$(SIGNOFF_ECO_MODE) \
-		ECO_SPEF_DIR=none CPUS=$(SIGNOFF_FLOW_CPUS) THREADS=$(SIGNOFF_FLOW_THREADS)
+		ECO_SETUP_ARGS="$(SIGNOFF_ECO_ARGS)" ECO_SPEF_DIR=none CPUS=$(SIGNOFF_FLOW_CPUS) \
+		THREADS=$(SIGNOFF_FLOW_THREADS)
 endif
 	status=0; \
 	taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
