@@ -203,6 +203,36 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - not read
      - rtl-1.rst
+   * - release
+     - 7151f4d
+     - global route with repair
+     - -43.6
+     - -0.063
+     - +1.85
+     - 0
+     - not run
+     - not read
+     - route-3.rst
+   * - release
+     - 7151f4d
+     - detailed route (20 iterations), fill, GDS; flow extraction
+     - -117.2
+     - -3.30
+     - -8.4
+     - 0
+     - 1
+     - 35,269 (58.3%)
+     - route-3.rst
+   * - release_eco
+     - f07ef96
+     - threshold-voltage ECO on the routed layout
+     - -37.9
+     - -0.158
+     - -8.4
+     - 0
+     - 1
+     - 35,269 (58.3%)
+     - route-3.rst
    * - ci
      - ebf9f16
      - global placement
@@ -222,7 +252,8 @@ is read before ``repair_design`` and so says nothing about the design.
 committed one comes from the whole run on r10 (``signoff-1.rst``), and the sign-off's
 record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
 routed layout (``final_routing`` of the final report, scaled down), with the router's
-violation markers in white.
+violation markers in white. ``route-release.png`` is the same picture of the release run's
+routed layout (``route-3.rst``).
 
 ``synth-1.rst`` records the first synthesis and the cell count behind the
 specification's planned size. ``place.png`` is the placement of run r6: cells coloured
