@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+set ::eco_script [file normalize [info script]]
 
 proc eco_step {name script} {
   set start [clock seconds]
@@ -122,11 +123,28 @@ proc eco_master_layout {master} {
     [lsort -index 0 $pins] [lsort $obstructions]]
 }
 
-# ECO_MODE=vt: setup repair by threshold-voltage swaps alone, in place and with
-# the extracted parasitics. The script stops if any cell was added, removed,
-# moved or reconnected, or took a master whose layout differs from its old one.
+# Every signal net's wire, as the number of entries in its encoding (0 for no wire).
+proc eco_wires {} {
+  set wires [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    dict set wires [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+  }
+  return $wires
+}
+
+# ECO_MODE=vt: setup repair by threshold-voltage swaps alone, with the extracted
+# parasitics. The resizer picks the swaps, but its swaps destroy the wires of the
+# nets on the swapped cells (seen on gcd: 119 of 476 routed nets lost their wires),
+# so this session only records them (ECO_OBJECTS/vt_swaps.tcl) and a second
+# session of this script (ECO_VT_SWAPS) applies them to the input database with
+# dbInst swapMaster, which keeps every wire. The first session stops if any cell
+# was added, removed, moved or reconnected, or took a master whose layout differs
+# from its old one; the second stops if any net's wire changed.
 proc eco_vt_swap {} {
   global cells_before block before
+  if {[info exists ::env(ECO_VT_SWAPS)] && $::env(ECO_VT_SWAPS) ne ""} { eco_vt_apply }
   if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
   # The global router follows every master swap through a database callback,
   # which crashed in addDirtyNet (signal 11) unless the router was started first.
@@ -137,7 +155,7 @@ proc eco_vt_swap {} {
       -skip_buffer_removal -skip_last_gasp {*}[env_var_or_empty ECO_SETUP_ARGS]
   }
   set cells_after [eco_snapshot]
-  set swapped 0
+  set swaps {}
   set layouts [dict create]
   set faults {}
   dict for {name state} $cells_after {
@@ -149,7 +167,7 @@ proc eco_vt_swap {} {
     if {$old_location ne $location || $old_orient ne $orient} { lappend faults "$name moved" }
     if {$old_nets ne $nets} { lappend faults "$name connected anew" }
     if {$old_master ne $master} {
-      incr swapped
+      lappend swaps [list $name $master]
       foreach m [list $old_master $master] {
         if {![dict exists $layouts $m]} {
           dict set layouts $m [eco_master_layout [[ord::get_db] findMaster $m]]
@@ -166,20 +184,55 @@ proc eco_vt_swap {} {
   if {[llength $faults]} {
     error "threshold-voltage ECO changed more than flavours ([llength $faults]): [lrange $faults 0 9]"
   }
-  set ::vt_swapped $swapped
-  set ::vt_figures [eco_figures]
-  puts "ECO: $swapped cells swapped to another threshold voltage, layout unchanged"
-  eco_table [list before $before swapped $::vt_figures]
+  puts "ECO: the resizer chose [llength $swaps] threshold-voltage swaps"
   if {$::repair_only} { exit }
 
+  set swap_file $::env(OBJECTS_DIR)/vt_swaps.tcl
+  set stream [open $swap_file w]
+  puts $stream "# Threshold-voltage swaps chosen by flow/eco.tcl (generated): instance, new master"
+  puts $stream [list set ::vt_swaps $swaps]
+  close $stream
+  eco_step apply {
+    exec env ECO_VT_SWAPS=$swap_file openroad -no_init -no_splash -exit \
+      -threads [ord::thread_count] $::eco_script >@ stdout 2>@ stderr
+  }
+  foreach item $::eco_times { puts [format "step %-20s %6d s" {*}$item] }
+  exit
+}
+
+# The second session: the swaps on the untouched input database.
+proc eco_vt_apply {} {
+  global before
+  source $::env(ECO_VT_SWAPS)
+  set wires_before [eco_wires]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach swap $::vt_swaps {
+    lassign $swap name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} { error "swap $swap names no cell or master" }
+    if {![$inst swapMaster $master]} { error "swapMaster failed on $name to $master_name" }
+  }
+  set wires_after [eco_wires]
+  set changed {}
+  dict for {net length} $wires_before {
+    if {![dict exists $wires_after $net] || [dict get $wires_after $net] != $length} { lappend changed $net }
+  }
+  if {[dict size $wires_after] != [dict size $wires_before] || [llength $changed]} {
+    error "threshold-voltage swaps changed the wires of [llength $changed] nets: [lrange $changed 0 9]"
+  }
+  set swapped [llength $::vt_swaps]
+  set figures [eco_figures]
   # The fill stays: no wire or cell moved. The database goes to the fill stage of
   # the new variant, and the final report extracts it again.
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
   puts "ECO RESULT"
-  eco_table [list before $before swapped $::vt_figures]
-  puts "cells swapped $swapped, none added, removed or moved"
+  eco_table [list before $before swapped $figures]
+  puts "cells swapped $swapped, none added, removed or moved; wires of\
+    [dict size $wires_after] nets unchanged"
   foreach item $::eco_times { puts [format "step %-20s %6d s" {*}$item] }
   exit
 }

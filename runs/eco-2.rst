@@ -16,9 +16,22 @@ leaves every wire and the fill in place. The steps:
 #. Compare every cell with its state before: the script stops if any cell was
    added, removed, moved or reconnected, or if a swap changed the master's width,
    height, site, pin shapes or non-implant obstructions (implant boxes are compared
-   by shape).
+   by shape). The swaps are written to ``vt_swaps.tcl`` in the variant's objects.
+#. A second session of the script reads the input database again, applies the swaps
+   with ``dbInst swapMaster`` and stops if any net's wire changed (the number of
+   entries in each signal net's wire encoding, before and after).
 #. Write ``6_1_fill.odb`` and ``.sdc`` of ``ECO_VARIANT``; ``make orfs-do-6_report
    orfs-do-gds`` then extracts it again and writes the final database and GDS.
+
+The resizer's own swaps destroy the wires of every net on a swapped cell. A first
+version of the script wrote the resizer's database; on the release layout that left
+506 nets without wires, which sign-off found as 506 opens (lvs) and 506 nets without
+parasitics (``route-3.rst``). On gcd the same version left 357 of 476 routed nets with
+wires, against 476 after swaps through ``swapMaster`` alone::
+
+   odb swapMaster, replace_cell, either after global_route -start_incremental:  476
+   repair_timing -sequence vt_swap after global_route -start_incremental:     358
+   repair_timing without it:                                       signal 11
 
 ``make signoff`` runs this stage between the flow and the sign-off command
 (``scripts/eco_stage.sh``), and signs off the variant ``release_eco``.
@@ -45,16 +58,22 @@ failing paths (variant ``rvt``). The ECO then ran with all three flavours allowe
    cells swapped 65, none added, removed or moved
 
 The repair took 2 s. ``orfs-do-6_report orfs-do-gds`` then wrote the final database
-and GDS, all LEF cells with their GDS cells; the final report gave WNS -387.0 ps and
-TNS -12,022 ps against -408.1 and -14,289 for ``rvt``. Why the final report's
-extraction reads 11.7 ps better than the script's own figure after the swaps is not
-found; the script's figures come from the same wires, extracted before the swaps.
+and GDS, all LEF cells with their GDS cells. With the first version the final report
+read WNS -387.0 ps and TNS -12,022 ps, better than the script's own -398.7: 119 nets
+had lost their wires and so their parasitics. With swaps applied in a second session,
+the final report gives WNS -398.73 ps and TNS -12,681.09 ps, the script's own
+figures, and all 476 routed nets keep their wires.
 
 The first version of the comparison took the implant obstructions by layer name and
 stopped on every swap (``INVx1_ASAP7_75t_R and INVx1_ASAP7_75t_SL differ in
 layout``); implant boxes are now compared by shape alone.
 
-Seen to fail on a bad input: a copy of the script with ``-sequence sizeup`` in place
+Seen to fail on bad inputs: a copy of the script that destroys one net's wire after
+the swaps stopped in its second session::
+
+   Error: eco_badwire.tcl, 344 threshold-voltage swaps changed the wires of 1 nets: _000_
+
+and a copy of the script with ``-sequence sizeup`` in place
 of ``vt_swap`` resized one buffer to a wider cell among 109 swaps, and stopped with
 no database written::
 
