@@ -109,6 +109,16 @@ setup and fast for hold, 187 endpoints failed setup::
    step repair_setup_vt          41 s
 
 Fourteen endpoints still fail, the worst lane 1's window ``hit`` register (-37.9 ps).
-The final report and GDS of ``release_eco`` took 6 minutes more. Global route had read
+The final report and GDS of ``release_eco`` took 12 minutes more.
+
+That first ECO (f07ef96) wrote the resizer's own database, in which the wires of the
+506 nets on swapped cells were gone. The sign-off run on it found them as 506 opens
+(``lvs``) and 506 loaded nets without parasitics (``parasitics``); it was stopped
+after 20 minutes, and its figures are not used. The ECO now applies the same swaps in
+a second session with ``swapMaster`` (6a5085a, ``eco-2.rst``), and ran again from
+the same routed layout with the same table and::
+
+   cells swapped 151, none added, removed or moved; wires of 140976 nets unchanged
+   ECO step apply took 171 s Global route had read
 -43.6 ps where the routed layout reads -117.2 ps before the ECO; which nets the router
 lengthened was not read.
