@@ -8,47 +8,52 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 
 ![placement](runs/place.png)
 
-![routed layout of run r10, with the router's violations in white](runs/route-r10.png)
+![routed layout of the release run](runs/route-release.png)
 
 **Status: not signed off.** The RTL, the testbench, the whole flow to GDS and the
-project's own checks are in place, and RTL freeze is declared (below). Run r10 went
-through detailed routing, fill and GDS, and the whole sign-off ran on it in both modes:
-`SIGNOFF FAIL`, with 19 checks passed and rtl, structure, crossings, routing, drc,
-lvs, slack, clocks and electrical failed (`runs/signoff-1.rst`). The route had only two
-router iterations (11,289 violations left, `runs/route-1.rst`), and the layout misses
-follow from that: shorts, detoured nets that weak cells drive, and clock-slew and hold
-misses in the fill buffer. Structure and crossings failed on configuration entries,
-since mended. The clock tree misses the 80 ps skew target (133 ps at SS, routed).
-signoff/pending lists every open item with its figure and cause.
+project's own checks are in place, and RTL freeze is declared (below). `make signoff`
+has built the release layout from an empty build folder through detailed routing (one
+router violation left after 20 iterations), fill and GDS, swapped 151 cells to faster
+threshold voltages in place, and run the whole sign-off on it in both modes at SS, TT
+and FF: `SIGNOFF FAIL`, with 20 checks passed (`runs/route-3.rst`,
+`runs/signoff-2.rst`). drc and lvs failed only on pending rows of r10 that nothing
+fell under any more, and record on r10's figures; the open checks are rtl, routing,
+slack, clocks and electrical, each with its pending row:
 
-Since r10 the flow repairs slew, setup and hold on the global route, keeps M2 and M3
-freer for pin access and removes clock buffers that drive nothing. On r10's tree the
-global route then read -21.7 ps of setup instead of -153.5, and the router's first two
-iterations left 45,750 and 7,054 violations instead of 61,129 and 11,289 (run r11,
-`runs/route-2.rst`). The causes of the rtl check's mismatches are in `runs/rtl-1.rst`,
-and `make eco` (`runs/eco-1.rst`) repairs a routed layout. `make signoff` keeps each
-flow stage whose inputs are unchanged, so a release run can go on across working days;
-the first one has not reached GDS.
+- setup -37.9 ps at SS (14 endpoints) on a broadcast net of three wire buffers, and
+  hold -8.4 ps at FF (81 endpoints) into the output buffer, whose slot gates the tree
+  clocks late;
+- 470 clock pins over the 60 ps clock-slew bar at TT, on leaf clock nets that the
+  router detoured in lane 1's fill buffer, and 457 pins over the 320 ps slew limit at
+  SS;
+- one M4 spacing violation at the lane 0 vertex store;
+- the rtl check's 2,094 register mismatches, which unit proofs trace to synthesis
+  packing, recoding and merging registers (`runs/rtl-1.rst`).
+
+The clock tree misses the 80 ps skew target (128.7 ps at SS, routed). Nothing after
+the ECO has yet rerouted a net, so these misses wait for a post-route ECO that adds
+and sizes cells (`make eco`, whose incremental route has not yet finished at full size).
+signoff/pending lists every open item with its figure and cause.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, setup -211 ps at SS (2,072 endpoints, TNS -83.7 ns), hold -45.7 ps at FF (563 endpoints), -35.8 at TT, -23.7 at SS (signoff slack); after the tree with placement parasitics -39 ps | run r10, 2fb02f9 (`runs/signoff-1.rst`, `runs/cts-3.rst`) |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | run r10 sign-off, RTL 7f256cd |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | 3371f3e |
-| starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um); 58.1% routed, fill left out (`make design-figures`) | runs r6 and r10 |
-| SLVT share | at most 35% of cells | 7.0% of 140,312 cells, routed (`make design-figures`) | run r10, 3371f3e |
-| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | run r10, 3371f3e |
-| signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, no wire or via outside (`make check-routed`) | run r10, 3371f3e |
-| clock skew | 80 ps | not met: 133.4 ps at SS, 111.7 at TT, 99.7 at FF, both modes, routed and extracted (`make skew`); pclk 25 to 37 ps | run r10, 3371f3e (`runs/signoff-1.rst`) |
-| static IR drop | 3% per rail | 1.85% on VDD and VSS (signoff ir, fed over the 14 M9 pin shapes of each rail) | run r10 sign-off |
-| idle power | at most 15% of full load | 4.9% (2.25 of 45.79 mW standard cells, TT, routed and extracted, bench activity; `make power`) | run r10 (`runs/signoff-1.rst`) |
-| 90 Hz power | at most 70% of full load | 52.3% (23.97 of 45.79 mW), same run | run r10 (`runs/signoff-1.rst`) |
-| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines, 96.9% of branches (signoff coverage) | run r10 sign-off, RTL 7f256cd |
-| global routing | no overflow | no overflow, 27.3% of the routing resource used; setup -21.7 ps, TNS -0.25 ns and hold -12.1 ps after repair on global-route parasitics | run r11, 09ea993 (`runs/route-2.rst`) |
-| detailed routing | no violations | not met: 11,289 violations after two router iterations; sign-off counts 9,579 | run r10, 2fb02f9 (`runs/route-1.rst`) |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 19 passed (lock, size, design, placement, bench, coverage, equiv, grid, mutants, gatesim, parasitics, corners, power, macros, ir, exceptions, constrained, sdc, goals); failed rtl, structure, crossings, routing, drc, lvs, slack, clocks, electrical | run r10, 2fb02f9 (`runs/signoff-1.rst`) |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, after the threshold-voltage ECO, setup -37.9 ps at SS (14 endpoints, TNS -0.158 ns), hold -8.4 ps at FF (81 endpoints), TT and SS hold met (signoff slack) | release_eco, 6a5085a (`runs/signoff-2.rst`) |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | release_eco sign-off, RTL 7f256cd |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | 033043a (`runs/signoff-2.rst`) |
+| starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um); 58.3% routed, fill left out (`make design-figures`) | release run; release_eco |
+| SLVT share | at most 35% of cells | 7.2% of 141,375 cells, routed, after the ECO (`make design-figures`) | release_eco, 033043a |
+| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | release_eco, 033043a |
+| signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, no wire or via outside (`make check-routed`) | release_eco, 033043a |
+| clock skew | 80 ps | not met: 128.7 ps at SS, 96.5 at TT, 96.0 at FF, both modes, routed and extracted (`make skew`); pclk 22.8 to 37.3 ps | release_eco, 033043a (`runs/signoff-2.rst`) |
+| static IR drop | 3% per rail | 1.72% on VDD, 1.77% on VSS (signoff ir, fed over the 14 M9 pin shapes of each rail) | release_eco sign-off |
+| idle power | at most 15% of full load | 4.1% (1.84 of 45.02 mW standard cells, TT, routed and extracted, bench activity; `make power`) | release_eco (`runs/signoff-2.rst`) |
+| 90 Hz power | at most 70% of full load | 51.9% (23.36 of 45.02 mW), same run | release_eco (`runs/signoff-2.rst`) |
+| line and branch coverage | at least 90% each, over all bench runs | signoff coverage passed (98.9% of lines, 96.9% of branches on r10's run; the RTL and bench are unchanged since) | release_eco sign-off, RTL 7f256cd |
+| global routing | no overflow | no overflow, 27.2% of the routing resource used; setup -43.6 ps, TNS -0.063 ns and hold +1.85 ps after repair on global-route parasitics | release run, 7151f4d (`runs/route-3.rst`) |
+| detailed routing | no violations | not met: 1 violation (M4 spacing at the lane 0 vertex store) after 20 router iterations, 1 h 39 min on 14 threads; the sign-off's routing check finds the same one | release run, 7151f4d (`runs/route-3.rst`) |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 20 passed (size, placement, structure, bench, design, equiv, crossings, coverage, mutants, grid, parasitics, corners, gatesim, power, macros, ir, exceptions, constrained, sdc, goals); failed drc and lvs (on stale pending rows only) and record; open rtl, routing, slack, clocks, electrical | release_eco, 6a5085a (`runs/signoff-2.rst`) |
 
 
 ## Layout of the repository
@@ -104,27 +109,28 @@ reason from a report, a review or a failing test, written in its commit and in `
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
 
-- Detailed routing is not finished. It needs about 48 GB on 15 threads, the whole
-  machine with a swap file made by hand (24 GB, and 16 GB more added while r10's route
-  ran; the flow makes no swap itself). Iteration 0 takes 55 minutes and leaves 61,129
-  violations, iteration 1 74 minutes and 11,289. A further part restarts the router at
-  iteration 0 and, at full size, stopped with DRT-1231 (pins without access points),
-  so a clean route needs one run of several more iterations (`runs/route-1.rst`). Most
-  violations lie in two bands above and below the macro row at the right and in the
-  middle; cell density alone does not explain them. With M2 and M3 kept freer, r11's
-  first two iterations left 45,750 and 7,054 (`runs/route-2.rst`). The route stage of
-  the release run stops after iteration 20 whatever is left.
-- The timing and electrical misses of r10 point to that route, as far as their worst
-  paths were read: setup -211 ps at SS
-  where weak cells drive nets the router detoured (28.6 fF for a 16 um connection on
-  the worst path), hold -45.7 ps at FF, 660 clock pins over the 60 ps clock-slew bar
-  at TT and 2,362 pins over Liberty's slew limit at SS. r10 had no repair after the
-  tree. The flow now repairs slew, setup and hold on the global route
-  (`flow/grt_repair.tcl`): on r10's tree that took setup from -170 to -21.7 ps and
-  hold from -43.6 to -12.1 ps at global route (run r11, `runs/route-2.rst`). `make eco`
-  repairs the routed database; on r10 only its repair part has run, and its
-  incremental global route had not ended after 69 minutes on two CPUs
-  (`runs/eco-1.rst`).
+- Detailed routing leaves one violation: an M4 spacing between a wire of lane 1's
+  tile setup and the lane 0 vertex store macro, which iterations 5 to 20 left in
+  place (`runs/route-3.rst`). The router needs up to 49 GB on 14 threads, the whole
+  machine with swap files made by hand (24 and 16 GB; the flow makes no swap itself;
+  up to 17 GB in swap on the release run). The release run's route took 1 h 39 min:
+  46,386, 7,130, 4,960, 106 and 2 violations after the first five iterations.
+- The timing and electrical misses of the release layout (`runs/signoff-2.rst`):
+  setup -37.9 ps at SS on 14 endpoints, where a broadcast of lane 1's interp request
+  runs through a hold buffer and three wire buffers that each drive 25 to 33 loads;
+  hold -8.4 ps at FF on 81 endpoints into the output buffer's slots, whose gates the
+  tree clocks about 96 ps after the launching filter flops; 470 clock pins over the
+  60 ps bar at TT on leaf clock nets that the router detoured in lane 1's fill buffer
+  (136 um of wire for a 16-sink net spanning 10.4 x 1.9 um); 457 pins over the 320 ps
+  slew limit at SS and one output over its capacitance limit. Global route had read
+  -43.6 ps of setup and +1.85 ps of hold; routed and extracted, before the ECO, the
+  layout read -117.2 ps and -8.4 ps. The threshold-voltage ECO (`make eco
+  ECO_MODE=vt`, in `make signoff`) took setup to -37.9 ps without touching a wire
+  (`runs/eco-2.rst`). What is left needs cells added or resized after routing, with
+  the changed nets routed again: `make eco` in its full mode does that, but its
+  incremental global route had not ended after 69 minutes on two CPUs on r10
+  (`runs/eco-1.rst`), and it has not run on the release layout. Clock nets have no
+  routing rule or priority of their own.
 - The sign-off's rtl check found 2,094 of 25,354 registers whose next state differs from
   the RTL on r10, and 4 vertex-store write-data bits. Unit proofs found no difference
   in function: synthesis had packed array words side by side, recoded state machines
@@ -150,15 +156,19 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   the tree builder's dummy loads; the power check counts only drivers with loads
   against its 1% bar. `flow/clock_cleanup.tcl` now removes them after the tree, with
   the balance chains behind them (224 buffers on r10's tree).
-- `make signoff` has not yet reached GDS. Its first run from a clean variant (flow of
-  178d740, 14 threads) was stopped during global routing. Its stages up to the clock
-  tree are stamped (setup -1.1 ps after placement, as r10's; -34.0 ps, TNS -0.18 ns
-  and hold +10 ps after the tree, placement parasitics), and the next run goes on from
-  there; detailed routing alone is expected to take most of a working day.
-- The pending rows were written after the whole run and have not yet been through a
-  whole run of their own; structure and crossings were mended in the configuration and
-  passed alone with `--only` on the same layout.
-- Mutants (signoff mutants on r10's run): 29 of 30 and 18 of 20 caught. Three survivors give the same
+- `make signoff` reached GDS and a whole sign-off for the first time in the release
+  run (`runs/route-3.rst`, `runs/signoff-2.rst`). Its flow stages ran at 7151f4d by
+  `make flow-finish`, and `make signoff` at 6a5085a kept them by their stamps, ran the
+  ECO and the sign-off; the project's checks in `make signoff` were stopped, since the
+  same checks had run beside the sign-off on the same layout. A first ECO (f07ef96)
+  destroyed the wires of the 506 nets on its swapped cells, which sign-off found as
+  opens; the sign-off run on it was stopped and the ECO mended (6a5085a).
+- The pending rows were rewritten from the release_eco run (6fbe6eb); a sign-off run
+  with them is the check that they match. The sign-off's record check holds a run to
+  `runs/signoff.csv`, which r10's run wrote; the release_eco run missed it on setup
+  and hold, which improved.
+- Mutants (signoff mutants on r10's run): 29 of 30 and 18 of 20 caught; the release_eco
+  run's mutants check passed with the same three survivors. They give the same
   behaviour at the ports as the RTL, as far as we can see, and no bench check catches
   them: the lane 1 vertex store's `ram_ce` stuck at 1 (the macro repeats its last
   operation), the reset term dropped from one window row's gate enable (the frame-start
