@@ -17,8 +17,9 @@ router violation left after 20 iterations), fill and GDS, swapped 151 cells to f
 threshold voltages in place, and run the whole sign-off on it in both modes at SS, TT
 and FF: `SIGNOFF FAIL`, with 20 checks passed (`runs/route-3.rst`,
 `runs/signoff-2.rst`). drc and lvs failed only on pending rows of r10 that nothing
-fell under any more, and record on r10's figures; the open checks are rtl, routing,
-slack, clocks and electrical, each with its pending row:
+fell under any more, and record on r10's figures. With the rows rewritten, a second
+whole run on the same layout (with `--record`) ended `SIGNOFF OPEN`: 22 passed, and
+open rtl, routing, slack, clocks and electrical, each under its pending row:
 
 - setup -37.9 ps at SS (14 endpoints) on a broadcast net of three wire buffers, and
   hold -8.4 ps at FF (81 endpoints) into the output buffer, whose slot gates the tree
@@ -53,7 +54,7 @@ signoff/pending lists every open item with its figure and cause.
 | line and branch coverage | at least 90% each, over all bench runs | signoff coverage passed (98.9% of lines, 96.9% of branches on r10's run; the RTL and bench are unchanged since) | release_eco sign-off, RTL 7f256cd |
 | global routing | no overflow | no overflow, 27.2% of the routing resource used; setup -43.6 ps, TNS -0.063 ns and hold +1.85 ps after repair on global-route parasitics | release run, 7151f4d (`runs/route-3.rst`) |
 | detailed routing | no violations | not met: 1 violation (M4 spacing at the lane 0 vertex store) after 20 router iterations, 1 h 39 min on 14 threads; the sign-off's routing check finds the same one | release run, 7151f4d (`runs/route-3.rst`) |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 20 passed (size, placement, structure, bench, design, equiv, crossings, coverage, mutants, grid, parasitics, corners, gatesim, power, macros, ir, exceptions, constrained, sdc, goals); failed drc and lvs (on stale pending rows only) and record; open rtl, routing, slack, clocks, electrical | release_eco, 6a5085a (`runs/signoff-2.rst`) |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 22 passed (size, placement, structure, bench, design, equiv, crossings, coverage, mutants, grid, lvs, parasitics, corners, gatesim, power, macros, drc, ir, exceptions, constrained, sdc, goals); open rtl, routing, slack, clocks, electrical, each under its pending row | release_eco, 6fbe6eb (`runs/signoff-2.rst`) |
 
 
 ## Layout of the repository
@@ -163,10 +164,10 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   same checks had run beside the sign-off on the same layout. A first ECO (f07ef96)
   destroyed the wires of the 506 nets on its swapped cells, which sign-off found as
   opens; the sign-off run on it was stopped and the ECO mended (6a5085a).
-- The pending rows were rewritten from the release_eco run (6fbe6eb); a sign-off run
-  with them is the check that they match. The sign-off's record check holds a run to
-  `runs/signoff.csv`, which r10's run wrote; the release_eco run missed it on setup
-  and hold, which improved.
+- The pending rows were rewritten from the release_eco run (6fbe6eb), and the second
+  whole run found every open item under them. `runs/signoff.csv` now holds that run's
+  figures (written by `--record`), so the next run's record check compares with the
+  release_eco layout rather than r10.
 - Mutants (signoff mutants on r10's run): 29 of 30 and 18 of 20 caught; the release_eco
   run's mutants check passed with the same three survivors. They give the same
   behaviour at the ports as the RTL, as far as we can see, and no bench check catches
