@@ -57,3 +57,8 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_hit_pixels_per_kcycle"
 min = 1980
+
+# Outline fixed at RTL freeze: 54% utilization of the frozen netlist, 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 62720
