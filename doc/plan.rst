@@ -572,14 +572,15 @@ The modules and their files are:
 Floorplan
 ---------
 
-The block is a 3:2 rectangle with the long edges north and south. The estimate below
-predates the first synthesis. The floorplan script sizes the core from the netlist, with
-every flop at its scan size, and gave a core of 301.3 x 200.9 um for the current RTL.
-The derivations of the macro row, bands and channels below hold for that outline too,
-with wider bands. We size it from the
-macros and an estimate of the standard-cell area at 54% starting utilization, counting
-the macros as the flow does. The floorplan script recomputes the outline from the
-synthesized area, so the figures below are estimates.
+The block is a 3:2 rectangle with the long edges north and south. The outline was
+frozen with the RTL: a core of 301.32 x 200.88 um (60,529 um2) inside a 2.16 um margin,
+so a die of 305.64 x 205.20 um (62,717 um2, against the specification's limit of
+62,720 um2). It is 54% utilization of the frozen netlist, with every flop counted at its
+scan size (20,076 um2 of cells and 12,640 um2 of macros in the release run), at 3:2 and
+on the row and site grid (744 rows of 0.27 um, 5,580 sites of 0.054 um). The floorplan script takes these numbers
+as they are, so a later netlist change moves the utilization and not the die. The
+estimate below predates the first synthesis and is kept for the derivation of the macro
+row, bands and channels, which hold for the frozen outline too, with wider bands.
 
 .. list-table:: Area estimate
    :header-rows: 1

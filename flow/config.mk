@@ -49,12 +49,10 @@ RESET_COPIES := $(shell seq 0 16)
 export SYNTH_KEEP_MODULES = $(foreach n,$(RESET_COPIES),atw_reset_copy$$bulbul_atw.g_reset_copy[$(n)].u_reset_copy)
 
 # FLOORPLAN
-# CORE_UTILIZATION only seeds the first outline. floorplan.tcl sizes the core
-# again from the netlist, counting every flop at its scan size.
+# CORE_UTILIZATION only seeds the stock step. floorplan.tcl sets the frozen outline.
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.667
 export CORE_MARGIN = 2.16
-export FLOORPLAN_UTILIZATION = 0.54
 # Synthesis buffers go before placement, where repair works with real wires.
 export REMOVE_ABC_BUFFERS = 1
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -10,8 +10,12 @@ proc um {value} {
 }
 
 # CORE SIZE
-# Flops are counted at the size of their scan twin, which replaces them right
-# after this step.
+# The outline was frozen with the RTL, at 54% utilization of the frozen netlist
+# and 3:2, so a later netlist change moves the utilization and not the die. Flops
+# are counted at the size of their scan twin, which replaces them right after
+# this step.
+set core_width 301.32
+set core_height 200.88
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -26,12 +30,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(FLOORPLAN_UTILIZATION)}]
-set core_height [expr {$row_height * round(sqrt($core_area / 1.5) / $row_height)}]
-set core_width [expr {$site_width * round(1.5 * $core_height / $site_width)}]
 set margin $::env(CORE_MARGIN)
-utl::info FLW 1 [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+utl::info FLW 1 [format "cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \

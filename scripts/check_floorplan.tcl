@@ -73,9 +73,6 @@ if {$report ne ""} { fail "check_setup:\n$report" }
 if {[need MIN_ROUTING_LAYER] ne "M2" || [need MAX_ROUTING_LAYER] ne "M7"} {
   fail "signal routing is $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
 }
-if {abs([need FLOORPLAN_UTILIZATION] - 0.54) > 1e-6} {
-  fail "the floorplan is sized for $::env(FLOORPLAN_UTILIZATION), not 0.54"
-}
 if {[lsearch [need DONT_USE_CELLS] DFFHQx4*] < 0} {
   fail "DFFHQx4 is not in DONT_USE_CELLS"
 }
@@ -85,6 +82,10 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set ratio [expr {$core_width / $core_height}]
+set die [$block getDieArea]
+if {abs([um [$die dx]] - 305.64) > 1e-3 || abs([um [$die dy]] - 205.20) > 1e-3} {
+  fail [format "die is %.2f x %.2f um, not the frozen 305.64 x 205.20 um" [um [$die dx]] [um [$die dy]]]
+}
 if {abs($ratio - 1.5) > 0.01} {
   fail [format "core is %.2f x %.2f um, a ratio of %.3f, not 3:2 with the long edges north and south" \
     $core_width $core_height $ratio]
