@@ -86,9 +86,13 @@ module atw_window
     assign filled0 = written0 ? 8'd1 << bank_target[BANK0][2:0] : 8'd0;
     assign filled1 = written1 ? 8'd1 << bank_target[BANK1][2:0] : 8'd0;
 
+    // The row is clocked whenever the predictor presents it, and keeps its
+    // state unless the write comes. The predictor's write decision reaches
+    // every row late in the cycle, and the registers' D pins leave it more
+    // time than the gate's enable.
     atw_clock_gate u_gate_row (
       .clk         (clk),
-      .enable      (written0 | written1 | predicted | released | clear | !rst_n),
+      .enable      (written0 | written1 | predict_select[r] | released | clear | !rst_n),
       .test_enable (scan_en),
       .gated_clk   (clk_row)
     );
@@ -215,10 +219,12 @@ module atw_window
   // miss before the pixel passes: the slots of its own tile are neither
   // reassigned nor released ahead of it, and a fill sets valid only once
   // the macro has the word.
-  // The row and pair masks are decoded in stage 3, which keeps the request
-  // bits off a deep, wide multiplexer: a hit needs every pair of the mask
-  // usable in every row of the mask. Parity selects per row, not per slot,
-  // to keep its fanout low.
+  // The row and pair masks are decoded in stage 3. The check is reduced
+  // per pair over the rows first, so that each row mask bit stays within
+  // its row and only the eight pair bits and the parity meet the reduced
+  // columns at the end. Reduced per row first, each pair bit fanned out to
+  // all 128 row terms across the slot array, and on the routed layout that
+  // broadcast was the worst setup path of the block.
   quad_request_t [1:0]  lookup_request;
   logic [1:0]           lookup_hit;
   logic [ROWS-1:0][7:0] usable0;
@@ -230,19 +236,26 @@ module atw_window
   assign usable1 = slot_valid & slot_own1;
 
   for (genvar k = 0; k < 2; k++) begin : g_lookup
-    logic [ROWS-1:0] row_usable;
+    logic [7:0] pair_usable0;
+    logic [7:0] pair_usable1;
+    logic [7:0] pair_usable;
 
-    for (genvar r = 0; r < ROWS; r++) begin : g_row_usable
-      logic usable0_row;
-      logic usable1_row;
+    for (genvar p = 0; p < 8; p++) begin : g_pair_usable
+      logic [ROWS-1:0] column0;
+      logic [ROWS-1:0] column1;
 
-      assign usable0_row = &(usable0[r] | ~lookup_request[k].pair_slots);
-      assign usable1_row = &(usable1[r] | ~lookup_request[k].pair_slots);
-      assign row_usable[r] = lookup_request[k].parity ? usable1_row : usable0_row;
+      for (genvar r = 0; r < ROWS; r++) begin : g_row
+        assign column0[r] = usable0[r][p] | ~lookup_request[k].row_slots[r];
+        assign column1[r] = usable1[r][p] | ~lookup_request[k].row_slots[r];
+      end
+
+      assign pair_usable0[p] = &column0;
+      assign pair_usable1[p] = &column1;
     end
 
+    assign pair_usable = lookup_request[k].parity ? pair_usable1 : pair_usable0;
     assign lookup_hit[k] = lookup_request[k].border
-                           || &(row_usable | ~lookup_request[k].row_slots);
+                           || &(pair_usable | ~lookup_request[k].pair_slots);
   end
 
   always_ff @(posedge clk) begin
