@@ -151,10 +151,14 @@ def activity(binary, work, test):
     if not opened or not closed or not toggles.is_file():
         raise CheckError(f"{test}: no toggle counts were written")
     saif = work / f"{test}.saif"
-    pins = write_saif(toggles, saif, int(closed.group(1)) - int(opened.group(1)))
-    log(f"gate-level {test}: window {start} to {end} ns, {pins} pins, runs of {first_seconds:.0f} s "
-        f"and {second_seconds:.0f} s")
-    return saif, (start, end)
+    pins, clock_toggles = write_saif(toggles, saif, int(closed.group(1)) - int(opened.group(1)))
+    if not clock_toggles:
+        raise CheckError(f"{test}: {toggles} holds no toggles of clk, so the window has no cycle count")
+    cycles = clock_toggles // 2
+    log(f"gate-level {test}: window {start} to {end} ns, {cycles} cycles, {pins} pins, runs of "
+        f"{first_seconds:.0f} s and {second_seconds:.0f} s")
+    log(f"activity {test}: {saif} from {toggles}")
+    return saif, toggles, (start, end), cycles
 
 
 # SAIF
@@ -216,7 +220,7 @@ def write_saif(toggles, saif, duration):
             for level in levels:
                 stream.write("  )\n")
         stream.write(" )\n)\n)\n")
-    return len(counts)
+    return len(counts), counts.get(("", "clk"), 0)
 
 
 # POWER
@@ -238,6 +242,26 @@ def power(work, test, saif, db, spef, corner):
     return float(match.group(1)), float(match.group(2)), macros, seconds
 
 
+# REPORT
+def write_report(path, layout, spef, corner, runs, cells, macro_watts, failures):
+    full = cells[FULL_LOAD]
+    lines = [f"layout {layout}",
+             f"parasitics {spef}, corner {corner}",
+             "activity: toggle counts inside each bench window, every pin at a duty of 0.5",
+             f"macros: {1e3 * macro_watts:.2f} mW at their fixed figures, not in the figures below",
+             "",
+             f"{'run':<10}{'window (ns)':<18}{'cycles':>8}{'cells (mW)':>12}{'of full':>9}  SAIF and toggle counts"]
+    for test in TESTS:
+        saif, toggles, (start, end), cycles = runs[test]
+        ratio = f"{cells[test] / full:.3f}" if full > 0 else "-"
+        lines.append(f"{test:<10}{f'{start} to {end}':<18}{cycles:>8}{1e3 * cells[test]:>12.2f}{ratio:>9}"
+                     f"  {saif} {toggles}")
+    lines.append("")
+    lines += [f"FAIL: {failure}" for failure in failures]
+    lines.append(f"check_power: {len(failures)} failures" if failures else "check_power: pass")
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=Path)
@@ -248,6 +272,11 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     options = parser.parse_args()
 
+    # A report left from an earlier run must not stand for this one.
+    work = options.work.resolve()
+    report = work / "report.txt"
+    report.unlink(missing_ok=True)
+
     for path in (options.netlist, options.db):
         if not path.is_file():
             raise CheckError(f"cannot read {path}")
@@ -256,7 +285,6 @@ def main():
         spef = Path(spef).resolve()
         if not spef.is_file():
             raise CheckError(f"cannot read the parasitics {spef}")
-    work = options.work.resolve()
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
 
@@ -273,14 +301,16 @@ def main():
     # macros count at their fixed figures.
     failures = []
     cells = {}
+    macro_watts = {}
     for test in TESTS:
         total, liberty_macros, macros, seconds = reports[test]
         unknown = sorted(set(macros) - set(MACRO_WATTS))
         if unknown:
             failures.append(f"{test}: no fixed power for the macros {', '.join(unknown)}")
         fixed = sum(MACRO_WATTS.get(name, 0.0) * count for name, count in macros.items())
+        macro_watts[test] = fixed
         cells[test] = total - liberty_macros
-        start, end = runs[test][1]
+        start, end = runs[test][2]
         parts = ", ".join(f"{count} {name}" for name, count in sorted(macros.items()))
         log(f"power {test}: standard cells {1e3 * cells[test]:.2f} mW, macros {1e3 * fixed:.2f} mW "
             f"fixed ({parts}), {options.corner}, {start} to {end} ns, report in {seconds:.0f} s")
@@ -293,7 +323,9 @@ def main():
             if ratio > limit:
                 failures.append(f"{test} standard-cell power is {ratio:.3f} of full load, over {limit:.2f}")
 
-    log(f"check_power: {time.monotonic() - started:.0f} s in all")
+    write_report(report, options.db.resolve(), spef, options.corner, runs, cells, macro_watts[FULL_LOAD],
+                 failures)
+    log(f"check_power: {time.monotonic() - started:.0f} s in all, report in {report}")
     for failure in failures:
         log(f"FAIL: {failure}")
     if failures:
