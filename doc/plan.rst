@@ -880,6 +880,95 @@ share of about 35% of full-load power this gives about 3.5%, and leakage adds a 
 percent. The same count puts about 99% of the flops behind a clock gate, against the
 90% required.
 
+Measured figures and their activity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three figures below were read on the release layout, variant ``release_eco`` (flow
+stages at 7151f4d, threshold-voltage ECO at 6a5085a), by ``make power`` with the scripts
+of 033043a, which are unchanged at 191770e, where the run is recorded (run record "Whole
+sign-off run on the release layout", section The project's own checks).
+
+Each figure comes from one run of the top-level testbench on the final gate-level
+netlist, built with Verilator's toggle coverage. A first run of the test prints its
+window, and a second run counts the toggles of every cell pin and port between the
+window's edges. The counts are written to one SAIF file per test. OpenROAD then reports
+power on the final database at TT (0.70 V, 25 C, the platform's TT libraries and the
+macros' typical view), with the flow's extraction of the layout (``6_final.spef``), the
+``func`` constraints and propagated clocks. Of 140,978 nets, 1,963 have no parasitics,
+and none of them has a load. All 521,494 pins took their activity from the SAIF.
+Standard-cell power is the total less the macros' Liberty power.
+
+.. list-table:: Standard-cell power of release_eco at TT
+   :header-rows: 1
+
+   * -
+     - full load
+     - 90 Hz load
+     - idle
+   * - bench test
+     - ``workload``
+     - ``load90``
+     - ``idle``
+   * - stimulus
+     - one frame of 12 x 2 tiles, all at full resolution
+     - two frames of 4 x 2 tiles at full resolution, each followed by idle time so that
+       the engine is busy 55.6% of the time (the bench prints 0.556)
+     - configured and enabled, no pose, 20 us
+   * - window
+     - tiles 1 to 11 of the first tile row, the throughput window of the hit rate
+     - first pose to the end of the idle time after the second frame
+     - from ``ENABLE`` to the end of the quiet time
+   * - window (ns)
+     - 5,660 to 16,281
+     - 1,348 to 33,654
+     - 2,308 to 22,307
+   * - ``clk`` cycles in the window
+     - 11,263
+     - 34,258
+     - 21,207
+   * - standard-cell power
+     - 45.02 mW
+     - 23.36 mW
+     - 1.84 mW
+   * - ratio to full load
+     - 1
+     - 51.9% (limit 70%)
+     - 4.1% (limit 15%)
+   * - macros' Liberty power, taken out
+     - 24.17 mW
+     - 14.00 mW
+     - 1.29 mW
+
+The cycle counts are half the toggle counts of ``clk`` in each SAIF file (22,526,
+68,517 and 42,415), which agree with the window lengths at 943 ps.
+
+The idle ratio is below our estimate of about 6%. The 90 Hz ratio is below the 57.4%
+that the formula above gives for r = 4.1%, since the busy time of ``load90`` is not all
+pixel output. Its two frames put out 16,384 beats in about 19,050 busy cycles (86%), and
+in the rest, at each frame start, the pixel path waits for the grid and the first
+fetches. A 2560x2560 frame has a far smaller share of such time, so its ratio would lie
+nearer the formula.
+
+What the activity leaves out:
+
+* The duty. Toggle coverage counts changes but not the time spent high, so every pin
+  is given a duty of 0.5. The duty weights only the state-dependent leakage and internal
+  power, and it matters most in idle. The sign-off's power report of the same layout
+  puts standard-cell leakage at 0.26 mW at TT, 14% of the idle figure.
+* Glitches. The gate-level simulation has no cell delays, so only functional toggles
+  are counted.
+* The macros. They count at their fixed 27 mW in every test, whatever their activity,
+  and are not part of any ratio. Their Liberty power is only taken out of the total.
+* Frame and tile-row starts at full load. The ``workload`` window holds steady tiles
+  only. ``load90`` has frame starts, but in frames of 8 tiles rather than 6,400.
+* Scan. ``scan_en`` and ``scan_mode`` are 0, and no shift power was read.
+* Other corners. No figure was read at SS or FF.
+
+Figures that rest on the typical-only SRAM model are estimates: the fixed 27 mW, the
+macros' Liberty power taken out above and the macro currents in the IR-drop analysis.
+The standard-cell figures depend on the model only through the macros' pin
+capacitances.
+
 Clock tree
 ~~~~~~~~~~
 
