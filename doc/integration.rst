@@ -4,25 +4,26 @@ Bulbul-ATW integration notes
 ``bulbul_atw`` is one flat ASAP7 block with ten SRAM macros (eight fakeram_256x128 for
 the source windows, two fakeram_256x64 for the vertex stores) and 141,375 placed cells.
 It runs on ``clk`` at 943 ps and on the APB clock ``pclk`` at 10 ns, in two modes:
-``func`` and ``shift``, the scan shift at 100 MHz. These notes give what the SoC needs to
-place, connect, clock, reset and power it. Ports and registers are defined in the
+``func`` and ``shift``, the scan shift at 100 MHz. These notes give what the SoC needs
+to place, connect, clock, reset and power it. Ports and registers are defined in the
 Bulbul-ATW interface specification, and the budgets below are derived in the
 specification's Port timing section.
 
 Unless a table says otherwise, layout figures are read from the release layout, variant
 ``release_eco``: flow stages run at 7151f4d, threshold-voltage ECO at 6a5085a, results
-``6_final.odb``, ``.def``, ``.v``, ``.gds`` and ``.spef``. Timing and IR figures come from
-the whole sign-off run on that layout (run ``full``, ``make signoff`` at 6a5085a,
-repeated with ``--record`` at 6fbe6eb with the same figures). Constraint values are those
-of the functional and shift constraints, which are unchanged from 7151f4d to 1d0cf0f.
+``6_final.odb``, ``.def``, ``.v``, ``.gds`` and ``.spef``. Timing and IR figures come
+from the whole sign-off run on that layout (run ``full``, ``make signoff`` at 6a5085a,
+repeated with ``--record`` at 6fbe6eb with the same figures). Constraint values are
+those of the functional and shift constraints, which are unchanged from 7151f4d to
+1d0cf0f.
 
 Outline
 -------
 
-The die is 305.64 x 205.20 um (62,717 um2, against the specification's limit of
-62,720 um2), with the origin at the south-west corner. The core is inset 2.16 um on
-every side (301.32 x 200.88 um). Cells and macros fill 58.3% of the core, fill cells
-left out (``make design-figures`` on release_eco, scripts at 033043a).
+The die is 305.64 x 205.20 um (62,717 um2, against the specification's limit of 62,720
+um2), with the origin at the south-west corner. The core is inset 2.16 um on every side
+(301.32 x 200.88 um). Cells and macros fill 58.3% of the core, fill cells left out
+(``make design-figures`` on release_eco, scripts at 033043a).
 
 The ten macros stand in one row across the core, from y = 77.76 to 161.76 um, and block
 M1 to M4 there. Signals are routed on M2 to M7 only, and M8 and M9 carry the block's
@@ -32,9 +33,9 @@ Pin map
 -------
 
 Every signal pin is a 0.024 x 0.084 um shape on M5 at the north and south edges, and a
-0.084 x 0.024 um shape on M4 at the west edge, reaching 0.084 um in from the die edge. The
-east edge has no pins. Positions are x on the north and south edges and y on the west
-edge, from the die origin.
+0.084 x 0.024 um shape on M4 at the west edge, reaching 0.084 um in from the die edge.
+The east edge has no pins. Positions are x on the north and south edges and y on the
+west edge, from the die origin.
 
 .. list-table:: Pins of release_eco (6_final.def)
    :header-rows: 1
@@ -104,14 +105,14 @@ Within each group the pins stand in bus order at a pitch of 0.096 um. The pin co
 edge (279 north, 67 south, 140 west) and the layers are those of the specification, and
 ``clk`` and ``rst_n`` sit at the middle of the south edge as it requires. The layout
 differs from the specification's Pin sides table in the spacing. That table gives mean
-spacings of 0.9, 3.7 and 1.2 um over the whole edge, while the pin placer packed each group
-into a few micrometres at 0.096 um. The SoC's wires to the block therefore converge on
-short stretches of each edge (18.7 um for all of AXI, 7.7 um for APB).
+spacings of 0.9, 3.7 and 1.2 um over the whole edge, while the pin placer packed each
+group into a few micrometres at 0.096 um. The SoC's wires to the block therefore
+converge on short stretches of each edge (18.7 um for all of AXI, 7.7 um for APB).
 
 The interface specification fixes some ports. ``axi_arburst``, ``axi_arsize``,
 ``axi_arid[3:1]``, ``axi_arlen[7:3]`` and ``pix_eye`` are constant, and ``axi_rid[3:1]``
-and ``axi_rlast`` are not read. The fabric's ARLOCK, ARCACHE, ARPROT,
-ARQOS and ARREGION inputs are tied at integration to the values for a plain data read.
+and ``axi_rlast`` are not read. The fabric's ARLOCK, ARCACHE, ARPROT, ARQOS and ARREGION
+inputs are tied at integration to the values for a plain data read.
 
 Clocks
 ------
@@ -143,8 +144,8 @@ needs no phase relation between them.
      - 237, 174, 141 ps
      - at most 37.3 ps
 
-The arrivals are the sign-off's figures (run ``full``). The skew is from ``make skew`` on
-release_eco with the scripts of 033043a. Timing uses a 5% on-chip variation derate
+The arrivals are the sign-off's figures (run ``full``). The skew is from ``make skew``
+on release_eco with the scripts of 033043a. Timing uses a 5% on-chip variation derate
 (0.95 early, 1.05 late) and 10% on the macros.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not
@@ -183,8 +184,8 @@ section.
 
 Read beats of bursts issued before a core reset cannot be told from new ones. ``rst_n``
 may therefore be asserted alone only while ``IDLE`` is set, or together with the reset
-of the memory fabric. ``preset_n`` must not be asserted alone while ``BUSY`` is set and a
-frame is running. The interface specification's Resets section gives the sequences.
+of the memory fabric. ``preset_n`` must not be asserted alone while ``BUSY`` is set and
+a frame is running. The interface specification's Resets section gives the sequences.
 
 In ``scan_mode`` the resets bypass their synchronizers and act directly.
 
@@ -195,7 +196,7 @@ Every interface was timed with the same budgets in sign-off and in the flow. The
 external delay is 0 at every port. The slacks are the worst at any port of the group, in
 mode ``func``.
 
-.. list-table:: Port budgets and slack (constraints; slack of release_eco, sign-off run full)
+.. list-table:: Port budgets (constraints) and slack (release_eco, sign-off run full)
    :header-rows: 1
 
    * - ports
@@ -243,15 +244,15 @@ mode ``func``.
 
 Every input is driven by a BUFx4_ASAP7_75t_R, and the loads are one BUFx4 input and the
 stub to the neighbour. The specification's Drivers and loads table gives 6 fF for
-``scan_*``, ``rst_n`` and ``preset_n``, but the constraints load ``scan_out`` with
-4 fF. The resets are inputs and take no load. A neighbour that drives through a weaker
-cell or a longer wire than these takes from the slacks above. The hold slacks assume
-the minimum external delay of 0, so data into the block must not change before the
-block's clock edge at its mean arrival.
+``scan_*``, ``rst_n`` and ``preset_n``, but the constraints load ``scan_out`` with 4 fF.
+The resets are inputs and take no load. A neighbour that drives through a weaker cell or
+a longer wire than these takes from the slacks above. The hold slacks assume the minimum
+external delay of 0, so data into the block must not change before the block's clock
+edge at its mean arrival.
 
 Outputs come straight from flops and data inputs go straight into flops. The two
-exceptions are ``pix_ready`` and ``axi_arready``, which act in the same cycle on the hold
-enable of their output register. No path runs combinationally from an input to an
+exceptions are ``pix_ready`` and ``axi_arready``, which act in the same cycle on the
+hold enable of their output register. No path runs combinationally from an input to an
 output. ``axi_arready`` has the least setup slack of any port, 35.7 ps at SS, so an
 arrival later than its 470 ps budget fails there first.
 
@@ -259,10 +260,9 @@ Scan
 ----
 
 The flops are muxed-D scan flops (SDFH), stitched by location after global placement
-into four chains. Chains
-0 to 2 shift on ``clk`` and chain 3 on ``pclk``. In the tester's shift both clocks run
-at 10 ns (100 MHz) and may come from unrelated sources, since paths between them are
-bounded to one period without a hold check.
+into four chains. Chains 0 to 2 shift on ``clk`` and chain 3 on ``pclk``. In the
+tester's shift both clocks run at 10 ns (100 MHz) and may come from unrelated sources,
+since paths between them are bounded to one period without a hold check.
 
 .. list-table:: Scan chains (make scan-flush on release_eco, scripts at 033043a)
    :header-rows: 1
@@ -305,10 +305,10 @@ Power
 
 The block has one supply, ``VDD``, and its ground ``VSS``. Sign-off used the kit's
 corners: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The supply
-pins are M9 straps, 14 for each net, 1.6 um wide, running north to south from
-y = 2.151 to 203.049 um at a pitch of 21.6 um. The first ``VDD`` strap spans x = 10.56 to
-12.16 um and the first ``VSS`` strap x = 7.36 to 8.96 um. The SoC grid must connect to
-every strap, since sign-off fed each rail over all 14.
+pins are M9 straps, 14 for each net, 1.6 um wide, running north to south from y = 2.151
+to 203.049 um at a pitch of 21.6 um. The first ``VDD`` strap spans x = 10.56 to 12.16 um
+and the first ``VSS`` strap x = 7.36 to 8.96 um. The SoC grid must connect to every
+strap, since sign-off fed each rail over all 14.
 
 Below the pins the grid has rails on M1 and M2 along the cell rows, a mesh on M5 and M6
 (0.12 and 0.288 um wide, 5.4 um pitch), and straps on M7 and M8 at 21.6 um. Over the
@@ -331,9 +331,9 @@ macros, M5 stripes at 2.7 um reach the macros' M4 supply stripes.
      - 4.1%
 
 The macros count at a fixed 27 mW (3 mW for each window macro, 1.5 mW for each vertex
-macro) on top of these, so full load is about 72 mW at TT by these figures. The macro figures rest on
-the typical-only SRAM model and are estimates. The windows, activity and omissions
-behind the three figures are given in the specification's Power section.
+macro) on top of these, so full load is about 72 mW at TT by these figures. The macro
+figures rest on the typical-only SRAM model and are estimates. The windows, activity and
+omissions behind the three figures are given in the specification's Power section.
 
 The specification assumes the 27 mW of the macros, about 43 mA at 0.63 V in the macro
 row, for the IR-drop analysis. The sign-off's ir check on release_eco used more than
@@ -341,8 +341,8 @@ that. It ran static, with ideal supplies at the 14 pin straps of each rail, at 0
 with 97.2 mW in all: 45.96 mW of standard cells from its own activity and 51.29 mW of
 macros (6.0 mW for each window macro and 1.64 mW for each vertex macro, the macros'
 Liberty power at TT added to the fixed figures). The worst drop was 12.1 mV (1.72%) on
-``VDD`` and 12.4 mV (1.77%) on ``VSS``, within the 3% limit. No analysis was run at
-0.63 V.
+``VDD`` and 12.4 mV (1.77%) on ``VSS``, within the 3% limit. No analysis was run at 0.63
+V.
 
 Views
 -----
@@ -360,11 +360,11 @@ ended ``SIGNOFF OPEN``, with 22 checks passed and five open under their pending 
   request into the window hit register). No port path fails.
 * Hold misses by 8.4 ps at FF on 81 endpoints in both modes, from lane 1's filter into
   the output buffer. TT and SS pass.
-* 470 clock pins in lane 1's fill buffer have a slew of up to 148 ps at TT, against
-  60 ps. 457 pins exceed the 320 ps slew limit at SS, and one internal output exceeds
-  23.04 fF.
-* One M4 spacing violation is left near the lane 0 vertex store macro, at
-  (69.30, 119.78) um.
+* 470 clock pins in lane 1's fill buffer have a slew of up to 148 ps at TT, against 60
+  ps. 457 pins exceed the 320 ps slew limit at SS, and one internal output exceeds 23.04
+  fF.
+* One M4 spacing violation is left near the lane 0 vertex store macro, at (69.30,
+  119.78) um.
 * The rtl check pairs 2,094 of 25,354 registers and 4 macro inputs with the wrong RTL
   bits, because synthesis packed, recoded and merged registers. Unit proofs found no
   difference in function.
