@@ -314,7 +314,7 @@ Below the pins the grid has rails on M1 and M2 along the cell rows, a mesh on M5
 (0.12 and 0.288 um wide, 5.4 um pitch), and straps on M7 and M8 at 21.6 um. Over the
 macros, M5 stripes at 2.7 um reach the macros' M4 supply stripes.
 
-.. list-table:: Power of release_eco at TT (make power, scripts at 033043a)
+.. list-table:: Power of release_eco at TT (make power at 033043a, again at 792c14c)
    :header-rows: 1
 
    * - load

@@ -886,7 +886,9 @@ Measured figures and their activity
 The three figures below were read on the release layout, variant ``release_eco`` (flow
 stages at 7151f4d, threshold-voltage ECO at 6a5085a), by ``make power`` with the scripts
 of 033043a, which are unchanged at 191770e, where the run is recorded (run record "Whole
-sign-off run on the release layout", section The project's own checks).
+sign-off run on the release layout", section The project's own checks). The check was
+run again on the same layout at 792c14c, on one core. It wrote the same three SAIF
+files, byte for byte, and the same figures, and listed them in its report file.
 
 Each figure comes from one run of the top-level testbench on the final gate-level
 netlist, built with Verilator's toggle coverage. A first run of the test prints its
