@@ -620,8 +620,10 @@ The ten macros stand in one row across the core, with the top of the row 40 um b
 the north edge. The row therefore spans y = 43 to 127 um, which leaves a north band of
 40 um and a south band of 43 um.
 
-* The two vertex macros stand one above the other at the west end (2 x 42 = 84 um, the
-  height of the row), mirrored so that their pins face east into a 10 um channel.
+* The two vertex macros stand one above the other at the west end, 2.16 um apart
+  (2 x 42 + 2.16 = 86.16 um), mirrored so that their pins face east into a 10 um
+  channel. The gap keeps the upper macro's lowest pins clear of the lower macro's M4
+  obstruction, which abutted macros would break by the M4 spacing rule.
 * Eye 0's four window macros follow, then eye 1's. Within an eye, the macros form two
   pairs, and the two macros of a pair face each other across a 10 um channel, one of
   them mirrored, because all pins of the macro are on its west edge on M4.

@@ -92,10 +92,13 @@ set grid 2.16
 set row_bottom [expr {$grid * floor(($margin + $core_height - 40.0 - $window_height) / $grid)}]
 set x [expr {$site_width * round(($margin + ($core_width - $row_width) / 2.0) / $site_width)}]
 
+# The two vertex macros stand one grid step apart. Abutted, the upper macro's
+# lowest pins lay 48 nm above the lower one's M4 obstruction, closer than the
+# spacing rule allows, and the router left that violation in place.
 set y $row_bottom
 foreach entry $vertices {
   place_macro -macro_name [[lindex $entry 1] getName] -location [list $x $y] -orientation MY
-  set y [expr {$y + $vertex_height}]
+  set y [expr {$y + $vertex_height + $grid}]
 }
 set x [expr {$x + $vertex_width + $pin_channel}]
 

@@ -168,7 +168,8 @@ foreach first $macros {
 # MACRO ROW
 # Each pair faces across a 10 um channel, bank 0 or 2 mirrored on the west. The
 # row's top is about 40 um below the core's north edge, eye 0 west of eye 1, and
-# the vertex macros stand one above the other at the west end, pins facing east.
+# the vertex macros stand one above the other at the west end, a grid step apart, pins
+# facing east.
 if {[llength $windows] != 8 || [llength $vertices] != 2} {
   fail "found [llength $windows] window and [llength $vertices] vertex macros, not 8 and 2"
 } else {
@@ -219,8 +220,9 @@ if {[llength $windows] != 8 || [llength $vertices] != 2} {
   }
   set a [[lindex $vertices 0 1] getBBox]
   set b [[lindex $vertices 1 1] getBBox]
-  if {[$a xMin] != [$b xMin] || ([$a yMax] != [$b yMin] && [$b yMax] != [$a yMin])} {
-    fail "vertex macros do not stand one above the other"
+  set gap [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) / double($dbu)}]
+  if {[$a xMin] != [$b xMin] || $gap < 1.0 || $gap > 5.0} {
+    fail [format "vertex macros do not stand one above the other 1 to 5 um apart (gap %.2f um)" $gap]
   }
 }
 
