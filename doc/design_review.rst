@@ -196,3 +196,86 @@ Review of the specification
      - The minimum core reset is 8 ``pclk`` periods, and the handshake synchronizers
        have no reset, so they follow the other side during the reset.
      - ``resets``
+
+Clock trunk
+-----------
+
+The designed trunk of the specification's Clocks and gating section (root gates at
+their sinks, a buffered trunk from the port, four ungated taps, trunk trim ahead of the
+balance step) was reviewed from the requirements and the written plan alone, before it
+was built, by working cases through it and recomputing its delays from the SS, TT and
+FF Liberty. The rows give the case, our answer and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 33 16
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - T1
+     - A register at 420 to 460 ps of insertion launching to an AXI output leaves no
+       room for the 470 ps output budget.
+     - none
+     - The port delays count from the tree's mean arrival, because the SDC is read
+       again once the tree is built (the specification's Port timing section), so the
+       insertion is not spent twice. Port registers stay inside the sign-off window
+       around the mean.
+     - sign-off ``timing`` and the port-register skew items
+   * - T2
+     - The skew budget leaves only 5 ps for the group means once the 30 ps macro lead,
+       the balance tolerance and a 40 ps routed error are taken out.
+     - serious
+     - Kept the 30 ps lead, since about 2,000 macro inputs would otherwise need a
+       second hold buffer each. The trunk trim and the balance step aim at one target,
+       and the routed skew is measured at every corner.
+     - ``make skew``, sign-off ``timing`` hold at FF
+   * - T3
+     - Branches share only the port driver, so OCV acts on the whole insertion, and a
+       scan shift hop between two root branches can miss hold at FF.
+     - moderate
+     - Hold is repaired at both corners with ``scan_en`` left free, so shift paths are
+       repaired too.
+     - sign-off ``timing`` hold at FF in mode ``shift``, ``make scan-flush``
+   * - T4
+     - The balance step could hang a late local gate of the fill subtree on the
+       ungated tree, which keeps clocking it in idle.
+     - none
+     - A late group climbs only through buffers, and a root gate's output net is
+       driven by the gate, so a group never leaves its root gate's subtree.
+     - sign-off ``equiv``, ``make power`` idle figure
+   * - T5
+     - Registers with a synchronous reset below a closed root gate see no edge in
+       reset.
+     - none
+     - Every gate is held open while its domain's synchronized reset is asserted (the
+       specification's Resets section).
+     - ``make reset-xcheck``, ``resets``
+   * - T6
+     - The vertex stores' gates drive 25 fF macro clock pins and about 40 um of wire
+       from an ICGx1, 454 ps of slew at SS.
+     - moderate
+     - Each such gate stands beside its macro's clock pin and drives it through a
+       BUFx12f, outside the tree builder's nets.
+     - sign-off ``timing`` slew items
+   * - T7
+     - A trunk buffer placed on its L path can fall inside a macro, and legalization
+       then moves it far away.
+     - minor
+     - Trunk cells that fall inside a macro or its halo are moved to the nearest point
+       outside first. The wires may cross the macros on M5 and above.
+     - trunk report of the clock tree stage
+   * - T8
+     - The ungated branch's loads form far groups, so one tap at their centroid reaches
+       the output buffer's slot gates over about 230 um.
+     - minor
+     - Four ungated taps, one for each cluster found by k-means, each on its own
+       branch.
+     - arrival report of the balance step, hold at FF
+   * - T9
+     - A BUFx2 step of 20 to 27 ps leaves each branch up to about 12 ps off the target.
+     - minor
+     - The balance step trims the groups afterwards with its own chains.
+     - trunk and balance reports of the clock tree stage

@@ -145,7 +145,7 @@ proc bal_move_late {groups target threshold} {
 proc clock_balance {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set ::balance_count 0
+  if {![info exists ::balance_count]} { set ::balance_count 0 }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 

@@ -83,7 +83,7 @@ export SETUP_SLACK_MARGIN = 0
 # again against the built tree, because the port delays count from its mean arrival.
 # The clock gates below the root gates are clustered four to a buffer within
 # 20 um, which took the clk spread from 217 to 157 ps on run r4 (runs/cts-1.rst).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_L \
 	-macro_clustering_size 4 -macro_clustering_max_diameter 20
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

@@ -7,6 +7,80 @@ estimate_parasitics -placement
 # The groups of registers are brought to one arrival (clock_balance.tcl), and the
 # chain buffers are legalised before the macros rejoin the tree.
 source $::env(PROJECT_DIR)/flow/clock_balance.tcl
+trunk_hold 0
+
+# TRUNK TRIM
+# The branches of the trunk (cts_pre.tcl) are brought to the latest branch's mean
+# register arrival, each by a chain of balance buffers at its tap, so that one
+# chain delays a whole subtree and the balance step below only trims groups.
+proc trunk_registers {net} {
+  set registers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach load [$current getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[bal_is_buffer $inst]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[bal_is_gate $inst]} {
+        if {[[$load getMTerm] getName] ne "CLK"} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output ne "NULL"} { lappend pending $output }
+      } elseif {[[$load getMTerm] getName] eq "CLK"} {
+        lappend registers $load
+      }
+    }
+  }
+  return $registers
+}
+
+set block [ord::get_db_block]
+set trunk_branches {}
+foreach tap $::trunk_taps {
+  lassign $tap inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set output [$inst findITerm [expr {$pin_name eq "CLK" ? "GCLK" : "Y"}]]
+  lappend trunk_branches [list [$inst findITerm $pin_name] [trunk_registers [$output getNet]] $inst_name]
+}
+set ::balance_count 0
+set step 22.0
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -placement
+  set means {}
+  foreach branch $trunk_branches {
+    lassign $branch pin registers name
+    set mean [bal_mean $registers]
+    if {$mean eq ""} { error "no arrival at the registers below $name" }
+    lappend means $mean
+    puts [format "Clock trunk: round %d, %s: %d registers, mean %.1f ps, tap at %.1f ps" \
+      $round $name [llength $registers] $mean [bal_arrival $pin]]
+  }
+  set target [tcl::mathfunc::max {*}$means]
+  set added 0
+  set before {}
+  foreach branch $trunk_branches mean $means {
+    lassign $branch pin registers name
+    set short [expr {$target - $mean}]
+    if {$short < 0.5 * $step} continue
+    set count [expr {max(1, int(floor($short / $step + ($round > 1 ? 0.5 : 0.0))))}]
+    bal_insert_chain $pin $count
+    lappend before [list $registers $mean $count]
+    incr added $count
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+  set steps [lsort -real [lmap item $before {
+    lassign $item registers mean count
+    expr {([bal_mean $registers] - $mean) / $count}
+  }]]
+  set step [lindex $steps [expr {[llength $steps] / 2}]]
+  puts [format "Clock trunk: round %d added %d buffers, %.1f ps a buffer" $round $added $step]
+  if {$step < 3.0} { error "a trunk chain buffer adds only $step ps" }
+}
+
 clock_balance
 detailed_placement
 estimate_parasitics -placement
@@ -148,6 +222,9 @@ for {set pass 1} {$pass <= $::macro_passes} {incr pass} {
 }
 
 source $::env(PROJECT_DIR)/flow/clock_cleanup.tcl
+
+# Timing repair must not clone or resize a root gate or a trunk cell either.
+trunk_hold 1
 
 # PORT BUDGETS
 # The port delays count from the mean clock arrival, so the SDC is read again now
