@@ -48,6 +48,7 @@ foreach clock $clocks {
   }
   set earliest {}
   set latest {}
+  set arrivals {}
   set unclocked 0
   foreach pin $sinks {
     set arrival [active_arrival $pin]
@@ -56,6 +57,7 @@ foreach clock $clocks {
       if {$unclocked <= 5} { fail "[get_full_name $pin] has no arrival of $name" }
       continue
     }
+    lappend arrivals $arrival
     if {$earliest eq "" || $arrival < [lindex $earliest 0]} { set earliest [list $arrival [get_full_name $pin]] }
     if {$latest eq "" || $arrival > [lindex $latest 0]} { set latest [list $arrival [get_full_name $pin]] }
   }
@@ -66,6 +68,11 @@ foreach clock $clocks {
     $skew [llength $sinks] [lindex $earliest 0] [lindex $latest 0]]
   puts "  earliest [lindex $earliest 1]"
   puts "  latest   [lindex $latest 1]"
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  puts [format "  percentiles 1/5/50/95/99: %s ps" [join [lmap fraction {0.01 0.05 0.5 0.95 0.99} {
+    format %.1f [lindex $arrivals [expr {min($count - 1, int($fraction * $count))}]]
+  }] /]]
   if {$skew > $limit_ps} {
     fail [format "clock %s skew is %.1f ps at %s in mode %s, over %.0f ps" $name $skew $corner $mode $limit_ps]
   }
