@@ -168,6 +168,9 @@ endif
 	done; \
 	exit $$status
 
+.PHONY: views
+include scripts/views.mk
+
 # CI
 # The model, the sign-off groups that need only the sources, and the flow through
 # global placement run side by side on separate cores.
