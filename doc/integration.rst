@@ -347,8 +347,61 @@ V.
 Views
 -----
 
-The views for integration are written by ``make views``, which names each view and the
-corner it was built at.
+``make views`` builds the views from ``release_eco``, the routed layout of the release
+run (commit 191770e), into ``build/views/release_eco/``. It first checks that this is
+the layout that sign-off judged, by the checksums in sign-off's report. The layout is
+not signed off, and the views carry its open misses inside the block (setup -37.9 ps at
+SS and hold -8.4 ps at FF). The figures below come from a run of ``make views`` at
+4111edc on that layout (15 min on two threads).
+
+.. list-table:: Views
+   :header-rows: 1
+
+   * - file
+     - view
+     - built at
+   * - ``bulbul_atw.gds``
+     - the flow's GDS, one top cell of 305.64 x 205.2 um (the fakeram macros are
+       empty cells, since the kit ships no layout for them)
+     - final layout
+   * - ``bulbul_atw.v``, ``bulbul_atw.pg.v``
+     - final netlist without and with VDD and VSS, taps, fill and decap left out
+     - final layout
+   * - ``bulbul_atw.lef``
+     - abstract with 488 pins on the layout's shapes (north and south on M5, west on
+       M4), VDD and VSS as 14 M9 straps each, M1 to M8 obstructed over the outline
+     - final layout
+   * - ``bulbul_atw_func_SS.lib``, ``bulbul_atw_func_FF.lib``
+     - timing models, mode ``func``, one session a corner
+     - SS and FF, sign-off's SPEF
+   * - ``bulbul_atw_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - sign-off's extraction (ASAP7 has one set of rules, so the three are equal)
+     - SS, TT, FF
+   * - ``bulbul_atw_func.sdc``, ``bulbul_atw_shift.sdc``
+     - the functional and shift constraints as sign-off applies them, in ps and fF,
+       clocks propagated, with the drivers and loads of the Port timing section
+     - both modes
+
+Each view is read back before the target ends. The LEF is read with the technology LEF
+alone and has 488 pins. sta reads both netlists against the SS libraries (486 and 488
+ports, 141,385 instances each), reads both Liberty models with the supplies as
+``pg_pin``, and reads each SDC against the netlist without a warning and with a clean
+``check_setup``. The target fails on a missing input, on a layout other than the one
+sign-off judged, or on a view that is not written, empty or fails its check.
+
+Note the following when using the models:
+
+* They are written from an SDC without ``set_driving_cell``. With the driver left in,
+  every clock arc grew by about 32 ps at SS.
+* They hold no derate, no clock uncertainty and no power data, and their setup and
+  hold values are scalars at an ideal input transition, so the top applies its own
+  margins. There is no shift-mode model.
+* Every clock-to-output arc at FF is 0.56 to 0.61 of the one at SS. The latest ``clk``
+  insertion is 548 ps at SS and 339 ps at FF.
+* The SDC views give the scan outputs 6 fF, as the Port timing section does, where
+  the block's own constraints and sign-off configuration give 4 fF.
+* The fakeram macros have only a typical Liberty view at every corner. Their 10%
+  derate is in the SDC, not in the models.
 
 Open at this release
 --------------------
