@@ -219,12 +219,10 @@ module atw_window
   // miss before the pixel passes: the slots of its own tile are neither
   // reassigned nor released ahead of it, and a fill sets valid only once
   // the macro has the word.
-  // The row and pair masks are decoded in stage 3. The check is reduced
-  // per pair over the rows first, so that each row mask bit stays within
-  // its row and only the eight pair bits and the parity meet the reduced
-  // columns at the end. Reduced per row first, each pair bit fanned out to
-  // all 128 row terms across the slot array, and on the routed layout that
-  // broadcast was the worst setup path of the block.
+  // The row and pair masks are decoded in stage 3, which keeps the request
+  // bits off a deep, wide multiplexer: a hit needs every pair of the mask
+  // usable in every row of the mask. Parity selects per row, not per slot,
+  // to keep its fanout low.
   quad_request_t [1:0]  lookup_request;
   logic [1:0]           lookup_hit;
   logic [ROWS-1:0][7:0] usable0;
@@ -236,26 +234,19 @@ module atw_window
   assign usable1 = slot_valid & slot_own1;
 
   for (genvar k = 0; k < 2; k++) begin : g_lookup
-    logic [7:0] pair_usable0;
-    logic [7:0] pair_usable1;
-    logic [7:0] pair_usable;
+    logic [ROWS-1:0] row_usable;
 
-    for (genvar p = 0; p < 8; p++) begin : g_pair_usable
-      logic [ROWS-1:0] column0;
-      logic [ROWS-1:0] column1;
+    for (genvar r = 0; r < ROWS; r++) begin : g_row_usable
+      logic usable0_row;
+      logic usable1_row;
 
-      for (genvar r = 0; r < ROWS; r++) begin : g_row
-        assign column0[r] = usable0[r][p] | ~lookup_request[k].row_slots[r];
-        assign column1[r] = usable1[r][p] | ~lookup_request[k].row_slots[r];
-      end
-
-      assign pair_usable0[p] = &column0;
-      assign pair_usable1[p] = &column1;
+      assign usable0_row = &(usable0[r] | ~lookup_request[k].pair_slots);
+      assign usable1_row = &(usable1[r] | ~lookup_request[k].pair_slots);
+      assign row_usable[r] = lookup_request[k].parity ? usable1_row : usable0_row;
     end
 
-    assign pair_usable = lookup_request[k].parity ? pair_usable1 : pair_usable0;
     assign lookup_hit[k] = lookup_request[k].border
-                           || &(pair_usable | ~lookup_request[k].pair_slots);
+                           || &(row_usable | ~lookup_request[k].row_slots);
   end
 
   always_ff @(posedge clk) begin
