@@ -16,10 +16,10 @@ ended in lane 1's source window:
   ICGx1 enable needs 65 ps of setup ahead of a clock that arrives earlier than the
   registers behind it.
 
-Both are fixed at the source in ``rtl/atw_window.sv`` (09d2d10):
+Both were changed at the source in ``rtl/atw_window.sv`` (09d2d10):
 
-* The hit check is reduced per pair over the rows first, so that each row mask bit
-  stays within its row and only the eight pair bits and the parity meet the reduced
+* The hit check was reduced per pair over the rows first, so that each row mask bit
+  stayed within its row and only the eight pair bits and the parity met the reduced
   columns at the end. The function is the same, since one parity holds for all rows.
 * Each row's gate opens on the row select alone (a registered one-hot), and the
   predictor's write reaches only the registers' D pins. A row clocked for the select
@@ -31,6 +31,38 @@ of 15,065 points, ``hit`` and both ``lookup_hit`` bits among them. The 64 unprov
 points are the row gates' enables, which differ by design. ``make bench-assert`` passed
 (12 runs, 143 s), and ``signoff run --only lock,design,bench,coverage,mutants`` passed
 (mutants 864 s on two jobs).
+
+The per-pair reduction was withdrawn (f84bf36). It needs 32 column trees of 64 leaves
+across each lane's slot array, where the row form reduces each row locally, and every
+placement of it had far more wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement
+     - hit check
+     - HPWL after detailed placement (um)
+   * - release run, 14 threads
+     - per row (frozen)
+     - 897,706
+   * - e1, four threads
+     - per pair
+     - 1,015,993
+   * - e3 (``-nofsm``), four threads
+     - per pair
+     - 1,013,600
+   * - r13, 14 threads (stopped in the clock tree stage)
+     - per pair
+     - 1,038,222
+
+e1's global route then needed 23 extra iterations to clear its overflow (33.1% of the
+resource used against 27.2%, 1,709,293 um of wire against 1,431,202) and read -711 ps
+of setup ahead of its repair. The row gate change stays: against the frozen window the
+equivalence run proves 15,385 of 15,449 points, all but the 64 row gate enables, and
+``make bench-assert`` passes. The pair mask broadcast into ``hit`` is therefore open
+again. Registered copies of the pair mask for groups of rows, each in a module that the
+flow keeps (Yosys merged two equal registers even with ``keep`` on them in a trial), are
+the next fix to try.
 
 Synthesis: state codes and array words
 --------------------------------------
