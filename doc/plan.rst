@@ -977,21 +977,50 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the middle of the south edge. The four root gates (grid, lane 0,
-lane 1 and fill) sit at the top of the tree, so that a closed gate stops its whole
-subtree. Their subtrees are about 2,300 flops for the grid unit, 3,300 for each lane,
-and 9,900 flops and the eight window macros for the fill path. The frame controller,
-pose input, configuration shadow, output buffer, AR side of the AXI master and vertex
-stores stay on the ungated branch, each behind its own local gates.
+lane 1 and fill) cut whole subtrees, so that a closed gate stops its registers and
+the tree below it. Their subtrees are about 3,100 flops for the grid unit, 3,250 for
+each lane, and 11,800 flops and the eight window macros for the fill path. The frame
+controller, pose input, configuration shadow, output buffer, AR side of the AXI master
+and vertex stores stay on the ungated branch, each behind its own local gates.
 
-The macro clock pins hang on the register tree as ordinary sinks. The window macros are
-leaves of the fill subtree, next to the bank registers that drive their inputs and the
-read registers that capture their outputs. The macro model requires 50 ps of hold at
-the inputs and gives 218 ps from clock to output, so a macro clock that arrives late
-against its bank registers eats into the hold margin. The vertex macros are leaves of their vertex
-stores' local gates.
+The tree is a designed trunk with the tree builder's trees below it:
 
-The tree is built to 80 ps of skew at SS over every ``clk`` sink, including the macro
-clock pins and the sinks behind the root gates, and the port registers sit within the
-sign-off window of the mean arrival. The macro timing rests on a typical-only model, so
-the figures that involve the macros are estimates, and the macros carry a 10% derate.
+* Each root gate stands at the centroid of its own leaf sinks. A root gate whose loads
+  form two groups more than 100 um apart gets a copy for the far group (lane 1 and the
+  fill gate, on the placements so far), since the tree builder otherwise copies the
+  gate itself and hangs the copy far from its branch.
+* The ungated branch's loads fall into four clusters (the output slots in the south
+  east, the AXI entries in the north, the configuration and pose registers in the west
+  and a few in the middle), each with a BUFx12f at its centroid.
+* A BUFx16f at the port drives one branch to each root gate and each ungated tap. A
+  branch runs north from the port and then east or west, with a BUFx12f every 45 um at
+  most. Trunk cells that would fall on a macro or its halo move to the nearest point
+  outside, and the wires cross the macros on M5 and above.
+* The tree builder builds only below the taps, and is kept from cloning the root gates
+  and from buffering the trunk again.
+* A chain of BUFx2 at each tap brings every branch to the latest branch's mean
+  register arrival, so that one chain delays a whole subtree. The balance step then
+  brings each local gate and each register net to one target arrival.
+
+The insertion delay at SS is about 130 ps for the port and trunk (up to four BUFx12f
+over 166 um of M5), 55 ps for the root gate, 120 to 180 ps for the tree below it and
+80 to 100 ps for a local gate and its tree, so about 400 to 470 ps to a register behind
+a local gate. The target is 80 ps of skew at SS over every ``clk`` sink, including the
+macro clock pins, which are placed 30 ps ahead of their launching flops because the
+macro inputs need 50 ps of hold. With that lead, a balance tolerance of 5 ps a group and
+20 to 40 ps between placement estimates and routed clock nets, the group means must
+agree within about 20 ps after balancing. On a placed trial of the trunk the balance
+target was 536 ps and the group means lay from 9 ps early to 58 ps late (the earlier
+tree: 621 ps, 10 ps early to 42 ps late), so the target is not yet met by design.
+
+The macro clock pins rejoin the register tree after the balance step, each through a
+BUFx12f of its own. The window macros are leaves of the fill subtree, next to the bank
+registers that drive their inputs and the read registers that capture their outputs. A
+gate that clocks only a macro (the vertex stores) stands beside the macro's clock pin
+and drives it through a BUFx12f, because the 25 fF pin alone gave the gate's output
+459 ps of slew at SS. The macro model gives 218 ps from clock to output, so a macro
+clock that arrives late against its bank registers eats into the hold margin. The macro
+timing rests on a typical-only model, so the figures that involve the macros are
+estimates, and the macros carry a 10% derate.
+
 ``pclk`` reaches about 1,000 flops in the APB register file and needs only a small tree.
