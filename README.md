@@ -6,35 +6,35 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-![placement](runs/place.png)
+<img src="runs/route-release.png" alt="routed layout of the release run" width="480">
 
-![routed layout of the release run](runs/route-release.png)
+**Status: not signed off.** The best routed layout is still that of the release run
+(`release_eco`, 6a5085a): a whole sign-off on it ended `SIGNOFF OPEN`, with 22 checks
+passed and rtl, routing, slack, clocks and electrical open under their pending rows
+(`runs/route-3.rst`, `runs/signoff-2.rst`). The table below gives its figures.
 
-**Status: not signed off.** The RTL, the testbench, the whole flow to GDS and the
-project's own checks are in place, and RTL freeze is declared (below). `make signoff`
-has built the release layout from an empty build folder through detailed routing (one
-router violation left after 20 iterations), fill and GDS, swapped 151 cells to faster
-threshold voltages in place, and run the whole sign-off on it in both modes at SS, TT
-and FF: `SIGNOFF FAIL`, with 20 checks passed (`runs/route-3.rst`,
-`runs/signoff-2.rst`). drc and lvs failed only on pending rows of r10 that nothing
-fell under any more, and record on r10's figures. With the rows rewritten, a second
-whole run on the same layout (with `--record`) ended `SIGNOFF OPEN`: 22 passed, and
-open rtl, routing, slack, clocks and electrical, each under its pending row:
+Since then the closure work has changed, each with its record in `runs/`:
 
-- setup -37.9 ps at SS (14 endpoints) on a broadcast net of three wire buffers, and
-  hold -8.4 ps at FF (81 endpoints) into the output buffer, whose slot gates the tree
-  clocks late;
-- 470 clock pins over the 60 ps clock-slew bar at TT, on leaf clock nets that the
-  router detoured in lane 1's fill buffer, and 457 pins over the 320 ps slew limit at
-  SS;
-- one M4 spacing violation at the lane 0 vertex store;
-- the rtl check's 2,094 register mismatches, which unit proofs trace to synthesis
-  packing, recoding and merging registers (`runs/rtl-1.rst`).
+- the outline is the frozen 305.64 x 205.20 um die, held by the floorplan check
+  (the specification's Floorplan section), and the vertex macros stand 2.16 um apart,
+  which removes the one spacing violation the router left at their junction;
+- the row clock gates of each source window open on the row select, which takes the
+  predictor's write decision off 64 gate enables (`runs/rtl-2.rst`); a per-pair hit
+  check was tried and withdrawn for its wire, so the pair mask broadcast into `hit`
+  is open again;
+- the clock tree is a designed trunk with the tree builder's trees below it
+  (`runs/cts-4.rst`, the specification's Clock tree section);
+- global-route repair ends on fresh global routes, since repair judged on incremental
+  routes read about 80 ps better than a fresh route of the same netlist, which is most
+  of the gap between the release run's global route and its routed layout
+  (`runs/route-4.rst`);
+- `make views` builds the integration views, and `doc/integration.rst` holds the
+  integration notes.
 
-The clock tree misses the 80 ps skew target (128.7 ps at SS, routed). Nothing after
-the ECO has yet rerouted a net, so these misses wait for a post-route ECO that adds
-and sizes cells (`make eco`, whose incremental route has not yet finished at full size).
-signoff/pending lists every open item with its figure and cause.
+None of these has yet been through detailed routing and a whole sign-off. Run r13
+(f84bf36) carries them through `make signoff` (`runs/route-5.rst`). Skew, setup, hold,
+slew and the rtl check stay open, and signoff/pending lists every open item with its
+figure and cause.
 
 ## Targets and measured results
 
@@ -70,7 +70,7 @@ signoff/pending lists every open item with its figure and cause.
 | `flow/` | OpenROAD-flow-scripts configuration and our own Tcl hooks |
 | `scripts/` | project checks that the sign-off command does not make |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `doc/` | specification (`plan.rst`), interface, integration notes (`integration.rst`), design review |
 | `runs/` | run table, run records, layout pictures |
 
 ## Tools
@@ -82,7 +82,15 @@ counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls.
+The test command is `make ci`, which `.ci/run` calls. It took 755 s on the last CI run
+on this kind of machine, against the aim of 20 minutes. The model self tests and the
+bench with assertions (twelve runs, about 145 s on eight threads) run first. Then two
+parts run side by side on separate cores: the sign-off groups lock, design, bench,
+coverage and mutants (six jobs on seven cores, mutants the longest), and the flow from
+synthesis (about 4 minutes) through global placement with the floorplan check and
+`signoff --early` on eight cores. The bench runs twice, once built with the RTL's
+assertions on and once under the sign-off command, which leaves them off. We kept both
+and left CI as it is.
 
 
 | command | what it does |
@@ -98,21 +106,27 @@ The test command is `make ci`, which `.ci/run` calls.
 | `make scan-flush` | shifts a pattern through the four scan chains of the routed netlist in mode shift |
 | `make reset-xcheck` | four-state Icarus simulation of the synthesized netlist: no control output is X or Z after reset |
 | `make pixel-path` | measures the pixel path on a window hit in an RTL simulation, against 18 cycles |
+| `make skew`, `make design-figures`, `make check-routed` | the project's own checks on the final layout: clock skew at each corner and mode (with arrival percentiles), utilization, SLVT share and gated flops, and the routed layers |
+| `make power` | standard-cell power at TT on the final layout with the activity of the bench runs `workload`, `load90` and `idle`; writes each run's SAIF, toggle counts and `report.txt` (window, cycles, figure, ratio to full load) to `build/flow/power/VARIANT` (the specification's Power section) |
+| `make views` | from the signed-off layout (`SIGNOFF_LAYOUT` with sign-off's `SIGNOFF_OUT`) into `build/views/LAYOUT/`: the flow's GDS, the final netlist without and with power pins, the abstract LEF, Liberty models at SS and FF in mode func, sign-off's SPEF at SS, TT and FF, and an SDC for each of func and shift; reads each view back and fails on a missing input, on a layout other than the one sign-off judged, or on a view not written or failing its check (`doc/integration.rst`) |
 | `make bench-assert` | builds the top-level bench and RTL in Verilator with `--assert` and runs its twelve runs; fails on an assertion, `BENCH FAIL`, an error or a run without `BENCH PASS` (`runs/assert-1.rst`) |
 | `python3 -m tests.model.selftest` | model self tests |
 
 ## RTL freeze
 
-The RTL is frozen at commit 7f256cd, the RTL of runs r6. A later RTL change needs a
-reason from a report, a review or a failing test, written in its commit and in `runs/`.
+The RTL was frozen at commit 7f256cd, the RTL of runs r6. A later change needs a reason
+from a report, a review or a failing test, written in its commit and in `runs/`. One
+has landed since: each source window's row clock gates open on the row select
+(09d2d10, f84bf36), for the setup paths of the release layout (`runs/rtl-2.rst`).
 
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
 
-- Detailed routing leaves one violation: an M4 spacing between a wire of lane 1's
-  tile setup and the lane 0 vertex store macro, which iterations 5 to 20 left in
-  place (`runs/route-3.rst`). The router needs up to 49 GB on 14 threads, the whole
+- Detailed routing left one violation on the release layout: an M4 spacing between
+  the access wire of the lane 1 vertex store's lowest pin and the lane 0 vertex store,
+  which abutted it (`runs/route-3.rst`). The vertex macros now stand 2.16 um apart,
+  which no routed layout has shown yet. The router needs up to 49 GB on 14 threads, the whole
   machine with swap files made by hand (24 and 16 GB; the flow makes no swap itself;
   up to 17 GB in swap on the release run). The release run's route took 1 h 39 min:
   46,386, 7,130, 4,960, 106 and 2 violations after the first five iterations.
@@ -138,9 +152,12 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   and merged equal registers, so the check paired registers with the wrong RTL bits
   (`runs/rtl-1.rst`). A synthesis that keeps names and state codes removed most of
   them in unit proofs, but its placement missed setup by 115.8 ps against 1.1, so it
-  was withdrawn; the cause of that loss is not found.
-- The clock tree misses the 80 ps skew target: 133.4 ps at SS on the routed layout
-  (`make skew`), after three attempts on the tree (`runs/cts-1.rst` to `cts-3.rst`),
+  was withdrawn. Taken apart (`runs/rtl-2.rst`), either part alone costs little after
+  placement and the two together again could not be repaired; `-nofsm` alone left the
+  check at 2,087 mismatches, so the flow's synthesis is unchanged.
+- The clock tree misses the 80 ps skew target: 128.7 ps at SS on the release layout
+  (`make skew`), after three attempts on the tree (`runs/cts-1.rst` to `cts-3.rst`)
+  and a designed trunk whose routed figure is not yet known (`runs/cts-4.rst`),
   so it stays listed with that figure while the work goes on from the best layout. The
   tree builder balances the gated and free branches with delay-buffer chains and left
   257 ps on r6's placement; our balance step brings groups of registers to one arrival
