@@ -69,6 +69,6 @@ sit in the frame controller and are clocked at a leaf, about 350 ps after the ro
 gates, and the gates now stand far from them. Clocking those registers earlier, or
 registering each enable beside its gate, was not tried.
 
-Not done: a routed layout of the trunk on the frozen hit check (run r13 was started
-with it, ``route-5.rst``); a trim that aims at the balance step's target rather than the
+Not done: a routed layout of the trunk on the frozen hit check (run r14 carries
+it, ``route-5.rst``); a trim that aims at the balance step's target rather than the
 latest branch; clock nets with a routing rule of their own.

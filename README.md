@@ -31,7 +31,7 @@ Since then the closure work has changed, each with its record in `runs/`:
 - `make views` builds the integration views, and `doc/integration.rst` holds the
   integration notes.
 
-None of these has yet been through detailed routing and a whole sign-off. Run r13
+None of these has yet been through detailed routing and a whole sign-off. Run r14
 (f84bf36) carries them through `make signoff` (`runs/route-5.rst`). Skew, setup, hold,
 slew and the rtl check stay open, and signoff/pending lists every open item with its
 figure and cause.
