@@ -233,6 +233,46 @@ the same layout are in ``signoff-1.rst``.
      - 1
      - 35,269 (58.3%)
      - route-3.rst
+   * - e1
+     - 09d2d10
+     - clock tree (earlier tree), five threads
+     - -202.2
+     - -0.858
+     - +10 (6,431 buffers)
+     - 23 extra iterations to clear
+     - not run
+     - HPWL 1,015,993 um
+     - cts-4.rst, rtl-2.rst
+   * - e3
+     - 09d2d10 with ``-nofsm``
+     - detailed placement, four threads
+     - -8.8
+     - -0.048
+     - not run
+     - not run
+     - not run
+     - HPWL 1,013,600 um
+     - rtl-2.rst
+   * - e4
+     - 09d2d10 with ``-nofsm``
+     - clock tree (designed trunk), four threads
+     - -87.2
+     - -0.524
+     - +10 (7,501 buffers)
+     - not run
+     - not run
+     - not read
+     - cts-4.rst
+   * - r13
+     - 09d2d10
+     - stopped in the clock tree stage
+     - +1.9 after placement repair
+     - not read
+     - not run
+     - not run
+     - not run
+     - HPWL 1,038,222 um
+     - rtl-2.rst
    * - ci
      - ebf9f16
      - global placement
@@ -254,6 +294,11 @@ the sign-off's record check holds later runs to it. ``route-r10.png`` is the flo
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
 routed layout (``route-3.rst``).
+
+Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the
+netlist with array words as registers (-25.9 ps after placement repair), and an e4 with
+both synthesis changes was stopped in placement repair at -427 ps (``rtl-2.rst``).
+Their HPWL is read after detailed placement, against 897,706 um for the release run.
 
 ``synth-1.rst`` records the first synthesis and the cell count behind the
 specification's planned size. ``place.png`` is the placement of run r6: cells coloured
