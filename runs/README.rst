@@ -237,7 +237,7 @@ the same layout are in ``signoff-1.rst``.
      - 09d2d10
      - clock tree (earlier tree), five threads
      - -202.2
-     - -0.858
+     - -3.430
      - +10 (6,431 buffers)
      - 23 extra iterations to clear
      - not run
