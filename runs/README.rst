@@ -273,6 +273,16 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - HPWL 1,038,222 um
      - rtl-2.rst
+   * - r14
+     - f84bf36
+     - global route (flow b7169d9)
+     - -79.9 (fresh route)
+     - -4.446
+     - -33.9
+     - 0
+     - not run
+     - HPWL 904,211 um
+     - route-5.rst
    * - ci
      - ebf9f16
      - global placement

@@ -32,7 +32,10 @@ Since then the closure work has changed, each with its record in `runs/`:
   integration notes.
 
 None of these has yet been through detailed routing and a whole sign-off. Run r14
-(f84bf36) carries them through `make signoff` (`runs/route-5.rst`). Skew, setup, hold,
+(f84bf36, flow b7169d9) carried them through global route: no overflow, and on a fresh
+route setup -79.9 ps (the pair mask broadcast into `hit`), hold -33.9 ps and TNS
+-4.45 ns (`runs/route-5.rst`); its saved stages let `make signoff` go on from detailed
+routing. Skew, setup, hold,
 slew and the rtl check stay open, and signoff/pending lists every open item with its
 figure and cause.
 
