@@ -78,6 +78,51 @@ routes does not converge towards it: each round gains on its own routes and lose
 gain on the next fresh route. A repair with a setup margin of the measured gap, or
 rounds that each end on a fresh route, were not tried.
 
-Not run: detailed routing, fill, the ECO, the whole sign-off and the project's own
-checks on r14. The stages up to global route are saved with their stamps, so
+Detailed routing
+----------------
+
+One router iteration was run as a saved part (``make route-part ROUTE_PART_ITER=1``,
+14 threads) to read its memory against the release run's first iteration, with the
+swap files in place. The router's own figures at the same points of its first
+iteration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - elapsed in iteration 0
+     - release run (GB)
+     - r14 (GB)
+   * - about 1 min
+     - 17.8
+     - 18.4
+   * - about 2 min
+     - 29.7
+     - 30.4
+   * - about 4 min
+     - 35.4
+     - 36.1
+   * - about 5 min
+     - 35.7
+     - 36.0
+
+The iteration ended with 46,322 violations (release run 46,386) after 23 min 18 s, at a
+peak of 47.7 GB (release run 47.8 GB)::
+
+   [INFO DRT-0199]   Number of violations = 46322.
+   [INFO DRT-0267] cpu time = 05:01:21, elapsed time = 00:23:18, memory = 44790.51 (MB), peak = 47698.33 (MB)
+   Route part: 35853 violations remain
+
+The machine's used memory reached 48.3 GB of 47 GiB with up to 2.9 GB in swap, so
+this iteration would not fit without swap either. The trunk, the extra hold buffers
+(about 9,100 against 7,000 on the release run) and the new global route changed
+neither the memory nor the first iteration's violation count. The part is saved as
+``5_2_route_part.odb``.
+
+A first attempt of the same part with ``MALLOC_ARENA_MAX=2``, which bounds the C
+library's per-thread heaps, was stopped in pin access: after about 13 minutes it had
+done 20,000 to 30,000 of the 81,871 pin groups, where the default allocator did 70,000
+in 4 minutes (about 620% of the CPU where the router uses up to 1,400%). It was not seen to route.
+
+Not run: the rest of detailed routing, fill, the ECO, the whole sign-off and the
+project's own checks on r14. The stages up to global route are saved with their stamps, so
 ``make signoff`` at b7169d9 goes on from detailed routing.
