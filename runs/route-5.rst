@@ -114,7 +114,7 @@ peak of 47.7 GB (release run 47.8 GB)::
 
 The machine's used memory reached 48.3 GB of 47 GiB with up to 2.9 GB in swap, so
 this iteration would not fit without swap either. The trunk, the extra hold buffers
-(about 9,100 against 7,000 on the release run) and the new global route changed
+(over 9,100 against about 7,000 on the release run) and the new global route changed
 neither the memory nor the first iteration's violation count. The part is saved as
 ``5_2_route_part.odb``.
 
