@@ -6,6 +6,8 @@ DESIGN_CONFIG ?= $(CURDIR)/flow/config.mk
 DESIGN_NICKNAME ?= bulbul_atw
 CPUS ?= 0-7
 THREADS ?= 8
+# The detailed router runs with this heap library preloaded (scripts/flow_stage.sh)
+ROUTER_ALLOCATOR ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on make's command
 # line. DFFHQx4 joins it because it has no scan twin.
@@ -49,6 +51,7 @@ orfs-%:
 # every earlier stage whose inputs have the same content (scripts/flow_stage.sh)
 flow-%:
 	RESULTS=$(RESULTS) LOGS=$(LOGS) REPORTS=$(REPORTS) THREADS=$(THREADS) \
+		ROUTER_ALLOCATOR=$(ROUTER_ALLOCATOR) \
 		SETTINGS='DONT_USE=$(DONT_USE)' scripts/flow_stage.sh $* $(ORFS_MAKE)
 
 # Detailed routing in parts of ROUTE_PART_ITER iterations, each saved
@@ -62,6 +65,7 @@ route-part:
 	cd $(ORFS) && FLOW_HOME=$(ORFS) ROUTE_PART_ITER=$(ROUTE_PART_ITER) \
 		ROUTE_PART_LAST=$(ROUTE_PART_LAST) bash -c \
 		'source $(abspath $(OBJECTS))/vars.sh || exit 1; \
+		LD_PRELOAD=$(ROUTER_ALLOCATOR) \
 		taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $$LOG_DIR/5_2_route_part.log $(CURDIR)/flow/route_part.tcl'
 
@@ -101,7 +105,7 @@ eco:
 		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_REPAIR_ONLY=$(ECO_REPAIR_ONLY) \
 		ECO_MODE=$(ECO_MODE); \
 		mkdir -p $$LOG_DIR $$REPORTS_DIR; \
-		taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
+		LD_PRELOAD=$(ROUTER_ALLOCATOR) taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $$LOG_DIR/6_eco.log $(CURDIR)/flow/eco.tcl'
 
 # CI stops after global placement, where the scan chains are already stitched.

@@ -9,13 +9,15 @@
 #
 # Usage: flow_stage.sh STAGE ORFS-MAKE-COMMAND..., with STAGE one of synth
 # floorplan place cts grt route finish. RESULTS, LOGS, REPORTS, THREADS and
-# SETTINGS (the make variables that reach the flow) come from the Makefile.
+# SETTINGS (the make variables that reach the flow) come from the Makefile, and
+# ROUTER_ALLOCATOR, the heap library that the detailed router runs with.
 set -euo pipefail
 
 target=${1:?usage: flow_stage.sh STAGE ORFS-MAKE-COMMAND...}
 shift
 (($#)) || { echo "flow_stage: no make command" >&2; exit 2; }
 : "${RESULTS:?}" "${LOGS:?}" "${REPORTS:?}" "${THREADS:?}" "${SETTINGS:?}"
+: "${ROUTER_ALLOCATOR:?}"
 ORFS_HOME=${ORFS_HOME:-/opt/orfs/flow}
 
 # STAGES
@@ -36,6 +38,14 @@ declare -A inputs=(
   [cts]="flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_cleanup.tcl"
   [grt]="flow/route.mk flow/grt_pre.tcl flow/grt_repair.tcl" [route]="" [finish]="")
 
+# The detailed router (the route stage) runs with jemalloc preloaded. Its memory
+# rises and falls with each batch of its workers; glibc's heap keeps what a batch
+# freed, so the process grew to 47.7 GB on 14 threads, and jemalloc gives it back
+# (runs/route-6.rst). The library is part of the stage's inputs.
+[[ -f $ROUTER_ALLOCATOR ]] || {
+  echo "flow_stage: no $ROUTER_ALLOCATOR (Debian package libjemalloc2)" >&2; exit 2; }
+declare -A environment=([route]="LD_PRELOAD=$ROUTER_ALLOCATOR")
+
 found=0
 for stage in "${stages[@]}"; do [[ $stage == "$target" ]] && found=1; done
 ((found)) || { echo "flow_stage: unknown stage $target" >&2; exit 2; }
@@ -55,6 +65,7 @@ stage_hash() {
   local previous=$1 stage=$2
   {
     echo "$previous threads=$THREADS $SETTINGS"
+    [[ -n ${environment[$stage]:-} ]] && echo "${environment[$stage]}"
     [[ $stage == synth ]] && tools_hash
     for file in ${inputs[$stage]}; do
       [[ -f $file ]] || { echo "flow_stage: missing input $file" >&2; exit 2; }
@@ -98,7 +109,7 @@ for stage in "${stages[@]}"; do
   record="$RESULTS/.stamp_$stage"
   if [[ ! -f $record ]]; then
     echo "flow_stage: running $stage"
-    "$@" "${targets[$stage]}"
+    env ${environment[$stage]:-} "$@" "${targets[$stage]}"
     echo "$stamp" > "$record"
   fi
   [[ $stage == "$target" ]] && break
