@@ -14,14 +14,15 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_*]
 # DRIVERS AND LOADS
 # Every input is driven by a BUFx4 at its neighbour. A load is one BUFx4 input
 # (0.51 fF) plus the stub to it at 0.17 fF/um: 20 um to the fabric's register
-# slice, the sensor block, the APB bridge and the test controller (4 fF), and
-# 9 um to the adjacent display controller (2 fF).
+# slice, the sensor block and the APB bridge (4 fF), 30 um to the test
+# controller (6 fF), and 9 um to the adjacent display controller (2 fF), as the
+# specification's Drivers and loads table gives them.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [get_ports -filter "direction == output" axi_*]
 set_load 4 [get_ports -filter "direction == output" pose_*]
 set_load 2 [get_ports -filter "direction == output" pix_*]
 set_load 4 [get_ports -filter "direction == output" apb_*]
-set_load 4 [get_ports scan_out*]
+set_load 6 [get_ports scan_out*]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

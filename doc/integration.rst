@@ -238,13 +238,15 @@ mode ``func``.
      - ``clk`` for chains 0 to 2, ``pclk`` for chain 3
      - half the period of that clock (471.5 ps or 5 ns)
      - about half the period
-     - 4 fF
+     - 6 fF
      - 181.5 ps, 335.7 ps
      - 8.1 ps (``scan_in[3]``), 31.6 ps
 
 Every input is driven by a BUFx4_ASAP7_75t_R, and the loads are one BUFx4 input and the
 stub to the neighbour. The specification's Drivers and loads table gives 6 fF for
-``scan_*``, ``rst_n`` and ``preset_n``, but the constraints load ``scan_out`` with 4 fF.
+``scan_*``, ``rst_n`` and ``preset_n``, and the constraints and the sign-off
+configuration load ``scan_out`` with 6 fF. The release layout, whose slacks the table
+gives, was built and timed with 4 fF on ``scan_out``.
 The resets are inputs and take no load. A neighbour that drives through a weaker cell or
 a longer wire than these takes from the slacks above. The hold slacks assume the minimum
 external delay of 0, so data into the block must not change before the block's clock
@@ -398,8 +400,6 @@ Note the following when using the models:
   margins. There is no shift-mode model.
 * Every clock-to-output arc at FF is 0.56 to 0.61 of the one at SS. The latest ``clk``
   insertion is 548 ps at SS and 339 ps at FF.
-* The SDC views give the scan outputs 6 fF, as the Port timing section does, where
-  the block's own constraints and sign-off configuration give 4 fF.
 * The fakeram macros have only a typical Liberty view at every corner. Their 10%
   derate is in the SDC, not in the models.
 

@@ -60,7 +60,7 @@ modes = ["func"]
 input_ns = [0.0, 0.4715]
 output_ns = [0.0, 0.4715]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
+load_ff = 6.0
 
 # Clocks, resets and test controls
 [[timing.port]]

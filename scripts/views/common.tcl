@@ -116,8 +116,7 @@ proc ::views::first_match {table name} {
   return ""
 }
 
-# The spec's loads, set over the mode's own (constraints/common.sdc gives the
-# scan outputs 4 fF, the specification 6 fF).
+# The specification's loads, set over the mode's own, which give the same values.
 proc ::views::apply_loads {} {
   set changed {}
   foreach port [get_ports -filter "direction == output" *] {

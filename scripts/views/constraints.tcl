@@ -72,8 +72,7 @@ set header [list \
   "# the pin changes: write the view again." \
   {*}$notes \
   "# Drivers and loads are the specification's: BUFx4_ASAP7_75t_R at every input," \
-  "# [join [lmap {pattern load} $::views::loads {string cat "$pattern $load fF"}] {, }] at the outputs. constraints/common.sdc" \
-  "# gives the scan outputs 4 fF, where the specification gives 6." \
+  "# [join [lmap {pattern load} $::views::loads {string cat "$pattern $load fF"}] {, }] at the outputs." \
   "set_units -time ps -capacitance fF"]
 set channel [open $sdc w]
 puts $channel [join $header \n]
