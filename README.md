@@ -79,13 +79,14 @@ figure and cause.
 ## Tools
 
 The project needs the installed tools: Yosys (with `read_slang`), OpenROAD and
-OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus Verilog, Python 3 and
-the sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS`
+OpenROAD-flow-scripts with the ASAP7 platform, Verilator, Icarus Verilog, Python 3,
+jemalloc (Debian's `libjemalloc2`, which the detailed router runs with; `runs/route-6.rst`)
+and the sign-off command `signoff`, which is the project's sign-off. Only `SIGNOFF PASS`
 counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 755 s on the last CI run
+The test command is `make ci`, which `.ci/run` calls. It took 814 s on the last CI run
 on this kind of machine, against the aim of 20 minutes. The model self tests and the
 bench with assertions (twelve runs, about 145 s on eight threads) run first. Then two
 parts run side by side on separate cores: the sign-off groups lock, design, bench,
