@@ -143,6 +143,11 @@ SIGNOFF_VARIANT ?= release
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_FLOW_CPUS ?= 0-13
 SIGNOFF_FLOW_THREADS ?= 14
+# The project's own checks run beside the sign-off command, on their own cores: the
+# command's rtl check alone took 3,738 s of its 63 minutes on the release layout
+# (runs/signoff-2.rst).
+OWN_CHECK_CPUS ?= 8-14
+OWN_CHECK_THREADS ?= 7
 # The post-route ECO between the flow and sign-off (scripts/eco_stage.sh), in the
 # mode that make eco takes (vt or full), or none to sign off the flow's own layout.
 # It extracts the layout itself (no sign-off SPEF is read).
@@ -161,15 +166,18 @@ ifneq ($(SIGNOFF_ECO_MODE),none)
 		ECO_SETUP_ARGS="$(SIGNOFF_ECO_ARGS)" ECO_SPEF_DIR=none CPUS=$(SIGNOFF_FLOW_CPUS) \
 		THREADS=$(SIGNOFF_FLOW_THREADS)
 endif
-	status=0; \
+	mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
 		$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_LAYOUT) $(SIGNOFF_OUT) \
-		$(SIGNOFF_FLOW_THREADS) $(SIGNOFF_LAYOUT) || status=1; \
+		$(SIGNOFF_FLOW_THREADS) $(SIGNOFF_LAYOUT) > $(SIGNOFF_OUT).stage.log 2>&1 & \
+	signoff_pid=$$!; \
 	for check in $(OWN_CHECKS); do \
-		$(MAKE) $$check VARIANT=$(SIGNOFF_LAYOUT) \
+		$(MAKE) $$check VARIANT=$(SIGNOFF_LAYOUT) CPUS=$(OWN_CHECK_CPUS) THREADS=$(OWN_CHECK_THREADS) \
 			RESET_NETLIST=$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_VARIANT)/1_2_yosys.v \
 			|| { echo "FAIL: $$check"; status=1; }; \
 	done; \
+	wait $$signoff_pid || { echo "FAIL: signoff"; status=1; }; \
+	cat $(SIGNOFF_OUT).stage.log; \
 	exit $$status
 
 .PHONY: views
