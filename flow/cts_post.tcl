@@ -223,7 +223,9 @@ for {set pass 1} {$pass <= $::macro_passes} {incr pass} {
 
 source $::env(PROJECT_DIR)/flow/clock_cleanup.tcl
 
-# Timing repair must not clone or resize a root gate or a trunk cell either.
+# Timing repair must not clone or resize a root gate or a trunk cell either. The
+# cells added above join the supply nets first, since a held cell cannot.
+global_connect
 trunk_hold 1
 
 # PORT BUDGETS

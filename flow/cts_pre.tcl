@@ -279,6 +279,11 @@ proc trunk_hold {flag} {
     }
   }
 }
+# A held cell's pins cannot be connected, and the later global_connect calls of the
+# flow skip it: the trunk's cells join the supply nets before they are held. On run
+# r14 they were on no supply net to the end, which the sign-off's grid check found
+# (runs/route-6.rst).
+global_connect
 trunk_hold 1
 
 # TREES BELOW THE TAPS
