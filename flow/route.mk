@@ -12,3 +12,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_repair.tcl
 # two iterations, on 15 threads and 48 GB with swap. The kit has no antenna rules.
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# The router's own schedule, step by step, with the iterations that rip up every
+# net in workers of 14 global-route cells, which took one such iteration from 46.3
+# to 26.2 GB (flow/route_schedule.tcl, runs/route-6.rst).
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_schedule.tcl
+export ROUTE_FULL_SIZE = 14

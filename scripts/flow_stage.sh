@@ -36,7 +36,8 @@ declare -A inputs=(
   [floorplan]="flow/floorplan.tcl flow/scan_swap.tcl flow/pdn.tcl flow/layer_rc.tcl"
   [place]="flow/scan_stitch.tcl flow/repair_placed.tcl flow/supplies.tcl"
   [cts]="flow/cts_pre.tcl flow/cts_post.tcl flow/clock_balance.tcl flow/clock_cleanup.tcl"
-  [grt]="flow/route.mk flow/grt_pre.tcl flow/grt_repair.tcl" [route]="" [finish]="")
+  [grt]="flow/route.mk flow/grt_pre.tcl flow/grt_repair.tcl" [route]="flow/route_schedule.tcl"
+  [finish]="")
 
 # The detailed router (the route stage) runs with jemalloc preloaded. Its memory
 # rises and falls with each batch of its workers; glibc's heap keeps what a batch
