@@ -283,6 +283,26 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - HPWL 904,211 um
      - route-5.rst
+   * - r14
+     - f84bf36
+     - detailed route (iterations 0 to 7, flow bdd56d7), fill, GDS; ECO's extraction
+     - -153.5
+     - -13.76
+     - -26.8
+     - 0
+     - 0
+     - 35,620 (58.8%)
+     - route-6.rst
+   * - r14 release_eco
+     - f84bf36
+     - threshold-voltage ECO (166 swaps); sign-off
+     - -62.0
+     - -0.232
+     - -26.8
+     - 0
+     - 0
+     - 35,620 (58.8%)
+     - route-6.rst
    * - ci
      - ebf9f16
      - global placement
@@ -303,7 +323,8 @@ committed one comes from the second whole run on release_eco (``signoff-2.rst``)
 the sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
-routed layout (``route-3.rst``).
+routed layout (``route-3.rst``), and ``route-r14.png`` of r14's (``route-6.rst``), which
+the README shows.
 
 Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the
 netlist with array words as registers (-25.9 ps after placement repair), and an e4 with

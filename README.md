@@ -6,58 +6,65 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-release.png" alt="routed layout of the release run" width="480">
+<img src="runs/route-r14.png" alt="routed layout of run r14" width="480">
 
-**Status: not signed off.** The best routed layout is still that of the release run
-(`release_eco`, 6a5085a): a whole sign-off on it ended `SIGNOFF OPEN`, with 22 checks
-passed and rtl, routing, slack, clocks and electrical open under their pending rows
-(`runs/route-3.rst`, `runs/signoff-2.rst`). The table below gives its figures.
+**Status: not signed off.** The newest whole run is r14: `make signoff` at f84bf36
+(flow b7169d9 with the router's allocator change, bdd56d7) to GDS, the
+threshold-voltage ECO, a whole sign-off and the project's own checks
+(`runs/route-5.rst`, `runs/route-6.rst`). It ended `SIGNOFF FAIL`: 20 checks passed;
+slack, clocks and electrical open under their pending rows; rtl and routing failed
+only on stale pending rows, since the vertex stores' macro inputs now match the RTL and
+the layout routed with no violation (518 registers of the rtl check stay open);
+grid and ir failed on the clock trunk's 36 cells, whose supply pins were never tied
+(fixed in the flow since, 9df0041); record failed because setup moved. The table
+below gives r14's figures, and the release layout's (`release_eco`, 6a5085a,
+`runs/signoff-2.rst`) where it did better: setup -37.9 against -62.0 ps, hold -8.4
+against -26.8 ps.
 
-Since then the closure work has changed, each with its record in `runs/`:
+Since the release layout the closure work has changed, each with its record in `runs/`:
 
 - the outline is the frozen 305.64 x 205.20 um die, held by the floorplan check
-  (the specification's Floorplan section), and the vertex macros stand 2.16 um apart,
-  which removes the one spacing violation the router left at their junction;
+  (the specification's Floorplan section), and the vertex macros stand 2.16 um apart:
+  r14 routed with no violation after router iterations 0 to 7;
 - the row clock gates of each source window open on the row select, which takes the
   predictor's write decision off 64 gate enables (`runs/rtl-2.rst`); a per-pair hit
   check was tried and withdrawn for its wire, so the pair mask broadcast into `hit`
-  is open again;
+  is open and is r14's worst path;
 - the clock tree is a designed trunk with the tree builder's trees below it
-  (`runs/cts-4.rst`, the specification's Clock tree section);
-- global-route repair ends on fresh global routes, since repair judged on incremental
-  routes read about 80 ps better than a fresh route of the same netlist, which is most
-  of the gap between the release run's global route and its routed layout
-  (`runs/route-4.rst`);
+  (`runs/cts-4.rst`, the specification's Clock tree section); routed, its skew is
+  123.7 ps at SS against the release layout's 128.7 ps;
+- global-route repair ends on fresh global routes (`runs/route-4.rst`); on r14 the
+  routed layout still read 74 ps worse than the fresh route on its worst paths, in the
+  pair mask broadcast's wires (`runs/route-6.rst`);
+- the detailed router runs with jemalloc and with its full rip-up iterations in workers
+  of 14 global-route cells, which took one such iteration's peak from 46.3 to 26.2 GB
+  (`runs/route-6.rst`): the route stage no longer needs swap;
+- the project's own checks run beside the sign-off command in `make signoff`;
 - `make views` builds the integration views, and `doc/integration.rst` holds the
   integration notes.
 
-None of these has yet been through detailed routing and a whole sign-off. Run r14
-(f84bf36, flow b7169d9) carried them through global route: no overflow, and on a fresh
-route setup -79.9 ps (the pair mask broadcast into `hit`), hold -33.9 ps and TNS
--4.45 ns (`runs/route-5.rst`); its saved stages let `make signoff` go on from detailed
-routing. Skew, setup, hold,
-slew and the rtl check stay open, and signoff/pending lists every open item with its
-figure and cause.
+Skew, setup, hold, slew and the rtl check stay open, and signoff/pending lists every
+open item with its figure and cause.
 
 ## Targets and measured results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, after the threshold-voltage ECO, setup -37.9 ps at SS (14 endpoints, TNS -0.158 ns), hold -8.4 ps at FF (81 endpoints), TT and SS hold met (signoff slack) | release_eco, 6a5085a (`runs/signoff-2.rst`) |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | release_eco sign-off, RTL 7f256cd |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | 033043a (`runs/signoff-2.rst`) |
-| starting utilization | 54% | 54% after detailed placement (32,383 um2 in a core of 301.32 x 200.88 um); 58.3% routed, fill left out (`make design-figures`) | release run; release_eco |
-| SLVT share | at most 35% of cells | 7.2% of 141,375 cells, routed, after the ECO (`make design-figures`) | release_eco, 033043a |
-| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | release_eco, 033043a |
-| signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7, no wire or via outside (`make check-routed`) | release_eco, 033043a |
-| clock skew | 80 ps | not met: 128.7 ps at SS, 96.5 at TT, 96.0 at FF, both modes, routed and extracted (`make skew`); pclk 22.8 to 37.3 ps | release_eco, 033043a (`runs/signoff-2.rst`) |
-| static IR drop | 3% per rail | 1.72% on VDD, 1.77% on VSS (signoff ir, fed over the 14 M9 pin shapes of each rail) | release_eco sign-off |
-| idle power | at most 15% of full load | 4.1% (1.84 of 45.02 mW standard cells, TT, routed and extracted, bench activity; `make power`) | release_eco (`runs/signoff-2.rst`) |
-| 90 Hz power | at most 70% of full load | 51.9% (23.36 of 45.02 mW), same run | release_eco (`runs/signoff-2.rst`) |
-| line and branch coverage | at least 90% each, over all bench runs | signoff coverage passed (98.9% of lines, 96.9% of branches on r10's run; the RTL and bench are unchanged since) | release_eco sign-off, RTL 7f256cd |
-| global routing | no overflow | no overflow, 27.2% of the routing resource used; setup -43.6 ps, TNS -0.063 ns and hold +1.85 ps after repair on global-route parasitics | release run, 7151f4d (`runs/route-3.rst`) |
-| detailed routing | no violations | not met: 1 violation (M4 spacing at the lane 0 vertex store) after 20 router iterations, 1 h 39 min on 14 threads; the sign-off's routing check finds the same one | release run, 7151f4d (`runs/route-3.rst`) |
-| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 22 passed (size, placement, structure, bench, design, equiv, crossings, coverage, mutants, grid, lvs, parasitics, corners, gatesim, power, macros, drc, ir, exceptions, constrained, sdc, goals); open rtl, routing, slack, clocks, electrical, each under its pending row | release_eco, 6fbe6eb (`runs/signoff-2.rst`) |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, after the threshold-voltage ECO, setup -62.0 ps at SS (20 endpoints, TNS -0.232 ns), hold -26.8 ps at FF (96 endpoints), -11.6 at SS, -9.5 at TT (signoff slack). The release layout did better: setup -37.9 ps, hold -8.4 ps at FF only | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`); release_eco, 6a5085a (`runs/signoff-2.rst`) |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | r14 sign-off, RTL f84bf36 |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r14's `make signoff`, f84bf36 |
+| starting utilization | 54% | 54% after detailed placement (release run, 32,383 um2 in a core of 301.32 x 200.88 um); 58.8% routed, fill left out (`make design-figures`) | release run; r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| SLVT share | at most 35% of cells | 6.1%, 9,008 of 146,969 cells, routed, after the ECO (`make design-figures`) | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7 on the release layout (`make check-routed`); on r14 the check failed on the clock trunk's 72 untied supply pins (fixed in the flow since) | release_eco, 033043a; r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| clock skew | 80 ps | not met: 123.7 ps at SS, 121.3 at TT, 123.3 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 74 ps); pclk 26.1 to 44.4 ps. The release layout read 128.7 ps at SS, 96.5 at TT | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| static IR drop | 3% per rail | 1.72% on VDD, 1.77% on VSS on the release layout (signoff ir, fed over the 14 M9 pin shapes of each rail); on r14 the check stopped on the clock trunk's untied cells | release_eco sign-off; r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| idle power | at most 15% of full load | 4.1% (1.83 of 44.25 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| 90 Hz power | at most 70% of full load | 52.9% (23.39 of 44.25 mW), same run | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
+| line and branch coverage | at least 90% each, over all bench runs | signoff coverage passed (98.9% of lines, 96.9% of branches on r10's run; the bench is unchanged since) | r14 sign-off |
+| global routing | no overflow | no overflow; on a fresh global route after repair, setup -79.9 ps, TNS -4.45 ns, hold -33.9 ps | r14, flow b7169d9 (`runs/route-5.rst`) |
+| detailed routing | no violations | met: no violation after router iterations 0 to 7, 1 h 38 min on 14 threads; the sign-off's routing check finds none. The router's peak was 46.9 GB, with up to 750 MB of the machine in swap | r14, flow bdd56d7 (`runs/route-6.rst`) |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 20 passed; open slack, clocks, electrical; failed rtl and routing on stale pending rows, grid and ir on the trunk's untied supply pins, record on the moved setup slack. The release layout's run ended `SIGNOFF OPEN` with 22 passed | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`); release_eco, 6fbe6eb (`runs/signoff-2.rst`) |
 
 
 ## Layout of the repository
@@ -127,48 +134,48 @@ has landed since: each source window's row clock gates open on the row select
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
 
-- Detailed routing left one violation on the release layout: an M4 spacing between
-  the access wire of the lane 1 vertex store's lowest pin and the lane 0 vertex store,
-  which abutted it (`runs/route-3.rst`). The vertex macros now stand 2.16 um apart,
-  which no routed layout has shown yet. The router needs up to 49 GB on 14 threads, the whole
-  machine with swap files made by hand (24 and 16 GB; the flow makes no swap itself;
-  up to 17 GB in swap on the release run). The release run's route took 1 h 39 min:
-  46,386, 7,130, 4,960, 106 and 2 violations after the first five iterations.
-- The timing and electrical misses of the release layout (`runs/signoff-2.rst`):
-  setup -37.9 ps at SS on 14 endpoints, where a broadcast of lane 1's interp request
-  runs through a hold buffer and three wire buffers that each drive 25 to 33 loads;
-  hold -8.4 ps at FF on 81 endpoints into the output buffer's slots, whose gates the
-  tree clocks about 96 ps after the launching filter flops; 470 clock pins over the
-  60 ps bar at TT on leaf clock nets that the router detoured in lane 1's fill buffer
-  (136 um of wire for a 16-sink net spanning 10.4 x 1.9 um); 457 pins over the 320 ps
-  slew limit at SS and one output over its capacitance limit. Global route had read
-  -43.6 ps of setup and +1.85 ps of hold; routed and extracted, before the ECO, the
-  layout read -117.2 ps and -8.4 ps. The threshold-voltage ECO (`make eco
-  ECO_MODE=vt`, in `make signoff`) took setup to -37.9 ps without touching a wire
-  (`runs/eco-2.rst`). What is left needs cells added or resized after routing, with
-  the changed nets routed again: `make eco` in its full mode does that, but its
-  incremental global route had not ended after 69 minutes on two CPUs on r10
-  (`runs/eco-1.rst`), and it has not run on the release layout. Clock nets have no
-  routing rule or priority of their own.
-- The sign-off's rtl check found 2,094 of 25,354 registers whose next state differs from
-  the RTL on r10, and 4 vertex-store write-data bits. Unit proofs found no difference
-  in function: synthesis had packed array words side by side, recoded state machines
-  and merged equal registers, so the check paired registers with the wrong RTL bits
-  (`runs/rtl-1.rst`). A synthesis that keeps names and state codes removed most of
-  them in unit proofs, but its placement missed setup by 115.8 ps against 1.1, so it
+- Detailed routing: r14 routed with no violation (the vertex stores 2.16 um apart), but
+  the router's full rip-up iterations peaked at 46.9 GB and put up to 750 MB of the
+  machine in swap, with jemalloc already in place. Each such iteration holds a batch of
+  every fourth worker of the die with a 2 um margin round each; the flow now runs the
+  router's own schedule step by step with those iterations in workers of 14 cells,
+  which took one of them from 46.3 to 26.2 GB (`runs/route-6.rst`). A whole route of
+  r14's global route with that schedule is recorded there; `make signoff` from an
+  empty build folder on a machine without swap has not been run yet.
+- The timing and electrical misses of r14 (`runs/route-6.rst`): setup -62.0 ps at SS
+  on 20 endpoints, the pair mask broadcast of lane 1's request into the window's `hit`
+  register through four BUFx16f wire buffers of 24 to 30 loads each; routed and
+  extracted it reads 74 ps slower than on a fresh global route, most of it in the
+  broadcast's wires, and global-route repair carries no margin for that. Hold -26.8 ps
+  at FF on 96 endpoints (fill-buffer data into the window banks' write registers,
+  whose macros need 50 ps of hold, and row state into scan inputs); 335 clock pins over
+  the 60 ps bar at TT in lane 1's fill-buffer entries, on BUFx12f leaf nets whose sinks
+  spread over up to 38 x 7 um; 714 pins over the 320 ps slew limit at SS. The
+  threshold-voltage ECO took setup from -153.5 to -62.0 ps without touching a wire.
+  What is left needs cells added or resized after routing, with the changed nets routed
+  again: `make eco` in its full mode does that, but its incremental global route had
+  not ended after 69 minutes on two CPUs on r10 (`runs/eco-1.rst`), and it has not run
+  at full size since. Clock nets have no routing rule or priority of their own.
+- The sign-off's rtl check finds 518 of 25,959 registers whose next state differs from
+  the RTL on r14 (2,094 of 25,354 on the release layout): 494 are the two filters'
+  packed carry and candidate words, 24 have no partner, and 17 more are undecided. Unit
+  proofs had found no difference in function on r10: synthesis packs array words side
+  by side and merges equal registers, so the check pairs registers with the wrong RTL
+  bits (`runs/rtl-1.rst`). A synthesis that keeps names and state codes removed most
+  of them in unit proofs, but its placement missed setup by 115.8 ps against 1.1, so it
   was withdrawn. Taken apart (`runs/rtl-2.rst`), either part alone costs little after
   placement and the two together again could not be repaired; `-nofsm` alone left the
-  check at 2,087 mismatches, so the flow's synthesis is unchanged.
-- The clock tree misses the 80 ps skew target: 128.7 ps at SS on the release layout
-  (`make skew`), after three attempts on the tree (`runs/cts-1.rst` to `cts-3.rst`)
-  and a designed trunk whose routed figure is not yet known (`runs/cts-4.rst`),
-  so it stays listed with that figure while the work goes on from the best layout. The
-  tree builder balances the gated and free branches with delay-buffer chains and left
-  257 ps on r6's placement; our balance step brings groups of registers to one arrival
-  (`runs/cts-3.rst`). What remains: the fill root gate's own sinks behind 10 to 17
-  levels of the builder's buffers, the output buffer's sixteen slot gates about 60 ps
-  late (no early net near them), the root's 164 registers behind 28 levels, and the
-  macros clocked 30 ps ahead of their launching flops by design.
+  check at 2,087 mismatches on its trial, so the flow's synthesis is unchanged. No
+  proof stands in for the remaining registers yet.
+- The clock tree misses the 80 ps skew target: 123.7 ps at SS, 121.3 at TT and 123.3
+  at FF on r14's routed layout with the designed trunk (`make skew`; 5th to 95th
+  percentile 74 ps at SS, the latest 5% of sinks 58 to 86 ps behind the median),
+  against 128.7, 96.5 and 96.0 ps on the release layout after three attempts on the
+  builder's tree (`runs/cts-1.rst` to `cts-3.rst`, `runs/cts-4.rst`). It stays listed
+  with that figure while the work goes on. What remains: the balance step pads groups
+  to the 75th percentile of their arrivals while the trunk's trim aims 24 ps lower, the
+  fill root gate's enable register is clocked about 350 ps after the root gates, and
+  the macros are clocked 30 ps ahead of their launching flops by design.
 - Hold repair to a margin of 10 ps added 6,104 buffers on r10 (19,948 at 20 ps on r7);
   the routed layout misses hold, as above.
 - After detailed placement the worst path is the core reset synchronizer into the
