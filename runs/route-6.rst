@@ -274,3 +274,79 @@ bdd56d7; they now run beside the sign-off command) and ended with exit code 2 at
    * - ``make power``
      - pass: standard cells 44.25 mW on the workload run, 23.39 mW at 90 Hz (52.9%),
        1.83 mW idle (4.1%), TT, macros at their fixed 27.00 mW
+
+Run r14 routed again with workers of 14 cells
+---------------------------------------------
+
+r14's global route (the same 5_1_grt.odb) was routed again through the flow's own
+``detail_route.tcl`` with ``flow/route_schedule.tcl`` as ``PRE_DETAIL_ROUTE_TCL`` and
+``ROUTE_FULL_SIZE`` = 14 (the file of ebd9d3e), 14 threads on cores 0 to 13, jemalloc,
+into a folder of its own. The sign-off and the project's checks of r14 ran on the same
+cores until 08:56, that is for the first 85 of its 104 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - workers of 7 (r14 above): violations after it
+     - workers of 14 for iterations 0 to 2: violations after it
+     - router's peak so far (MB), workers of 14
+   * - 0
+     - 46,322
+     - 32,710
+     - 27,145
+   * - 1
+     - 6,724
+     - 6,605
+     - 27,395
+   * - 2
+     - 4,839
+     - 5,514
+     - 27,395
+   * - 3 (size 7, violations only)
+     - 131
+     - 152
+     - 31,774
+   * - 4
+     - 7
+     - 15
+     - 31,774
+   * - 5
+     - 2
+     - 0
+     - 31,774
+   * - 7
+     - 0
+     - (ended after 5)
+     -
+
+The run ended with no violation after iteration 5 (``Elapsed 1:44:06, peak
+32536904KB``), 1,163,160 um of wire and 1,614,252 vias against 1,168,912 um and
+1,683,878 for r14's own route. Both routed databases (5_2_route.odb, before fill) were
+extracted the way the ECO extracts (``extract_parasitics`` with the platform's rules,
+the SPEF read at both corners, propagated clocks; 14 threads in two halves):
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed and extracted, before fill and ECO
+     - setup WNS (ps)
+     - setup TNS (ns)
+     - hold WNS (ps)
+   * - r14, workers of 7
+     - -153.5
+     - -13.76
+     - -26.8
+   * - r14, workers of 14 for iterations 0 to 2
+     - -132.9
+     - -10.46
+     - -19.2
+
+The first row equals the ECO's ``before`` figures above, so the two are read alike.
+The larger workers also gave shorter routes on the worst paths; whether that holds
+past one run was not tried. Its peak, 32.5 GB resident, came in iteration 3, which
+works only where violations are but in workers of 7 cells; iterations 0 to 2 stayed
+at 27.4 GB. That leaves about 14 GB of the machine's 47.2 GiB to the router alone.
+With r14's sign-off and the first-iteration trial beside it, the machine's used memory
+reached 47.5 GB at one point and its swap in use 115 MB; the swap files were still in
+place, so a run without them is what the closing run has to show.

@@ -37,8 +37,8 @@ Since the release layout the closure work has changed, each with its record in `
   routed layout still read 74 ps worse than the fresh route on its worst paths, in the
   pair mask broadcast's wires (`runs/route-6.rst`);
 - the detailed router runs with jemalloc and with its full rip-up iterations in workers
-  of 14 global-route cells, which took one such iteration's peak from 46.3 to 26.2 GB
-  (`runs/route-6.rst`): the route stage no longer needs swap;
+  of 14 global-route cells, which took one such iteration's peak from 46.3 to 26.2 GB;
+  r14 routed that way peaked at 32.5 GB with no violation left (`runs/route-6.rst`);
 - the project's own checks run beside the sign-off command in `make signoff`;
 - `make views` builds the integration views, and `doc/integration.rst` holds the
   integration notes.
@@ -139,9 +139,10 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
   machine in swap, with jemalloc already in place. Each such iteration holds a batch of
   every fourth worker of the die with a 2 um margin round each; the flow now runs the
   router's own schedule step by step with those iterations in workers of 14 cells,
-  which took one of them from 46.3 to 26.2 GB (`runs/route-6.rst`). A whole route of
-  r14's global route with that schedule is recorded there; `make signoff` from an
-  empty build folder on a machine without swap has not been run yet.
+  which took one of them from 46.3 to 26.2 GB; a whole route of r14's global route
+  that way peaked at 32.5 GB and ended with no violation (`runs/route-6.rst`).
+  `make signoff` from an empty build folder on a machine without swap has not been
+  run yet.
 - The timing and electrical misses of r14 (`runs/route-6.rst`): setup -62.0 ps at SS
   on 20 endpoints, the pair mask broadcast of lane 1's request into the window's `hit`
   register through four BUFx16f wire buffers of 24 to 30 loads each; routed and
