@@ -303,6 +303,16 @@ the same layout are in ``signoff-1.rst``.
      - 0
      - 35,620 (58.8%)
      - route-6.rst
+   * - r14 route14
+     - f84bf36
+     - detailed route of r14's global route, full rip-up iterations in workers of 14 cells (ebd9d3e); extracted before fill
+     - -132.9
+     - -10.46
+     - -19.2
+     - 0
+     - 0
+     - not read
+     - route-6.rst
    * - ci
      - ebf9f16
      - global placement
