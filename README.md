@@ -32,7 +32,8 @@ Since the release layout the closure work has changed, each with its record in `
   is open and is r14's worst path;
 - the clock tree is a designed trunk with the tree builder's trees below it
   (`runs/cts-4.rst`, the specification's Clock tree section); routed, its skew is
-  123.7 ps at SS against the release layout's 128.7 ps;
+  123.7, 121.3 and 123.3 ps at SS, TT and FF against the release layout's 128.7, 96.5
+  and 96.0 ps, so it is better at SS only;
 - global-route repair ends on fresh global routes (`runs/route-4.rst`); on r14 the
   routed layout still read 74 ps worse than the fresh route on its worst paths, in the
   pair mask broadcast's wires (`runs/route-6.rst`);
@@ -40,6 +41,8 @@ Since the release layout the closure work has changed, each with its record in `
   of 14 global-route cells, which took one such iteration's peak from 46.3 to 26.2 GB;
   r14 routed that way peaked at 32.5 GB with no violation left (`runs/route-6.rst`);
 - the project's own checks run beside the sign-off command in `make signoff`;
+- the scan outputs carry the specification's 6 fF load in the constraints and the
+  sign-off configuration (4 fF on r14 and the release layout);
 - `make views` builds the integration views, and `doc/integration.rst` holds the
   integration notes.
 
