@@ -885,12 +885,12 @@ percent. The same count puts about 99% of the flops behind a clock gate, against
 Measured figures and their activity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The three figures below were read on the release layout, variant ``release_eco`` (flow
-stages at 7151f4d, threshold-voltage ECO at 6a5085a), by ``make power`` with the scripts
-of 033043a, which are unchanged at 191770e, where the run is recorded (run record "Whole
-sign-off run on the release layout", section The project's own checks). The check was
-run again on the same layout at 792c14c, on one core. It wrote the same three SAIF
-files, byte for byte, and the same figures, and listed them in its report file.
+The three figures below were read on the layout of release 1.0, variant ``release_eco``
+of the release run at bad1970 (run record "Release 1.0 run: make signoff from an empty
+build folder"), by ``make power`` inside that ``make signoff``, which wrote the SAIF and
+toggle files it used and its report file into ``build/flow/power/release_eco/``. The
+earlier release layout (flow stages at 7151f4d, ECO at 6a5085a) had read 45.02, 23.36
+and 1.84 mW with the same scripts.
 
 Each figure comes from one run of the top-level testbench on the final gate-level
 netlist, built with Verilator's toggle coverage. A first run of the test prints its
@@ -898,11 +898,11 @@ window, and a second run counts the toggles of every cell pin and port between t
 window's edges. The counts are written to one SAIF file per test. OpenROAD then reports
 power on the final database at TT (0.70 V, 25 C, the platform's TT libraries and the
 macros' typical view), with the flow's extraction of the layout (``6_final.spef``), the
-``func`` constraints and propagated clocks. Of 140,978 nets, 1,963 have no parasitics,
-and none of them has a load. All 521,494 pins took their activity from the SAIF.
+``func`` constraints and propagated clocks. Of 146,613 nets, 1,922 have no parasitics,
+and none of them has a load. All 531,869 pins took their activity from the SAIF.
 Standard-cell power is the total less the macros' Liberty power.
 
-.. list-table:: Standard-cell power of release_eco at TT
+.. list-table:: Standard-cell power of release 1.0 (release_eco) at TT
    :header-rows: 1
 
    * -
@@ -931,12 +931,12 @@ Standard-cell power is the total less the macros' Liberty power.
      - 34,258
      - 21,207
    * - standard-cell power
-     - 45.02 mW
+     - 44.20 mW
      - 23.36 mW
-     - 1.84 mW
+     - 1.83 mW
    * - ratio to full load
      - 1
-     - 51.9% (limit 70%)
+     - 52.9% (limit 70%)
      - 4.1% (limit 15%)
    * - macros' Liberty power, taken out
      - 24.17 mW
@@ -958,7 +958,8 @@ What the activity leaves out:
 * The duty. Toggle coverage counts changes but not the time spent high, so every pin
   is given a duty of 0.5. The duty weights only the state-dependent leakage and internal
   power, and it matters most in idle. The sign-off's power report of the same layout
-  puts standard-cell leakage at 0.26 mW at TT, 14% of the idle figure.
+  puts standard-cell leakage at 0.25 mW at TT (the sum over its instance table, macros
+  left out), 14% of the idle figure.
 * Glitches. The gate-level simulation has no cell delays, so only functional toggles
   are counted.
 * The macros. They count at their fixed 27 mW in every test, whatever their activity,

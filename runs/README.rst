@@ -313,6 +313,36 @@ the same layout are in ``signoff-1.rst``.
      - 0
      - not read
      - route-6.rst
+   * - release 1.0
+     - f84bf36
+     - global route (``make signoff`` at bad1970, from an empty build folder)
+     - -79.9 (fresh route)
+     - -4.446
+     - -33.9
+     - 0
+     - not run
+     - not read
+     - release-1.rst
+   * - release 1.0
+     - f84bf36
+     - detailed route (iterations 0 to 5), fill, GDS; ECO's extraction
+     - -131.2
+     - -10.50
+     - -19.2
+     - 0
+     - 0
+     - not read
+     - release-1.rst
+   * - release 1.0 release_eco
+     - f84bf36
+     - threshold-voltage ECO (114 swaps); sign-off
+     - -62.5
+     - -0.076
+     - -19.2
+     - 0
+     - 0
+     - 35,620 (58.8%)
+     - release-1.rst
    * - ci
      - ebf9f16
      - global placement
@@ -333,8 +363,9 @@ committed one comes from the second whole run on release_eco (``signoff-2.rst``)
 the sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
-routed layout (``route-3.rst``), and ``route-r14.png`` of r14's (``route-6.rst``), which
-the README shows.
+routed layout (``route-3.rst``), ``route-r14.png`` of r14's (``route-6.rst``), and
+``route-release1.png`` of the release 1.0 run's (``release-1.rst``), which the README
+shows.
 
 Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the
 netlist with array words as registers (-25.9 ps after placement repair), and an e4 with

@@ -6,69 +6,72 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-r14.png" alt="routed layout of run r14" width="480">
+<img src="runs/route-release1.png" alt="routed layout of release 1.0" width="480">
 
-**Status: not signed off.** The newest whole run is r14: `make signoff` at f84bf36
-(flow b7169d9 with the router's allocator change, bdd56d7) to GDS, the
-threshold-voltage ECO, a whole sign-off and the project's own checks
-(`runs/route-5.rst`, `runs/route-6.rst`). It ended `SIGNOFF FAIL`: 20 checks passed;
-slack, clocks and electrical open under their pending rows; rtl and routing failed
-only on stale pending rows, since the vertex stores' macro inputs now match the RTL and
-the layout routed with no violation (518 registers of the rtl check stay open);
-grid and ir failed on the clock trunk's 36 cells, whose supply pins were never tied
-(fixed in the flow since, 9df0041); record failed because setup moved. The table
-below gives r14's figures, and the release layout's (`release_eco`, 6a5085a,
-`runs/signoff-2.rst`) where it did better: setup -37.9 against -62.0 ps, hold -8.4
-against -26.8 ps.
+**Status: not signed off.** Release 1.0 is commit bad1970 (RTL f84bf36). Its run,
+recorded in `runs/release-1.rst`, is one `make signoff` from an empty build folder on
+a machine of 15 cores and 47 GiB without swap: synthesis, the flow to GDS, the
+threshold-voltage ECO, the whole sign-off and the project's own checks, in 4 h 44 min.
+It ended `SIGNOFF FAIL`: 24 checks passed, the record check failed because setup slack
+moved against `runs/signoff.csv`, and rtl, slack, clocks and electrical stayed open
+under their pending rows. Of the project's own checks only the skew check fails. The
+table below gives that run's figures.
 
-Since the release layout the closure work has changed, each with its record in `runs/`:
+## Release 1.0
+
+| | |
+|---|---|
+| commit | bad1970 (pending rows rewritten from its run at 759999d) |
+| run | `make signoff`, 10:00 to 14:45 on 2026-12-26, then `make views` and `signoff run --record` on the same layout (`runs/release-1.rst`) |
+| layout | variant `release_eco`: 305.64 x 205.20 um, 146,969 cells and ten macros, routed on M2 to M7 with no violation |
+| verdict | `SIGNOFF FAIL` (24 passed; failed: record; open: rtl, slack, clocks, electrical). Not signed off |
+| open | setup -62.5 ps at SS on 3 endpoints; hold -19.2 ps at FF, -12.1 at SS, -10.2 at TT; clock-pin slew 150.4 ps at TT on 311 pins; 526 pins over the slew limit at SS; 518 registers of the rtl check; skew 114.2 ps at SS against 80 ps. Each has its figure and cause in signoff/pending or below |
+| views | `make views` on the release layout: GDS, netlists with and without power pins, abstract LEF, Liberty models at SS and FF, SPEF at SS, TT and FF, SDC for func and shift (`doc/integration.rst`) |
+
+The closure work behind this release, each with its record in `runs/`:
 
 - the outline is the frozen 305.64 x 205.20 um die, held by the floorplan check
-  (the specification's Floorplan section), and the vertex macros stand 2.16 um apart:
-  r14 routed with no violation after router iterations 0 to 7;
+  (the specification's Floorplan section), and the vertex macros stand 2.16 um apart;
 - the row clock gates of each source window open on the row select, which takes the
   predictor's write decision off 64 gate enables (`runs/rtl-2.rst`); a per-pair hit
   check was tried and withdrawn for its wire, so the pair mask broadcast into `hit`
-  is open and is r14's worst path;
+  is open and is the release's worst path;
 - the clock tree is a designed trunk with the tree builder's trees below it
-  (`runs/cts-4.rst`, the specification's Clock tree section); routed, its skew is
-  123.7, 121.3 and 123.3 ps at SS, TT and FF against the release layout's 128.7, 96.5
-  and 96.0 ps, so it is better at SS only;
-- global-route repair ends on fresh global routes (`runs/route-4.rst`); on r14 the
-  routed layout still read 74 ps worse than the fresh route on its worst paths, in the
-  pair mask broadcast's wires (`runs/route-6.rst`);
+  (`runs/cts-4.rst`, the specification's Clock tree section), whose cells are tied to
+  the supplies before they are held; routed, its skew is 114.2, 107.5 and 109.9 ps at
+  SS, TT and FF (`runs/release-1.rst`);
+- global-route repair ends on fresh global routes (`runs/route-4.rst`); routed and
+  extracted, the layout still reads 51 ps worse than that route (worst setup -131.2
+  against -79.9 ps before the ECO);
 - the detailed router runs with jemalloc and with its full rip-up iterations in workers
-  of 14 global-route cells, which took one such iteration's peak from 46.3 to 26.2 GB;
-  r14 routed that way peaked at 32.5 GB with no violation left (`runs/route-6.rst`);
+  of 14 global-route cells (`runs/route-6.rst`); in the release run it needed
+  iterations 0 to 5, peaked at 32.4 GB, and the machine never used more than 35.0 GB;
 - the project's own checks run beside the sign-off command in `make signoff`;
 - the scan outputs carry the specification's 6 fF load in the constraints and the
-  sign-off configuration (4 fF on r14 and the release layout);
-- `make views` builds the integration views, and `doc/integration.rst` holds the
-  integration notes.
-
-Skew, setup, hold, slew and the rtl check stay open, and signoff/pending lists every
-open item with its figure and cause.
+  sign-off configuration.
 
 ## Targets and measured results
 
+All figures are from the release 1.0 run (bad1970, RTL f84bf36, `runs/release-1.rst`)
+unless the row says otherwise.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, after the threshold-voltage ECO, setup -62.0 ps at SS (20 endpoints, TNS -0.232 ns), hold -26.8 ps at FF (96 endpoints), -11.6 at SS, -9.5 at TT (signoff slack). The release layout did better: setup -37.9 ps, hold -8.4 ps at FF only | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`); release_eco, 6a5085a (`runs/signoff-2.rst`) |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | r14 sign-off, RTL f84bf36 |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r14's `make signoff`, f84bf36 |
-| starting utilization | 54% | 54% after detailed placement (release run, 32,383 um2 in a core of 301.32 x 200.88 um); 58.8% routed, fill left out (`make design-figures`) | release run; r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| SLVT share | at most 35% of cells | 6.1%, 9,008 of 146,969 cells, routed, after the ECO (`make design-figures`) | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| signal layers | M2 to M7, M8 and M9 power | routed on M2 to M7 on the release layout (`make check-routed`); on r14 the check failed on the clock trunk's 72 untied supply pins (fixed in the flow since) | release_eco, 033043a; r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| clock skew | 80 ps | not met: 123.7 ps at SS, 121.3 at TT, 123.3 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 74 ps); pclk 26.1 to 44.4 ps. The release layout read 128.7 ps at SS, 96.5 at TT | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| static IR drop | 3% per rail | 1.72% on VDD, 1.77% on VSS on the release layout (signoff ir, fed over the 14 M9 pin shapes of each rail); on r14 the check stopped on the clock trunk's untied cells | release_eco sign-off; r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| idle power | at most 15% of full load | 4.1% (1.83 of 44.25 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| 90 Hz power | at most 70% of full load | 52.9% (23.39 of 44.25 mW), same run | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`) |
-| line and branch coverage | at least 90% each, over all bench runs | signoff coverage passed (98.9% of lines, 96.9% of branches on r10's run; the bench is unchanged since) | r14 sign-off |
-| global routing | no overflow | no overflow; on a fresh global route after repair, setup -79.9 ps, TNS -4.45 ns, hold -33.9 ps | r14, flow b7169d9 (`runs/route-5.rst`) |
-| detailed routing | no violations | met: no violation after router iterations 0 to 7, 1 h 38 min on 14 threads; the sign-off's routing check finds none. The router's peak was 46.9 GB, with up to 750 MB of the machine in swap | r14, flow bdd56d7 (`runs/route-6.rst`) |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 20 passed; open slack, clocks, electrical; failed rtl and routing on stale pending rows, grid and ir on the trunk's untied supply pins, record on the moved setup slack. The release layout's run ended `SIGNOFF OPEN` with 22 passed | r14 `release_eco`, f84bf36, flow bdd56d7 (`runs/route-6.rst`); release_eco, 6fbe6eb (`runs/signoff-2.rst`) |
-
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, after the threshold-voltage ECO, setup -62.5 ps at SS (3 endpoints, TNS -0.076 ns), hold -19.2 ps at FF (70 endpoints), -12.1 at SS, -10.2 at TT (signoff slack) | release 1.0 `release_eco`, bad1970 |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | release 1.0 sign-off, bad1970 |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | release 1.0, bad1970 |
+| starting utilization | 54% | 54% after detailed placement (32,385 um2 in a core of 301.32 x 200.88 um); 58.8% routed, fill left out (`make design-figures`) | release 1.0, bad1970 |
+| SLVT share | at most 35% of cells | 6.1%, 8,956 of 146,969 cells, routed, after the ECO (`make design-figures`) | release 1.0 `release_eco`, bad1970 |
+| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | release 1.0 `release_eco`, bad1970 |
+| signal layers | M2 to M7, M8 and M9 power | 146,523 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | release 1.0 `release_eco`, bad1970 |
+| clock skew | 80 ps | not met: 114.2 ps at SS, 107.5 at TT, 109.9 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 68 ps); pclk 25.8 to 43.7 ps | release 1.0 `release_eco`, bad1970 |
+| static IR drop | 3% per rail | 1.78% on VDD, 1.69% on VSS (signoff ir, fed over the 14 M9 pin shapes of each rail) | release 1.0 sign-off, bad1970 |
+| idle power | at most 15% of full load | 4.1% (1.83 of 44.20 mW standard cells, TT, routed and extracted, bench activity; `make power`) | release 1.0 `release_eco`, bad1970 |
+| 90 Hz power | at most 70% of full load | 52.9% (23.36 of 44.20 mW), same run | release 1.0 `release_eco`, bad1970 |
+| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | release 1.0 sign-off, bad1970 |
+| global routing | no overflow | no overflow; on a fresh global route after repair, setup -79.9 ps, TNS -4.45 ns, hold -33.9 ps | release 1.0, bad1970 |
+| detailed routing | no violations | met: no violation after router iterations 0 to 5, 1 h 31 min on 14 threads, router peak 32.4 GB, no swap on the machine; the sign-off's routing check finds none | release 1.0, bad1970 |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 24 passed; failed record (setup slack moved); open rtl, slack, clocks, electrical | release 1.0 sign-off, bad1970 |
 
 ## Layout of the repository
 
@@ -96,7 +99,7 @@ counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 814 s on the last CI run
+The test command is `make ci`, which `.ci/run` calls. It took 810 s on the last CI run
 on this kind of machine, against the aim of 20 minutes. The model self tests and the
 bench with assertions (twelve runs, about 145 s on eight threads) run first. Then two
 parts run side by side on separate cores: the sign-off groups lock, design, bench,
@@ -136,80 +139,65 @@ has landed since: each source window's row clock gates open on the row select
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
+Figures are from the release 1.0 run (`runs/release-1.rst`) unless an item says
+otherwise.
 
-- Detailed routing: r14 routed with no violation (the vertex stores 2.16 um apart), but
-  the router's full rip-up iterations peaked at 46.9 GB and put up to 750 MB of the
-  machine in swap, with jemalloc already in place. Each such iteration holds a batch of
-  every fourth worker of the die with a 2 um margin round each; the flow now runs the
-  router's own schedule step by step with those iterations in workers of 14 cells,
-  which took one of them from 46.3 to 26.2 GB; a whole route of r14's global route
-  that way peaked at 32.5 GB and ended with no violation (`runs/route-6.rst`).
-  `make signoff` from an empty build folder on a machine without swap has not been
-  run yet.
-- The timing and electrical misses of r14 (`runs/route-6.rst`): setup -62.0 ps at SS
-  on 20 endpoints, the pair mask broadcast of lane 1's request into the window's `hit`
-  register through four BUFx16f wire buffers of 24 to 30 loads each; routed and
-  extracted it reads 74 ps slower than on a fresh global route, most of it in the
-  broadcast's wires, and global-route repair carries no margin for that. Hold -26.8 ps
-  at FF on 96 endpoints (fill-buffer data into the window banks' write registers,
-  whose macros need 50 ps of hold, and row state into scan inputs); 335 clock pins over
-  the 60 ps bar at TT in lane 1's fill-buffer entries, on BUFx12f leaf nets whose sinks
-  spread over up to 38 x 7 um; 714 pins over the 320 ps slew limit at SS. The
-  threshold-voltage ECO took setup from -153.5 to -62.0 ps without touching a wire.
-  What is left needs cells added or resized after routing, with the changed nets routed
-  again: `make eco` in its full mode does that, but its incremental global route had
-  not ended after 69 minutes on two CPUs on r10 (`runs/eco-1.rst`), and it has not run
-  at full size since. Clock nets have no routing rule or priority of their own.
+- Setup misses by 62.5 ps at SS on 3 endpoints after the threshold-voltage ECO (114
+  swaps, -131.2 ps before it). The worst path is the pair mask broadcast into lane 1's
+  window `hit` register, through a chain of four BUFx16f wire buffers of 15 to 27
+  loads each. Routed and extracted, the layout's worst slack reads 51 ps below the
+  fresh global route's, and global-route repair carries no margin for that. Registered copies of the pair
+  mask for groups of rows, in modules that synthesis keeps, are the fix we would try
+  next (`runs/rtl-2.rst`).
+- Hold misses by 19.2 ps at FF on 70 endpoints, 12.1 ps at SS and 10.2 ps at TT, in
+  the fill-buffer data into the window banks' write registers (the macros need 50 ps
+  of hold) and in window row state into a neighbour's scan input. No hold repair runs
+  after routing. `make eco` in its full mode adds and resizes cells and routes the
+  changed nets again, but its incremental global route had not ended after 69 minutes
+  on two CPUs on r10 (`runs/eco-1.rst`), and it has not run at full size since.
+- 311 clock pins exceed the 60 ps clock-slew bar at TT (worst 150.4 ps), all in lane
+  1's fill-buffer entries. Each entry has one gate for 138 flops spread over 81 x 46
+  um, and the last level of its tree drives 12 to 18 flops over 71 to 85 um. A smaller
+  sink clustering diameter, and a smaller cluster size as well, left those nets
+  unchanged in two trials (`runs/release-1.rst`). Clock nets have no routing rule or
+  priority of their own.
+- 526 pins exceed the 320 ps slew limit at SS (worst 578.6 ps), 35 at TT and at FF,
+  among them the scan-enable pins of lane 1's window rows. There is no slew repair
+  after routing.
+- The clock tree misses the 80 ps skew target: 114.2 ps at SS, 107.5 at TT and 109.9
+  at FF (`make skew`; 5th to 95th percentile 68 ps at SS). r14 read 123.7, 121.3 and
+  123.3 ps with the same trunk, and the release layout before the trunk 128.7, 96.5
+  and 96.0 ps after three attempts on the builder's tree (`runs/cts-1.rst` to
+  `cts-3.rst`, `runs/cts-4.rst`). The latest sinks are lane 1's fill-buffer flops
+  behind the wide leaf nets above, and the earliest the window macros, which are
+  clocked 30 ps ahead of their launching flops by design. The balance step pads
+  groups to the 75th percentile of their arrivals while the trunk's trim aims 24 ps
+  lower.
 - The sign-off's rtl check finds 518 of 25,959 registers whose next state differs from
-  the RTL on r14 (2,094 of 25,354 on the release layout): 494 are the two filters'
-  packed carry and candidate words, 24 have no partner, and 17 more are undecided. Unit
-  proofs had found no difference in function on r10: synthesis packs array words side
-  by side and merges equal registers, so the check pairs registers with the wrong RTL
-  bits (`runs/rtl-1.rst`). A synthesis that keeps names and state codes removed most
-  of them in unit proofs, but its placement missed setup by 115.8 ps against 1.1, so it
-  was withdrawn. Taken apart (`runs/rtl-2.rst`), either part alone costs little after
-  placement and the two together again could not be repaired; `-nofsm` alone left the
-  check at 2,087 mismatches on its trial, so the flow's synthesis is unchanged. No
-  proof stands in for the remaining registers yet.
-- The clock tree misses the 80 ps skew target: 123.7 ps at SS, 121.3 at TT and 123.3
-  at FF on r14's routed layout with the designed trunk (`make skew`; 5th to 95th
-  percentile 74 ps at SS, the latest 5% of sinks 58 to 86 ps behind the median),
-  against 128.7, 96.5 and 96.0 ps on the release layout after three attempts on the
-  builder's tree (`runs/cts-1.rst` to `cts-3.rst`, `runs/cts-4.rst`). It stays listed
-  with that figure while the work goes on. What remains: the balance step pads groups
-  to the 75th percentile of their arrivals while the trunk's trim aims 24 ps lower, the
-  fill root gate's enable register is clocked about 350 ps after the root gates, and
-  the macros are clocked 30 ps ahead of their launching flops by design.
-- Hold repair to a margin of 10 ps added 6,104 buffers on r10 (19,948 at 20 ps on r7);
-  the routed layout misses hold, as above.
+  the RTL: 494 are word 0 of the two filters' small unpacked arrays, 24 have no
+  partner, and 17 more are undecided. Synthesis packs the three words of each array
+  into one wire named after word 0, so the check pairs those bits with the wrong RTL
+  bits (`runs/rtl-1.rst`, `runs/release-1.rst`). A synthesis that maps each word to
+  registers of its own left 2,366 registers unpaired or differing on its trial layout,
+  and one without state recoding 2,087 (`runs/rtl-2.rst`), so the flow's synthesis is
+  unchanged. No proof stands in for the remaining registers yet.
+- `runs/signoff.csv` holds the figures of the sign-off run with `--record` on the
+  release layout (`runs/release-1.rst`); the release run's own record check failed
+  against the earlier file, on setup slack (-62.5 against -37.9 ps) and on 6,152
+  excepted endpoints against 6,150.
+- Hold repair to a margin of 10 ps added 7,812 buffers in the release run's clock-tree
+  stage (6,104 on r10, 19,948 at 20 ps on r7).
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
-- 128 clock buffers drive nothing on r10 (95 of them from our balance step, the rest
-  from the tree builder). They are why 2,091 drivers have no parasitics, together with
-  the tree builder's dummy loads; the power check counts only drivers with loads
-  against its 1% bar. `flow/clock_cleanup.tcl` now removes them after the tree, with
-  the balance chains behind them (224 buffers on r10's tree).
-- `make signoff` reached GDS and a whole sign-off for the first time in the release
-  run (`runs/route-3.rst`, `runs/signoff-2.rst`). Its flow stages ran at 7151f4d by
-  `make flow-finish`, and `make signoff` at 6a5085a kept them by their stamps, ran the
-  ECO and the sign-off; the project's checks in `make signoff` were stopped, since the
-  same checks had run beside the sign-off on the same layout. A first ECO (f07ef96)
-  destroyed the wires of the 506 nets on its swapped cells, which sign-off found as
-  opens; the sign-off run on it was stopped and the ECO mended (6a5085a).
-- The pending rows were rewritten from the release_eco run (6fbe6eb), and the second
-  whole run found every open item under them. `runs/signoff.csv` now holds that run's
-  figures (written by `--record`), so the next run's record check compares with the
-  release_eco layout rather than r10.
-- Mutants (signoff mutants on r10's run): 29 of 30 and 18 of 20 caught; the release_eco
-  run's mutants check passed with the same three survivors. They give the same
-  behaviour at the ports as the RTL, as far as we can see, and no bench check catches
-  them: the lane 1 vertex store's `ram_ce` stuck at 1 (the macro repeats its last
-  operation), the reset term dropped from one window row's gate enable (the frame-start
-  clear wipes the row first), and the predictor's pair comparison loaded in every walk
-  cycle (its inputs are stable while it is used).
+- Mutants (the release run's sign-off): 29 of 30 and 19 of 20 caught. The two
+  survivors give the same behaviour at the ports as the RTL, as far as we can see, and
+  no bench check catches them: the lane 1 vertex store's `ram_ce` stuck at 1 (the macro
+  repeats its last operation), and the `MULTIPLY` case match stuck at 1 for the
+  predictor's `pair_low_high`, which then loads in every walk cycle (its inputs are
+  stable while it is used).
 - The bench's twelve runs take about 62 s together, over the 40 s the sign-off tool
-  advises for gate-level simulation and mutants. The power check's gate-level build
-  takes about 43 minutes.
+  advises for gate-level simulation and mutants. The power check took 15 minutes in
+  the release run, 12 of them for its gate-level build.
 - The bench's assertions are not enabled in the sign-off bench build, so the RTL's
   assertions go unchecked in its bench, mutant and coverage runs. `make bench-assert`,
   which `make ci` runs, builds the same bench with them on; all twelve runs pass
