@@ -2,32 +2,38 @@ Bulbul-ATW integration notes
 ============================
 
 ``bulbul_atw`` is one flat ASAP7 block with ten SRAM macros (eight fakeram_256x128 for
-the source windows, two fakeram_256x64 for the vertex stores) and 141,375 placed cells.
+the source windows, two fakeram_256x64 for the vertex stores) and 146,969 placed cells.
 It runs on ``clk`` at 943 ps and on the APB clock ``pclk`` at 10 ns, in two modes:
 ``func`` and ``shift``, the scan shift at 100 MHz. These notes give what the SoC needs
 to place, connect, clock, reset and power it. Ports and registers are defined in the
 Bulbul-ATW interface specification, and the budgets below are derived in the
 specification's Port timing section.
 
-Unless a table says otherwise, layout figures are read from the release layout, variant
-``release_eco``: flow stages run at 7151f4d, threshold-voltage ECO at 6a5085a, results
+Unless a table or paragraph says otherwise, every figure comes from the release 1.0
+run, ``make signoff`` at bad1970 from an empty build folder, recorded as "Release 1.0
+run: make signoff from an empty build folder". Its layout is variant ``release_eco``,
+the routed layout after a threshold-voltage ECO of 114 swaps, with results
 ``6_final.odb``, ``.def``, ``.v``, ``.gds`` and ``.spef``. Timing and IR figures come
-from the whole sign-off run on that layout (run ``full``, ``make signoff`` at 6a5085a,
-repeated with ``--record`` at 6fbe6eb with the same figures). Constraint values are
-those of the functional and shift constraints, which are unchanged from 7151f4d to
-1d0cf0f.
+from the whole sign-off run on that layout (run ``full``), and the skew, scan, power and
+design figures from the project's own checks that ``make signoff`` runs beside it.
+Constraint values are those of the functional and shift constraints at bad1970. They
+differ from those of the earlier release layout (threshold-voltage ECO at 6a5085a, the
+basis of earlier issues of these notes) only in the 6 fF load on ``scan_out``, which
+was 4 fF.
 
 Outline
 -------
 
 The die is 305.64 x 205.20 um (62,717 um2, against the specification's limit of 62,720
 um2), with the origin at the south-west corner. The core is inset 2.16 um on every side
-(301.32 x 200.88 um). Cells and macros fill 58.3% of the core, fill cells left out
-(``make design-figures`` on release_eco, scripts at 033043a).
+(301.32 x 200.88 um). Cells and macros fill 58.8% of the core, fill cells left out
+(``make design-figures`` in the release 1.0 run).
 
-The ten macros stand in one row across the core, from y = 77.76 to 161.76 um, and block
-M1 to M4 there. Signals are routed on M2 to M7 only, and M8 and M9 carry the block's
-power straps.
+The ten macros stand in one row across the core, from y = 77.76 to 163.92 um, and block
+M1 to M4 there. The two vertex stores are stacked at the west end of the row with a gap
+of 2.16 um between them, so the row reaches 2.16 um higher than in the earlier release
+layout, where they abutted. Signals are routed on M2 to M7 only, and M8 and M9 carry the
+block's power straps.
 
 Pin map
 -------
@@ -37,7 +43,7 @@ Every signal pin is a 0.024 x 0.084 um shape on M5 at the north and south edges,
 The east edge has no pins. Positions are x on the north and south edges and y on the
 west edge, from the die origin.
 
-.. list-table:: Pins of release_eco (6_final.def)
+.. list-table:: Pins of the release 1.0 run (6_final.def)
    :header-rows: 1
 
    * - edge
@@ -101,9 +107,11 @@ west edge, from the die origin.
      -
      -
 
-Within each group the pins stand in bus order at a pitch of 0.096 um. The pin counts per
-edge (279 north, 67 south, 140 west) and the layers are those of the specification, and
-``clk`` and ``rst_n`` sit at the middle of the south edge as it requires. The layout
+Within each group the pins stand in bus order at a pitch of 0.096 um. Every signal and
+supply pin has the same layer, shape and position as in the earlier release layout. The
+pin counts per edge (279 north, 67 south, 140 west) and the layers are those of the
+specification, and ``clk`` and ``rst_n`` sit at the middle of the south edge as it
+requires. The layout
 differs from the specification's Pin sides table in the spacing. That table gives mean
 spacings of 0.9, 3.7 and 1.2 um over the whole edge, while the pin placer packed each
 group into a few micrometres at 0.096 um. The SoC's wires to the block therefore
@@ -122,7 +130,7 @@ goes through a two-flop synchronizer or is data held stable by one. Paths betwee
 two clocks are bounded to one ``clk`` period (943 ps) and have no hold check, so the SoC
 needs no phase relation between them.
 
-.. list-table:: Clocks (constraints; arrivals and skew of release_eco)
+.. list-table:: Clocks (constraints; arrivals and skew of the release 1.0 run)
    :header-rows: 1
 
    * - clock
@@ -135,18 +143,18 @@ needs no phase relation between them.
      - 943 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 493, 364, 294 ps
-     - 128.7 ps at SS, 96.5 at TT, 96.0 at FF (target 80 ps)
+     - 523, 388, 313 ps
+     - 114.2 ps at SS, 107.5 at TT, 109.9 at FF (target 80 ps)
    * - ``pclk``
      - 10 ns
      - 10 ns
      - 28 ps, 8 ps
-     - 237, 174, 141 ps
-     - at most 37.3 ps
+     - 234, 172, 139 ps
+     - at most 43.7 ps (at SS)
 
 The arrivals are the sign-off's figures (run ``full``). The skew is from ``make skew``
-on release_eco with the scripts of 033043a. Timing uses a 5% on-chip variation derate
-(0.95 early, 1.05 late) and 10% on the macros.
+in the same run, over the 24,220 ``clk`` and 983 ``pclk`` sinks. Timing uses a 5%
+on-chip variation derate (0.95 early, 1.05 late) and 10% on the macros.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not
 from the clock pin. The SoC must therefore clock the block as a sink with the insertion
@@ -166,7 +174,7 @@ synchronizer, so each domain leaves reset at the second or third rising edge of 
 clock after the release. The minimum lengths come from the specification's Resets
 section.
 
-.. list-table:: Resets (specification; slack of release_eco)
+.. list-table:: Resets (specification; slack of the release 1.0 run)
    :header-rows: 1
 
    * - reset
@@ -176,11 +184,11 @@ section.
    * - ``rst_n``
      - ``clk``
      - 8 ``pclk`` periods (80 ns, 85 ``clk`` cycles)
-     - 943 ps maximum delay, no hold check, 897 ps of slack at SS
+     - 943 ps maximum delay, no hold check, 901 ps of slack at SS
    * - ``preset_n``
      - ``pclk``
      - 8 ``pclk`` periods (80 ns)
-     - 10 ns maximum delay, no hold check, 9.93 ns of slack at SS
+     - 10 ns maximum delay, no hold check, 9.92 ns of slack at SS
 
 Read beats of bursts issued before a core reset cannot be told from new ones. ``rst_n``
 may therefore be asserted alone only while ``IDLE`` is set, or together with the reset
@@ -196,7 +204,7 @@ Every interface was timed with the same budgets in sign-off and in the flow. The
 external delay is 0 at every port. The slacks are the worst at any port of the group, in
 mode ``func``.
 
-.. list-table:: Port budgets (constraints) and slack (release_eco, sign-off run full)
+.. list-table:: Port budgets (constraints) and slack (release 1.0 run, sign-off)
    :header-rows: 1
 
    * - ports
@@ -211,42 +219,41 @@ mode ``func``.
      - 470 ps
      - 445 ps
      - 4 fF
-     - 35.7 ps (``axi_arready``), 186.9 ps
-     - 8.9 ps, 62.6 ps
+     - 0.2 ps (``axi_arready``), 197.8 ps
+     - 19.5 ps, 50.5 ps
    * - ``pose_*``
      - ``clk``
      - 380 ps
      - 535 ps
      - 4 fF
-     - 109.7 ps (``pose_valid``), 317.3 ps
-     - 30.1 ps, 103.5 ps
+     - 87.3 ps (``pose_data[69]``), 389.2 ps
+     - 26.0 ps, 63.8 ps
    * - ``pix_*``
      - ``clk``
      - 330 ps
      - 585 ps
      - 2 fF
-     - 110.9 ps (``pix_ready``), 297.1 ps
-     - 9.8 ps, 59.5 ps
+     - 85.9 ps (``pix_ready``), 323.6 ps
+     - 31.6 ps, 48.7 ps
    * - ``apb_*``
      - ``pclk``
      - 4 ns
      - 5,972 ps
      - 4 fF
-     - 4,726 ps, 5,727 ps
-     - 29.1 ps, 50.7 ps
+     - 4,809 ps, 5,708 ps
+     - 36.4 ps, 57.0 ps
    * - ``scan_*``
      - ``clk`` for chains 0 to 2, ``pclk`` for chain 3
      - half the period of that clock (471.5 ps or 5 ns)
      - about half the period
      - 6 fF
-     - 181.5 ps, 335.7 ps
-     - 8.1 ps (``scan_in[3]``), 31.6 ps
+     - 90.4 ps, 311.4 ps
+     - 9.4 ps (``scan_in[3]``), 43.3 ps
 
 Every input is driven by a BUFx4_ASAP7_75t_R, and the loads are one BUFx4 input and the
 stub to the neighbour. The specification's Drivers and loads table gives 6 fF for
-``scan_*``, ``rst_n`` and ``preset_n``, and the constraints and the sign-off
-configuration load ``scan_out`` with 6 fF. The release layout, whose slacks the table
-gives, was built and timed with 4 fF on ``scan_out``.
+``scan_*``, ``rst_n`` and ``preset_n``. The release 1.0 layout was built and timed
+with 6 fF on ``scan_out``, as the constraints and the sign-off configuration now give.
 The resets are inputs and take no load. A neighbour that drives through a weaker cell or
 a longer wire than these takes from the slacks above. The hold slacks assume the minimum
 external delay of 0, so data into the block must not change before the block's clock
@@ -255,8 +262,9 @@ edge at its mean arrival.
 Outputs come straight from flops and data inputs go straight into flops. The two
 exceptions are ``pix_ready`` and ``axi_arready``, which act in the same cycle on the
 hold enable of their output register. No path runs combinationally from an input to an
-output. ``axi_arready`` has the least setup slack of any port, 35.7 ps at SS, so an
-arrival later than its 470 ps budget fails there first.
+output. ``axi_arready`` has the least setup slack of any port, 0.2 ps at SS (136 ps at
+TT), so its 470 ps budget must be met exactly. An arrival later than that fails there
+first.
 
 Scan
 ----
@@ -266,7 +274,7 @@ into four chains. Chains 0 to 2 shift on ``clk`` and chain 3 on ``pclk``. In the
 tester's shift both clocks run at 10 ns (100 MHz) and may come from unrelated sources,
 since paths between them are bounded to one period without a hold check.
 
-.. list-table:: Scan chains (make scan-flush on release_eco, scripts at 033043a)
+.. list-table:: Scan chains (make scan-flush in the release 1.0 run)
    :header-rows: 1
 
    * - chain
@@ -295,7 +303,7 @@ test enable. ``scan_mode`` is static in test and bypasses both reset synchronize
 functional operation both must be tied to 0. Sign-off times ``shift`` with both at 1 and
 ``func`` with both at 0, so the change of ``scan_en`` between shift and capture is timed
 in neither mode. The flow bounded it to 10 ns. In ``shift`` the worst setup slack is
-4.71 ns at SS.
+4.62 ns at SS.
 
 Each ``scan_out`` follows the last flop of its chain, a functional flop without reset,
 so its value after reset is unknown until the chain has been shifted. The equivalence
@@ -316,45 +324,46 @@ Below the pins the grid has rails on M1 and M2 along the cell rows, a mesh on M5
 (0.12 and 0.288 um wide, 5.4 um pitch), and straps on M7 and M8 at 21.6 um. Over the
 macros, M5 stripes at 2.7 um reach the macros' M4 supply stripes.
 
-.. list-table:: Power of release_eco at TT (make power at 033043a, again at 792c14c)
+.. list-table:: Power at TT (make power in the release 1.0 run)
    :header-rows: 1
 
    * - load
      - standard cells
      - ratio to full load
    * - full load (bench test ``workload``)
-     - 45.02 mW
+     - 44.20 mW
      - 1
    * - 90 Hz load (``load90``)
      - 23.36 mW
-     - 51.9%
+     - 52.9%
    * - idle (``idle``)
-     - 1.84 mW
+     - 1.83 mW
      - 4.1%
 
 The macros count at a fixed 27 mW (3 mW for each window macro, 1.5 mW for each vertex
-macro) on top of these, so full load is about 72 mW at TT by these figures. The macro
+macro) on top of these, so full load is about 71 mW at TT by these figures. The macro
 figures rest on the typical-only SRAM model and are estimates. The windows, activity and
 omissions behind the three figures are given in the specification's Power section.
 
 The specification assumes the 27 mW of the macros, about 43 mA at 0.63 V in the macro
-row, for the IR-drop analysis. The sign-off's ir check on release_eco used more than
-that. It ran static, with ideal supplies at the 14 pin straps of each rail, at 0.70 V
-with 97.2 mW in all: 45.96 mW of standard cells from its own activity and 51.29 mW of
+row, for the IR-drop analysis. The sign-off's ir check in the release 1.0 run used more
+than that. It ran static, with ideal supplies at the 14 pin straps of each rail, at 0.70
+V with 96.4 mW in all: 45.15 mW of standard cells from its own activity and 51.28 mW of
 macros (6.0 mW for each window macro and 1.64 mW for each vertex macro, the macros'
-Liberty power at TT added to the fixed figures). The worst drop was 12.1 mV (1.72%) on
-``VDD`` and 12.4 mV (1.77%) on ``VSS``, within the 3% limit. No analysis was run at 0.63
+Liberty power at TT added to the fixed figures). The worst drop was 12.5 mV (1.78%) on
+``VDD`` and 11.8 mV (1.69%) on ``VSS``, within the 3% limit. No analysis was run at 0.63
 V.
 
 Views
 -----
 
 ``make views`` builds the views from ``release_eco``, the routed layout of the release
-run (commit 191770e), into ``build/views/release_eco/``. It first checks that this is
-the layout that sign-off judged, by the checksums in sign-off's report. The layout is
-not signed off, and the views carry its open misses inside the block (setup -37.9 ps at
-SS and hold -8.4 ps at FF). The figures below come from a run of ``make views`` at
-4111edc on that layout (15 min on two threads).
+1.0 run (commit bad1970), into ``build/views/release_eco/``. It first checks that this
+is the layout that sign-off judged, by the checksums in sign-off's report. The layout is
+not signed off, and the views carry its open misses inside the block (setup -62.5 ps at
+SS and hold -19.2 ps at FF). The figures below come from a run of ``make views`` at
+759999d on that layout, after the release 1.0 run (16 min on two threads). It passed,
+and 759999d differs from bad1970 only in the sign-off's pending rows.
 
 .. list-table:: Views
    :header-rows: 1
@@ -386,7 +395,7 @@ SS and hold -8.4 ps at FF). The figures below come from a run of ``make views`` 
 
 Each view is read back before the target ends. The LEF is read with the technology LEF
 alone and has 488 pins. sta reads both netlists against the SS libraries (486 and 488
-ports, 141,385 instances each), reads both Liberty models with the supplies as
+ports, 146,979 instances each), reads both Liberty models with the supplies as
 ``pg_pin``, and reads each SDC against the netlist without a warning and with a clean
 ``check_setup``. The target fails on a missing input, on a layout other than the one
 sign-off judged, or on a view that is not written, empty or fails its check.
@@ -394,36 +403,49 @@ sign-off judged, or on a view that is not written, empty or fails its check.
 Note the following when using the models:
 
 * They are written from an SDC without ``set_driving_cell``. With the driver left in,
-  every clock arc grew by about 32 ps at SS.
+  every clock arc grew by about 32 ps at SS on the earlier release layout. That
+  comparison needs a model built with the driver and was not repeated on the release
+  1.0 layout.
 * They hold no derate, no clock uncertainty and no power data, and their setup and
   hold values are scalars at an ideal input transition, so the top applies its own
   margins. There is no shift-mode model.
-* Every clock-to-output arc at FF is 0.56 to 0.61 of the one at SS. The latest ``clk``
-  insertion is 548 ps at SS and 339 ps at FF.
+* Every clock-to-output arc at FF is 0.54 to 0.62 of the one at SS (148 arcs). The
+  latest ``clk`` insertion is 606 ps at SS and 398 ps at FF.
 * The fakeram macros have only a typical Liberty view at every corner. Their 10%
   derate is in the SDC, not in the models.
 
 Open at this release
 --------------------
 
-The release layout is not signed off. The second whole sign-off run on it (6fbe6eb)
-ended ``SIGNOFF OPEN``, with 22 checks passed and five open under their pending rows:
+The release 1.0 layout is not signed off. Its sign-off ended ``SIGNOFF FAIL``, with 24
+checks passed, the record check failed and four checks open under their pending rows:
 
-* Setup misses by 37.9 ps at SS on 14 endpoints, inside lane 1 (its interpolator's
-  request into the window hit register). No port path fails.
-* Hold misses by 8.4 ps at FF on 81 endpoints in both modes, from lane 1's filter into
-  the output buffer. TT and SS pass.
-* 470 clock pins in lane 1's fill buffer have a slew of up to 148 ps at TT, against 60
-  ps. 457 pins exceed the 320 ps slew limit at SS, and one internal output exceeds 23.04
-  fF.
-* One M4 spacing violation is left near the lane 0 vertex store macro, at (69.30,
-  119.78) um.
-* The rtl check pairs 2,094 of 25,354 registers and 4 macro inputs with the wrong RTL
-  bits, because synthesis packed, recoded and merged registers. Unit proofs found no
-  difference in function.
+* Setup misses by 62.5 ps at SS on 3 of 52,029 endpoints (76 ps in all), inside lane 1
+  (the window's ``lookup_request`` into its hit register). TT and FF pass, with 136 and
+  209 ps. No port path fails, but ``axi_arready`` keeps only 0.2 ps at SS.
+* Hold misses by 19.2 ps at FF on 70 endpoints, by 12.1 ps at SS on 11 and by 10.2 ps
+  at TT on 3, in both modes. The paths run from the fill buffers into the window banks'
+  write registers, and from window row state into a neighbour's scan input. No hold
+  repair runs after routing.
+* 311 of the 25,193 clock pins, in lane 1's fill-buffer entries, have a slew of up to
+  150.4 ps at TT, against 60 ps.
+* 526 pins exceed the 320 ps slew limit at SS, and 35 at TT and at FF. The worst is
+  578.6 ps at SS, followed by the scan-enable pins of lane 1's window rows. No pin
+  exceeds its capacitance limit.
+* The rtl check finds that the next states of 518 of 25,959 registers differ from the
+  RTL, and 5 RTL registers without a partner. Most are the two filters' carry and
+  candidate words, which synthesis packed side by side and merged, so the check pairs
+  them with other RTL bits. Every output, clock, reset and macro input was proved equal
+  to the RTL, but no separate proof covers those registers.
+* The record check compares the run with the figures recorded for the earlier release
+  layout. It failed on the setup slack (-62.5 ps against -37.9 ps) and on the excepted
+  endpoints (6,152 against 6,150), and says nothing further about the block.
 
-The clock tree also misses the project's 80 ps skew target (128.7 ps at SS), and
-``scan_out`` is unknown after reset, as above. The timing and electrical misses wait for
-a post-route ECO that adds and sizes cells and reroutes the changed nets (``make eco``
-in its full mode), which has not run on the release layout. That ECO places no pins and
-keeps the outline, but the layout it writes will need its own figures.
+The clock tree also misses the project's 80 ps skew target (114.2 ps at SS), and
+``scan_out`` is unknown after reset, as above. The M4 spacing violation of the earlier
+layout is gone, since the vertex stores no longer abut. The router reports no violation,
+and the sign-off's DRC deck found none in the 131 of 651 windows it ran. The timing and
+electrical misses wait for a post-route ECO that adds and sizes cells and reroutes the
+changed nets (``make eco`` in its full mode), which has not run on the release 1.0
+layout. That ECO places no pins and keeps the outline, but the layout it writes will
+need its own figures.
