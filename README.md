@@ -173,6 +173,9 @@ otherwise.
   clocked 30 ps ahead of their launching flops by design. The balance step pads
   groups to the 75th percentile of their arrivals while the trunk's trim aims 24 ps
   lower.
+- Port timing passes, but `axi_arready` keeps only 0.2 ps of setup slack at SS against
+  its 470 ps input budget (35.7 ps on the earlier release layout), so the budget has no
+  margin left (`doc/integration.rst`).
 - The sign-off's rtl check finds 518 of 25,959 registers whose next state differs from
   the RTL: 494 are word 0 of the two filters' small unpacked arrays, 24 have no
   partner, and 17 more are undecided. Synthesis packs the three words of each array
