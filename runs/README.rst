@@ -359,8 +359,8 @@ chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its
 is read before ``repair_design`` and so says nothing about the design.
 
 ``signoff.csv`` is written by ``signoff run signoff/bulbul_atw.toml --record``; the
-committed one comes from the second whole run on release_eco (``signoff-2.rst``), and
-the sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
+committed one comes from the sign-off run with ``--record`` on the release 1.0 layout
+(``release-1.rst``), and the sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
 routed layout (``route-3.rst``), ``route-r14.png`` of r14's (``route-6.rst``), and

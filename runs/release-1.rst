@@ -223,7 +223,15 @@ ports' drivers left out, read setup -62.46 ps and hold -12.13 ps at SS and hold 
 ps at FF, as the sign-off did; their setup at FF, 217.37 ps, lies 8.5 ps above the
 sign-off's 208.9 ps, which has the drivers in.
 
-RECORD_PLACEHOLDER
+A second whole sign-off on the same layout, at 759999d with the rewritten pending rows
+and ``--record`` (cores 0 to 11, 12 jobs, 14:50 to 16:00), wrote this run's 21 figures to
+``runs/signoff.csv`` and ended::
+
+   SIGNOFF OPEN bulbul_atw (not signed off): 24 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+So every item that fails lies under a pending row with its figure and cause, and the
+record check now holds later runs to the release layout's figures (setup -62.5 ps,
+hold -19.2 ps, 6,152 excepted endpoints, 1,163,163 um of wire, 96.4 mW).
 
 Trials beside the run
 ---------------------

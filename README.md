@@ -14,8 +14,9 @@ a machine of 15 cores and 47 GiB without swap: synthesis, the flow to GDS, the
 threshold-voltage ECO, the whole sign-off and the project's own checks, in 4 h 44 min.
 It ended `SIGNOFF FAIL`: 24 checks passed, the record check failed because setup slack
 moved against `runs/signoff.csv`, and rtl, slack, clocks and electrical stayed open
-under their pending rows. Of the project's own checks only the skew check fails. The
-table below gives that run's figures.
+under their pending rows. The sign-off run again with `--record` on the same layout
+ended `SIGNOFF OPEN`, with the same 24 passed and the same four open. Of the project's
+own checks only the skew check fails. The table below gives the release run's figures.
 
 ## Release 1.0
 
@@ -24,7 +25,7 @@ table below gives that run's figures.
 | commit | bad1970 (pending rows rewritten from its run at 759999d) |
 | run | `make signoff`, 10:00 to 14:45 on 2026-12-26, then `make views` and `signoff run --record` on the same layout (`runs/release-1.rst`) |
 | layout | variant `release_eco`: 305.64 x 205.20 um, 146,969 cells and ten macros, routed on M2 to M7 with no violation |
-| verdict | `SIGNOFF FAIL` (24 passed; failed: record; open: rtl, slack, clocks, electrical). Not signed off |
+| verdict | `SIGNOFF FAIL` in the run (24 passed; failed: record, on the setup slack recorded from the earlier layout; open: rtl, slack, clocks, electrical). The sign-off again with `--record` on the same layout: `SIGNOFF OPEN`, 24 passed, the same four open. Not signed off |
 | open | setup -62.5 ps at SS on 3 endpoints; hold -19.2 ps at FF, -12.1 at SS, -10.2 at TT; clock-pin slew 150.4 ps at TT on 311 pins; 526 pins over the slew limit at SS; 518 registers of the rtl check; skew 114.2 ps at SS against 80 ps. Each has its figure and cause in signoff/pending or below |
 | views | `make views` on the release layout: GDS, netlists with and without power pins, abstract LEF, Liberty models at SS and FF, SPEF at SS, TT and FF, SDC for func and shift (`doc/integration.rst`) |
 
@@ -185,9 +186,9 @@ otherwise.
   and one without state recoding 2,087 (`runs/rtl-2.rst`), so the flow's synthesis is
   unchanged. No proof stands in for the remaining registers yet.
 - `runs/signoff.csv` holds the figures of the sign-off run with `--record` on the
-  release layout (`runs/release-1.rst`); the release run's own record check failed
-  against the earlier file, on setup slack (-62.5 against -37.9 ps) and on 6,152
-  excepted endpoints against 6,150.
+  release layout, which ended `SIGNOFF OPEN` (`runs/release-1.rst`); the release
+  run's own record check had failed against the earlier file, on setup slack (-62.5
+  against -37.9 ps) and on 6,152 excepted endpoints against 6,150.
 - Hold repair to a margin of 10 ps added 7,812 buffers in the release run's clock-tree
   stage (6,104 on r10, 19,948 at 20 ps on r7).
 - After detailed placement the worst path is the core reset synchronizer into the
