@@ -6,6 +6,7 @@
     "rtl/atw_sync.sv",
     "rtl/atw_reset_sync.sv",
     "rtl/atw_reset_copy.sv",
+    "rtl/atw_mask_copy.sv",
     "rtl/atw_sram_256x128.sv",
     "rtl/atw_sram_256x64.sv",
     "rtl/atw_apb_regs.sv",

@@ -46,7 +46,12 @@ export SYNTH_HIERARCHICAL = 0
 # synthesis merges equal flops into one that would drive the whole core. The
 # slang front end names every instance's module apart, so all are listed.
 RESET_COPIES := $(shell seq 0 16)
-export SYNTH_KEEP_MODULES = $(foreach n,$(RESET_COPIES),atw_reset_copy$$bulbul_atw.g_reset_copy[$(n)].u_reset_copy)
+# The window's pair-mask copies (atw_mask_copy) are equal registers too, one for
+# each group of window rows in the interpolator and in the window.
+MASK_COPIES := $(foreach lane,0 1,$(foreach g,1 2 3 4 5 6 7,\
+	g_lane[$(lane)].u_interp.g_mask_copy[$(g)] g_lane[$(lane)].u_window.g_waiting_mask[$(g)]))
+export SYNTH_KEEP_MODULES = $(foreach n,$(RESET_COPIES),atw_reset_copy$$bulbul_atw.g_reset_copy[$(n)].u_reset_copy) \
+	$(foreach m,$(MASK_COPIES),atw_mask_copy$$bulbul_atw.$(m).u_mask_copy)
 
 # FLOORPLAN
 # CORE_UTILIZATION only seeds the stock step. floorplan.tcl sets the frozen outline.

@@ -11,6 +11,7 @@ module atw_interp
   input  logic          advance,
   output logic          request_valid,
   output quad_request_t request,
+  output logic [MASK_GROUPS-1:1][8:0] request_mask,  // pair mask and parity, copies for window row groups 1 up
   output logic          busy
 );
 
@@ -524,9 +525,26 @@ module atw_interp
     else request_valid <= s3_valid;
   end
 
+  // PAIR MASK COPIES
+  // The window's hit check meets the pair mask and parity in every row slot.
+  // Its first group of rows reads them from the request, and every other group
+  // gets a registered copy of its own, loaded with the request, so that no
+  // register drives all 64 rows (atw_window, HIT CHECK).
+  logic [8:0] request_mask_next;
+
+  assign request_mask_next = {context3.flags.parity, (8'd1 << x0[5:3]) | (8'd1 << x1[5:3])};
+
+  for (genvar g = 1; g < MASK_GROUPS; g++) begin : g_mask_copy
+    atw_mask_copy u_mask_copy (
+      .clk(clk_stage4),
+      .d  (request_mask_next),
+      .q  (request_mask[g])
+    );
+  end
+
   always_ff @(posedge clk_stage4) begin
     request.border <= context3.flags.border;
-    request.parity <= context3.flags.parity;
+    request.parity <= request_mask_next[8];
     request.first <= context3.flags.first && s3_first;
     request.tile_end <= s3_tile_end;
     request.frame_end <= context3.flags.last && s3_tile_end;
@@ -538,7 +556,7 @@ module atw_interp
     request.y0 <= y0;
     request.y1 <= y1;
     request.row_slots <= (64'd1 << y0[5:0]) | (64'd1 << y1[5:0]);
-    request.pair_slots <= (8'd1 << x0[5:3]) | (8'd1 << x1[5:3]);
+    request.pair_slots <= request_mask_next[7:0];
     request.fx <= s3_fraction[0];
     request.fy <= s3_fraction[1];
     request.seam <= s3_seam;

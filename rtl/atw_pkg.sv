@@ -9,6 +9,7 @@ package atw_pkg;
   localparam int TILE_COUNT_BITS = 7; // 1 to 80 tiles
   localparam int VERTEX_COLUMNS = 81;
   localparam int FILL_ENTRIES = 6;
+  localparam int MASK_GROUPS = 8;     // window row groups, each with its own pair-mask copy
   localparam int OUTSTANDING_BURSTS = 16;
 
   // CONFIGURATION

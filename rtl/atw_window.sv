@@ -9,6 +9,7 @@ module atw_window
 
   input  logic              request_valid,
   input  quad_request_t     request,
+  input  logic [MASK_GROUPS-1:1][8:0] request_mask,  // pair mask and parity for row groups 1 up
   output logic              request_held,
   output logic              hit,
   input  logic              issue,
@@ -193,6 +194,18 @@ module atw_window
     waiting_read_address <= read_address;
   end
 
+  // The waiting request's pair mask and parity, one copy for each group of rows
+  // but the first, which reads them from waiting itself.
+  logic [MASK_GROUPS-1:1][8:0] waiting_mask;
+
+  for (genvar g = 1; g < MASK_GROUPS; g++) begin : g_waiting_mask
+    atw_mask_copy u_mask_copy (
+      .clk(clk_waiting),
+      .d  (request_mask[g]),
+      .q  (waiting_mask[g])
+    );
+  end
+
   // BANK SELECT
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -222,14 +235,24 @@ module atw_window
   // The row and pair masks are decoded in stage 3, which keeps the request
   // bits off a deep, wide multiplexer: a hit needs every pair of the mask
   // usable in every row of the mask. Parity selects per row, not per slot,
-  // to keep its fanout low.
-  quad_request_t [1:0]  lookup_request;
-  logic [1:0]           lookup_hit;
-  logic [ROWS-1:0][7:0] usable0;
-  logic [ROWS-1:0][7:0] usable1;
+  // to keep its fanout low. Each group of ROWS / MASK_GROUPS rows reads the
+  // pair mask and parity from its own register (group 0 from the request
+  // itself, the others from the copies), so that no register drives the
+  // whole slot array.
+  localparam int GROUP_ROWS = ROWS / MASK_GROUPS;
+
+  quad_request_t [1:0]                   lookup_request;
+  logic [1:0][MASK_GROUPS-1:0][8:0]      lookup_mask;
+  logic [1:0]                            lookup_hit;
+  logic [ROWS-1:0][7:0]                  usable0;
+  logic [ROWS-1:0][7:0]                  usable1;
 
   assign lookup_request[0] = request;
   assign lookup_request[1] = waiting;
+  assign lookup_mask[0][0] = {request.parity, request.pair_slots};
+  assign lookup_mask[1][0] = {waiting.parity, waiting.pair_slots};
+  assign lookup_mask[0][MASK_GROUPS-1:1] = request_mask;
+  assign lookup_mask[1][MASK_GROUPS-1:1] = waiting_mask;
   assign usable0 = slot_valid & slot_own0;
   assign usable1 = slot_valid & slot_own1;
 
@@ -237,12 +260,14 @@ module atw_window
     logic [ROWS-1:0] row_usable;
 
     for (genvar r = 0; r < ROWS; r++) begin : g_row_usable
+      localparam int GROUP = r / GROUP_ROWS;
+
       logic usable0_row;
       logic usable1_row;
 
-      assign usable0_row = &(usable0[r] | ~lookup_request[k].pair_slots);
-      assign usable1_row = &(usable1[r] | ~lookup_request[k].pair_slots);
-      assign row_usable[r] = lookup_request[k].parity ? usable1_row : usable0_row;
+      assign usable0_row = &(usable0[r] | ~lookup_mask[k][GROUP][7:0]);
+      assign usable1_row = &(usable1[r] | ~lookup_mask[k][GROUP][7:0]);
+      assign row_usable[r] = lookup_mask[k][GROUP][8] ? usable1_row : usable0_row;
     end
 
     assign lookup_hit[k] = lookup_request[k].border

@@ -281,6 +281,7 @@ module bulbul_atw
 
   logic [LANES-1:0] request_valid;
   quad_request_t [LANES-1:0] request;
+  logic [LANES-1:0][MASK_GROUPS-1:1][8:0] request_mask;
   logic [LANES-1:0] request_held;
   logic [LANES-1:0] hit;
   logic issue;
@@ -394,6 +395,7 @@ module bulbul_atw
       .advance      (advance),
       .request_valid(request_valid[lane]),
       .request      (request[lane]),
+      .request_mask (request_mask[lane]),
       .busy         (interp_busy[lane])
     );
 
@@ -404,6 +406,7 @@ module bulbul_atw
       .clear              (frame_start),
       .request_valid      (request_valid[lane]),
       .request            (request[lane]),
+      .request_mask       (request_mask[lane]),
       .request_held       (request_held[lane]),
       .hit                (hit[lane]),
       .issue              (issue),
