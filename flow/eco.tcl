@@ -354,9 +354,8 @@ remove_fillers
 # buffer ahead of it if that is left without load (the balance chains). The tree
 # builder's dummy loads, whose output is on no net, stay. remove_buffers is given
 # names only: with an empty list, or names that match nothing, it removes every
-# buffer in the design, the clock tree included. It runs ahead of the incremental
-# global route, which stops on a merged net without segments (GRT-0703); the nets
-# are routed again from their old guides.
+# buffer in the design, the clock tree included. The merged nets lose their
+# wires with the other changed nets below.
 eco_step dead_buffers {
   set buffer_masters [dict create]
   set dead_buffers 0
@@ -406,7 +405,10 @@ eco_step dead_buffers {
 }
 
 # REPAIR
-global_route -start_incremental
+# The incremental global router is not started here. On the release layout setup
+# repair stopped at its first move with GRT-0703 (no routed segment reaches the
+# pin) once the router followed the moves, so the changed nets are routed again
+# from a fresh global route below.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
 eco_step repair_design { repair_design_helper }
 eco_step repair_setup { repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS] }
@@ -468,17 +470,28 @@ foreach name [dict keys $touched] {
   incr rewired
 }
 puts "ECO: $added cells added, $resized resized, $removed removed, $rewired nets to route again"
+# The repaired database ahead of routing, for a route of its own
+write_db $::env(OBJECTS_DIR)/eco_patched.odb
 if {$repair_only} {
   puts "ECO: ECO_REPAIR_ONLY=1, stopping ahead of the incremental route"
   eco_report [list before $before repaired $repaired]
   exit
 }
 
+# GLOBAL ROUTE
+# A fresh route with the flow's layer adjustments gives the changed nets their
+# guides.
+source $::env(PROJECT_DIR)/flow/grt_pre.tcl
 eco_step global_route {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
 # DETAILED ROUTE
+# The router has no incremental mode: it assigns tracks to every guide and rips up
+# every net in its first iteration. With the stock schedule that took 39 GB on
+# eight threads within six minutes on the release layout, so the flow's own
+# schedule applies here too (runs/eco-3.rst).
+source $::env(PROJECT_DIR)/flow/route_schedule.tcl
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
