@@ -67,10 +67,11 @@ export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
-# Timing-driven global placement stalls in its own repair on this netlist (over
-# 20 minutes in one repair_design pass), so the placer runs for wirelength and
-# repair follows in the resize step.
-export GPL_TIMING_DRIVEN = 0
+# Global placement is timing-driven. Its first repair pass takes about 20 minutes
+# at this size, and the placement it gives left 156 failing endpoints for the
+# resize step where the wirelength-driven one left 2,153 after the tree (with the
+# window's pair-mask copies, runs/margin-1.rst).
+export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_placed.tcl
@@ -80,7 +81,15 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 # buffers, an eighth of the instances, which the detailed router pays for in
 # memory and time (runs/cts-3.rst).
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired to 20 ps after the tree and at global route, and hold repair
+# keeps that much setup slack, so that its buffers stay off paths that routing will
+# make critical. On the release layout 91% of the routed setup misses lay within
+# 20 ps of failing on the fresh global route (runs/correlation-1.rst).
+export SETUP_SLACK_MARGIN = 20
+# Slew and capacitance are repaired at global route with 20% to spare, since the
+# routed broadcast nets carried 12 to 30% more capacitance than their estimate.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # The tree is LVT, on BUFx12f, with the root gates and the macro clock pins set

@@ -242,9 +242,11 @@ estimate_parasitics -placement
 # CTS_SETUP_REPAIR=0 leaves it out, for a trial run whose setup is far off.
 # Hold is repaired in full at both corners.
 if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
-  repair_timing -setup -repair_tns 20 -max_iterations 2000 -verbose
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 20 \
+    -max_iterations 2000 -verbose
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
