@@ -97,8 +97,11 @@ export CAP_MARGIN = 20
 # again against the built tree, because the port delays count from its mean arrival.
 # The clock gates below the root gates are clustered four to a buffer within
 # 20 um, which took the clk spread from 217 to 157 ps on run r4 (runs/cts-1.rst).
+# The tree builder's obstruction-aware mode moved the branch points off the window
+# banks, so that leaf buffers stood up to 70 um from their flops in lane 1's fill
+# buffer and the routed leaf nets missed the clock-slew bar (runs/cts-5.rst).
 export CTS_ARGS = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_L \
-	-macro_clustering_size 4 -macro_clustering_max_diameter 20
+	-macro_clustering_size 4 -macro_clustering_max_diameter 20 -no_obstruction_aware
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
