@@ -68,9 +68,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 # Global placement is timing-driven. Its first repair pass takes about 20 minutes
-# at this size, and the placement it gives left 156 failing endpoints for the
-# resize step where the wirelength-driven one left 2,153 after the tree (with the
-# window's pair-mask copies, runs/margin-1.rst).
+# at this size, and the placement it gives left 156 failing endpoints to the
+# resize step, where the wirelength-driven one left 5,530 (with the window's
+# pair-mask copies, runs/margin-1.rst).
 export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

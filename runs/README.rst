@@ -343,6 +343,46 @@ the same layout are in ``signoff-1.rst``.
      - 0
      - 35,620 (58.8%)
      - release-1.rst
+   * - release 1.0 ECO trial
+     - f84bf36
+     - full-mode ECO repair on release_eco with the sign-off's SPEF (d00dcab); route of the change not finished
+     - +0.1 (placement estimates on changed nets)
+     - 0.000
+     - +10.0
+     - not run
+     - not run
+     - not read
+     - eco-3.rst
+   * - t1
+     - 4a74c82
+     - global route (six threads)
+     - -102.2 (fresh route)
+     - -1.289
+     - -43.5
+     - 0
+     - not run
+     - HPWL 891,221 um
+     - window-1.rst
+   * - t2
+     - 4a74c82
+     - global route from t1's placement, 20 ps setup margin and hold guard, 20% slew margin
+     - -72.4 (fresh route)
+     - -0.411
+     - -57.8
+     - 0
+     - not run
+     - not read
+     - margin-1.rst
+   * - t4
+     - 4a74c82
+     - global route, timing-driven placement (t3) and t2's margins, eight threads
+     - -32.5 (fresh route)
+     - -0.047
+     - -21.7
+     - 0
+     - not run
+     - HPWL 852,970 um
+     - margin-1.rst
    * - ci
      - ebf9f16
      - global placement
@@ -366,6 +406,9 @@ violation markers in white. ``route-release.png`` is the same picture of the rel
 routed layout (``route-3.rst``), ``route-r14.png`` of r14's (``route-6.rst``), and
 ``route-release1.png`` of the release 1.0 run's (``release-1.rst``), which the README
 shows.
+
+Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
+changes of ``margin-1.rst``; t5 and t6 are described there.
 
 Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the
 netlist with array words as registers (-25.9 ps after placement repair), and an e4 with

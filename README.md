@@ -18,6 +18,16 @@ under their pending rows. The sign-off run again with `--record` on the same lay
 ended `SIGNOFF OPEN`, with the same 24 passed and the same four open. Of the project's
 own checks only the skew check fails. The table below gives the release run's figures.
 
+Since release 1.0 the RTL has a second change after freeze, registered copies of the
+window's pair mask (4a74c82, `runs/window-1.rst`), and the flow has new settings
+(`runs/margin-1.rst`): timing-driven global placement, a 20 ps setup margin in every
+repair after the tree, 20% slew and capacitance margins at global route, and the tree
+builder without its obstruction-aware mode (`runs/cts-5.rst`). Trials of these stopped at
+global route, where the best read -32.5 ps of setup and -21.7 ps of hold against -79.9
+and -33.9 ps on the release run. No layout of the current RTL and flow has been routed or
+signed off, so the release figures below still stand for the repository's only layout,
+whose RTL is older than the current one.
+
 ## Release 1.0
 
 | | |
@@ -136,6 +146,9 @@ The RTL was frozen at commit 7f256cd, the RTL of runs r6. A later change needs a
 from a report, a review or a failing test, written in its commit and in `runs/`. One
 has landed since: each source window's row clock gates open on the row select
 (09d2d10, f84bf36), for the setup paths of the release layout (`runs/rtl-2.rst`).
+After release 1.0, the pair mask and parity of the hit check have a registered copy for
+each group of eight window rows (4a74c82), for the release layout's worst setup path
+(`runs/window-1.rst`).
 
 ## Open items
 
@@ -147,21 +160,31 @@ otherwise.
   swaps, -131.2 ps before it). The worst path is the pair mask broadcast into lane 1's
   window `hit` register, through a chain of four BUFx16f wire buffers of 15 to 27
   loads each. Routed and extracted, the layout's worst slack reads 51 ps below the
-  fresh global route's, and global-route repair carries no margin for that. Registered copies of the pair
-  mask for groups of rows, in modules that synthesis keeps, are the fix we would try
-  next (`runs/rtl-2.rst`).
+  fresh global route's, and global-route repair carried no margin for that. The gap
+  is a tail on long broadcast nets in lane 1's window, not a per-micron error of the
+  estimate (`runs/correlation-1.rst`). Registered copies of the pair mask now feed each
+  group of eight rows (4a74c82); on a trial's global route `hit` read -55.2 ps against
+  -79.9 ps, limited by 171 ps of skew between the lane clock of the copies and the fill
+  clock of `hit` (`runs/window-1.rst`). Not yet routed.
 - Hold misses by 19.2 ps at FF on 70 endpoints, 12.1 ps at SS and 10.2 ps at TT, in
   the fill-buffer data into the window banks' write registers (the macros need 50 ps
   of hold) and in window row state into a neighbour's scan input. No hold repair runs
-  after routing. `make eco` in its full mode adds and resizes cells and routes the
-  changed nets again, but its incremental global route had not ended after 69 minutes
-  on two CPUs on r10 (`runs/eco-1.rst`), and it has not run at full size since.
+  after routing. `make eco` in its full mode now repairs the release layout in under
+  four minutes (setup +0.1 ps, hold +10 ps, 22 slew misses left, 711 cells added, on
+  placement estimates for the changed nets), but the detailed router has no incremental
+  mode and rips up the whole layout: the route of the change was stopped in three forms
+  (39 GB and growing, a full-length route, and an out-of-memory stop with the unchanged
+  nets held as special nets), so no routed ECO exists and `make signoff` keeps the
+  threshold-voltage ECO (`runs/eco-3.rst`).
 - 311 clock pins exceed the 60 ps clock-slew bar at TT (worst 150.4 ps), all in lane
   1's fill-buffer entries. Each entry has one gate for 138 flops spread over 81 x 46
   um, and the last level of its tree drives 12 to 18 flops over 71 to 85 um. A smaller
   sink clustering diameter, and a smaller cluster size as well, left those nets
-  unchanged in two trials (`runs/release-1.rst`). Clock nets have no routing rule or
-  priority of their own.
+  unchanged in two trials (`runs/release-1.rst`). The cause is the tree builder's
+  obstruction-aware mode, which moved the branch points off the window banks and left
+  leaf buffers up to 70 um from their flops; without it, placement estimates put 2
+  clock pins over 60 ps against 321 (`runs/cts-5.rst`). The flow now builds the tree
+  that way; not yet routed.
 - 526 pins exceed the 320 ps slew limit at SS (worst 578.6 ps), 35 at TT and at FF,
   among them the scan-enable pins of lane 1's window rows. There is no slew repair
   after routing.
