@@ -383,6 +383,26 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - HPWL 852,970 um
      - margin-1.rst
+   * - t5
+     - 4a74c82
+     - global route, t4 without the hold repair's setup guard, six threads
+     - -43.8 (fresh route)
+     - -0.443
+     - -68.2
+     - 0
+     - not run
+     - not read
+     - margin-1.rst
+   * - t6
+     - 4a74c82
+     - clock tree, t4 with ``-no_obstruction_aware``, eight threads
+     - -67.5
+     - -0.244
+     - +10.0
+     - not run
+     - not run
+     - not read
+     - margin-1.rst
    * - ci
      - ebf9f16
      - global placement

@@ -117,16 +117,30 @@ tree with 6,919 buffers and the final route read -21.7 ps.
 t5 and t6
 ---------
 
-t5 repeats t4 without the hold guard, on six threads; t6 repeats t4 with the tree
-builder's ``-no_obstruction_aware``, on eight threads. Both were started from t3's
-placement and had not reached global route when this record was written.
+t5 repeats t4 without the hold guard, on six threads. After the tree it read -83.0
+ps, TNS -0.305 ns and hold +10.0 ps, as t4 did. At global route its repair ended on
+the incremental routes at +4.8 ps, and the first fresh route read +4.2 ps with no
+failing endpoint and hold -28.9 ps. The second repair then resized 104 cells and added
+337 hold buffers, and after their legalization the final fresh route read -43.8 ps, TNS
+-0.443 ns and hold -68.2 ps. The last repair's own view and the final route were 64 ps
+apart in setup and 78 ps in hold, so the order of the last steps in
+``grt_repair.tcl`` (repair, legalization, one more fresh route) costs as much as any
+setting here. The guard stays, since t4's final route is the better one, but the two
+trials differ in thread count too.
+
+t6 repeats t4 with the tree builder's ``-no_obstruction_aware``, on eight threads from
+t3's placement. After the tree it read -67.5 ps, TNS -0.244 ns and hold +10.0 ps (6,968
+hold buffers), against t4's -83.0 ps and -0.286 ns. Its global route was not run: the stage's
+log file had been removed by a restart of the trial, so ORFS's step after the tree failed
+on it and the chain stopped ahead of global route. The option's routed effect is not
+known.
 
 Flow changes
 ------------
 
 ``GPL_TIMING_DRIVEN`` is 1, ``SETUP_SLACK_MARGIN`` 20 ps in every setup and hold repair
 after the tree and at global route, ``SLEW_MARGIN`` and ``CAP_MARGIN`` 20% in the repair
-at global route, and ``CTS_ARGS`` carries ``-no_obstruction_aware``. None of these
-trials was routed, so the routed slack, the clock-pin slew and the skew with these
+at global route, and ``CTS_ARGS`` carries ``-no_obstruction_aware``, together as on t6.
+None of these trials was routed, so the routed slack, the clock-pin slew and the skew with these
 settings are not known; a closing run from an empty build folder has not been made
 with them.

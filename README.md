@@ -23,7 +23,8 @@ window's pair mask (4a74c82, `runs/window-1.rst`), and the flow has new settings
 (`runs/margin-1.rst`): timing-driven global placement, a 20 ps setup margin in every
 repair after the tree, 20% slew and capacitance margins at global route, and the tree
 builder without its obstruction-aware mode (`runs/cts-5.rst`). Trials of these stopped at
-global route, where the best read -32.5 ps of setup and -21.7 ps of hold against -79.9
+global route, where the best (t4, all but the tree builder's option, which was only run
+through the clock tree stage) read -32.5 ps of setup and -21.7 ps of hold against -79.9
 and -33.9 ps on the release run. No layout of the current RTL and flow has been routed or
 signed off, so the release figures below still stand for the repository's only layout,
 whose RTL is older than the current one.
