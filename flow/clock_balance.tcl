@@ -97,11 +97,16 @@ proc bal_insert_chain {load count} {
 # LATE GROUPS
 # A group whose sinks are late moves its pin to the net of the same tree whose
 # arrival is latest while still early enough, nearer ones preferred. A net that
-# lies below the pin is always later than the pin, so no loop can form.
+# lies below the pin is always later than the pin, so no loop can form. A net
+# takes one moved pin a round, since its arrival was read without the new load:
+# on the first try of the closing run, round 2 moved 25 of lane 1's gates onto one
+# net driven at 479 ps, and in round 3 they were 430 to 580 ps late, which hold
+# repair then chased to -469 ps. Returns the moves: {pin from to sinks mean name}.
 proc bal_move_late {groups target threshold} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set moved 0
+  set moves {}
+  set taken [dict create]
   foreach group $groups {
     lassign $group pin sinks name offset
     set mean [bal_mean $sinks]
@@ -120,6 +125,7 @@ proc bal_move_late {groups target threshold} {
     set best NULL
     set best_cost inf
     foreach candidate [lindex [bal_tree $top] 0] {
+      if {[dict exists $taken [$candidate getName]] || $candidate eq [$pin getNet]} continue
       set driver [$candidate getFirstOutput]
       if {$driver eq "NULL"} continue
       set arrival [bal_arrival $driver]
@@ -135,11 +141,34 @@ proc bal_move_late {groups target threshold} {
     }
     puts [format "Clock balance: %s %.0f ps late, moves from %.0f to a net driven at %.0f ps" \
       $name $late $at_pin $best_arrival]
+    set from [$pin getNet]
     $pin disconnect
     $pin connect $best
-    incr moved
+    dict set taken [$best getName] 1
+    lappend moves [list $pin $from $best $sinks $mean $name]
   }
-  return $moved
+  return $moves
+}
+
+# A move stays only if its group's sinks arrive earlier than before it, read
+# with the new loads. Returns the number of moves kept.
+proc bal_check_moves {moves} {
+  if {![llength $moves]} { return 0 }
+  estimate_parasitics -placement
+  set kept 0
+  set undone 0
+  foreach move $moves {
+    lassign $move pin from to sinks mean name
+    set now [bal_mean $sinks]
+    if {$now ne "" && $now < $mean - 1.0} { incr kept; continue }
+    puts [format "Clock balance: %s moved back, its sinks at %s ps against %.0f ps before" \
+      $name [expr {$now eq "" ? "none" : [format %.0f $now]}] $mean]
+    $pin disconnect
+    $pin connect $from
+    incr undone
+  }
+  if {$undone} { estimate_parasitics -placement }
+  return $kept
 }
 
 proc clock_balance {} {
@@ -250,8 +279,8 @@ proc clock_balance {} {
   set moved 0
   for {set round 1} {$round <= $::balance_rounds} {incr round} {
     if {$round < $::balance_rounds} {
-      incr moved [bal_move_late $groups $target [expr {max($::balance_tolerance, 0.6 * $step)}]]
-      estimate_parasitics -placement
+      incr moved [bal_check_moves [bal_move_late $groups $target \
+        [expr {max($::balance_tolerance, 0.6 * $step)}]]]
     }
     set added 0
     set before {}
