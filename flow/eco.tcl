@@ -487,11 +487,13 @@ eco_step global_route {
 }
 
 # DETAILED ROUTE
-# The router has no incremental mode: it assigns tracks to every guide and rips up
-# every net in its first iteration. With the stock schedule that took 39 GB on
-# eight threads within six minutes on the release layout, so the flow's own
-# schedule applies here too (runs/eco-3.rst).
+# The flow's schedule in its ECO form: a first step in the router's incremental
+# rip-up mode, which keeps the wires of unchanged nets, then steps that rip up only
+# around violations, all in workers of the full size (route_schedule.tcl). The
+# stock command also keeps the wires, but its size-7 workers took 39 GB on eight
+# threads within six minutes on the release layout (runs/eco-3.rst, runs/eco-4.rst).
 source $::env(PROJECT_DIR)/flow/route_schedule.tcl
+set ::route_schedule::mode eco
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

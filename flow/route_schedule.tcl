@@ -107,6 +107,28 @@ proc route_schedule::steps {full_size last} {
   return $steps
 }
 
+# The route of a post-route ECO's change (flow/eco.tcl sets mode to eco). The router
+# keeps a net's wires only in its incremental rip-up mode (3), which the stock
+# command picks by itself on a routed database and the single-step mode does not:
+# on the ORFS gcd example with five nets' wires removed, the stock command and a
+# first step in mode 3 redrew 6 of 426 routed nets, and a first step in mode 1
+# redrew 250 (runs/eco-4.rst). The first step is therefore in mode 3, and every
+# later one rips up only around violations (mode 1 becomes 2), all in workers of
+# the full size, since on the release layout a size-7 step after it reached the
+# machine's 47 GB.
+namespace eval route_schedule { variable mode flow }
+proc route_schedule::steps_eco {full_size last} {
+  variable stock
+  set steps [list [list $full_size 0 3 8 0 8 0.95 3 1]]
+  foreach step [lrange $stock 3 $last] {
+    lassign $step size offset
+    set step [lreplace $step 0 1 $full_size [expr {int(round($offset * $full_size / double($size)))}]]
+    if {[lindex $step 7] == 1} { set step [lreplace $step 7 7 2] }
+    lappend steps $step
+  }
+  return $steps
+}
+
 # The size is read here, since the flow's script clears variables that it does not
 # know before it routes.
 if {![info exists ::env(ROUTE_FULL_SIZE)] || ![string is integer -strict $::env(ROUTE_FULL_SIZE)]} {
@@ -130,7 +152,11 @@ proc ::detailed_route {args} {
     }
   }
   if {$last < 0} { error "route_schedule: detailed_route needs -droute_end_iter" }
-  set steps [route_schedule::steps $route_schedule::full_size $last]
+  if {$::route_schedule::mode eq "eco"} {
+    set steps [route_schedule::steps_eco $route_schedule::full_size $last]
+  } else {
+    set steps [route_schedule::steps $route_schedule::full_size $last]
+  }
   route_schedule::stock_detailed_route {*}$passed -single_step_dr
   set iteration 0
   foreach step $steps {

@@ -403,6 +403,16 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - not read
      - margin-1.rst
+   * - release 1.0 ECO route trial
+     - f84bf36
+     - route of the full-mode ECO's change, first step in the router's incremental mode at size 14, eight threads; second step killed for memory
+     - not read
+     - not read
+     - not read
+     - not run
+     - 12,364 after the first step
+     - not read
+     - eco-4.rst
    * - ci
      - ebf9f16
      - global placement
