@@ -403,6 +403,16 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - not read
      - margin-1.rst
+   * - r15 (closing run)
+     - 4a74c82 (flow 40e5138)
+     - make signoff from an empty build folder: routed, threshold-voltage ECO, sign-off and own checks
+     - +24.5 after the ECO (ECO stage's extraction); the sign-off finds no setup miss
+     - 0.000
+     - -16.9 (sign-off, FF)
+     - 0
+     - 0
+     - 34,967 (58%)
+     - closing-1.rst
    * - release 1.0 ECO route trial
      - f84bf36
      - route of the full-mode ECO's change, first step in the router's incremental mode at size 14, eight threads; second step killed for memory
@@ -434,8 +444,8 @@ committed one comes from the sign-off run with ``--record`` on the release 1.0 l
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
 routed layout (``route-3.rst``), ``route-r14.png`` of r14's (``route-6.rst``), and
-``route-release1.png`` of the release 1.0 run's (``release-1.rst``), which the README
-shows.
+``route-release1.png`` of the release 1.0 run's (``release-1.rst``), and ``route-r15.png``
+of closing run r15's layout after its ECO (``closing-1.rst``), which the README shows.
 
 Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
 changes of ``margin-1.rst``; t5 and t6 are described there.

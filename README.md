@@ -6,28 +6,32 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-release1.png" alt="routed layout of release 1.0" width="480">
+<img src="runs/route-r15.png" alt="routed layout of closing run r15" width="480">
 
-**Status: not signed off.** Release 1.0 is commit bad1970 (RTL f84bf36). Its run,
-recorded in `runs/release-1.rst`, is one `make signoff` from an empty build folder on
-a machine of 15 cores and 47 GiB without swap: synthesis, the flow to GDS, the
-threshold-voltage ECO, the whole sign-off and the project's own checks, in 4 h 44 min.
-It ended `SIGNOFF FAIL`: 24 checks passed, the record check failed because setup slack
-moved against `runs/signoff.csv`, and rtl, slack, clocks and electrical stayed open
-under their pending rows. The sign-off run again with `--record` on the same layout
-ended `SIGNOFF OPEN`, with the same 24 passed and the same four open. Of the project's
-own checks only the skew check fails. The table below gives the release run's figures.
+**Status: not signed off.** The repository's newest layout is closing run r15
+(`runs/closing-1.rst`): `make signoff` from an empty build folder on a machine of 15
+cores and 47 GiB without swap, with the RTL of 4a74c82 (the window's pair-mask copies)
+and the flow after release 1.0 (timing-driven global placement, setup, slew and
+capacitance margins, the tree builder without its obstruction-aware mode). It started
+at a0a0492 and was stopped in its clock tree stage, whose balance step had made lane
+1's interpolator gates up to 580 ps late; it went on at 40e5138, with that step fixed,
+from the kept synthesis and placement. Setup is met: routed and extracted the layout
+read +0.6 ps before the threshold-voltage ECO and +24.5 ps after it (6 swaps), and the
+sign-off finds no setup miss at any corner. Detailed routing ended with no violation at
+a router peak of 31.6 GB. The sign-off ended `SIGNOFF FAIL`: 23 checks passed; slack failed only on its setup pending row, which had nothing left under it (now removed), and record on figures that improved against `runs/signoff.csv` (release 1.0's); rtl, clocks and electrical stayed open under their rows, and hold misses under the slack check's hold row. The sign-off was not run again with `--record`. The project's own checks
+pass but skew (130.9 ps at SS). The figures below are r15's unless a row says otherwise;
+release 1.0 (bad1970, `runs/release-1.rst`) is the layout before it.
 
-Since release 1.0 the RTL has a second change after freeze, registered copies of the
-window's pair mask (4a74c82, `runs/window-1.rst`), and the flow has new settings
-(`runs/margin-1.rst`): timing-driven global placement, a 20 ps setup margin in every
-repair after the tree, 20% slew and capacitance margins at global route, and the tree
-builder without its obstruction-aware mode (`runs/cts-5.rst`). Trials of these stopped at
-global route, where the best (t4, all but the tree builder's option, which was only run
-through the clock tree stage) read -32.5 ps of setup and -21.7 ps of hold against -79.9
-and -33.9 ps on the release run. No layout of the current RTL and flow has been routed or
-signed off, so the release figures below still stand for the repository's only layout,
-whose RTL is older than the current one.
+## Closing run r15
+
+| | |
+|---|---|
+| commits | a0a0492 for synthesis, floorplan and placement; 40e5138 from the clock tree on (RTL 4a74c82 at both) |
+| run | `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27, stopped once in the clock tree stage (`runs/closing-1.rst`) |
+| layout | variant `release_eco`: 305.64 x 205.20 um, 146,554 cells and ten macros, 58% utilization, routed on M2 to M7 with no violation |
+| verdict | `SIGNOFF FAIL`: 23 passed; failed slack (its setup row had nothing under it) and record (figures improved); open rtl, clocks, electrical; hold open under the slack check. Not signed off |
+| open | hold -16.9 ps at FF (32 endpoints), -10.8 at SS (1), -1.8 at TT (2); clock-pin slew 230.4 ps at TT on 37 pins; 43 pins over the slew limit at SS; 518 registers of the rtl check; skew 130.9 ps at SS against 80 ps. Each has its figure and cause in signoff/pending or below |
+| views | not built for this layout; `make views` ran on release 1.0's |
 
 ## Release 1.0
 
@@ -64,26 +68,26 @@ The closure work behind this release, each with its record in `runs/`:
 
 ## Targets and measured results
 
-All figures are from the release 1.0 run (bad1970, RTL f84bf36, `runs/release-1.rst`)
+All figures are from closing run r15 (RTL 4a74c82, flow 40e5138, `runs/closing-1.rst`)
 unless the row says otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: routed and extracted, after the threshold-voltage ECO, setup -62.5 ps at SS (3 endpoints, TNS -0.076 ns), hold -19.2 ps at FF (70 endpoints), -12.1 at SS, -10.2 at TT (signoff slack) | release 1.0 `release_eco`, bad1970 |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | release 1.0 sign-off, bad1970 |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | release 1.0, bad1970 |
-| starting utilization | 54% | 54% after detailed placement (32,385 um2 in a core of 301.32 x 200.88 um); 58.8% routed, fill left out (`make design-figures`) | release 1.0, bad1970 |
-| SLVT share | at most 35% of cells | 6.1%, 8,956 of 146,969 cells, routed, after the ECO (`make design-figures`) | release 1.0 `release_eco`, bad1970 |
-| flops behind clock gates | at least 90% | 99.3%, 25,021 of 25,193, routed (`make design-figures`) | release 1.0 `release_eco`, bad1970 |
-| signal layers | M2 to M7, M8 and M9 power | 146,523 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | release 1.0 `release_eco`, bad1970 |
-| clock skew | 80 ps | not met: 114.2 ps at SS, 107.5 at TT, 109.9 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 68 ps); pclk 25.8 to 43.7 ps | release 1.0 `release_eco`, bad1970 |
-| static IR drop | 3% per rail | 1.78% on VDD, 1.69% on VSS (signoff ir, fed over the 14 M9 pin shapes of each rail) | release 1.0 sign-off, bad1970 |
-| idle power | at most 15% of full load | 4.1% (1.83 of 44.20 mW standard cells, TT, routed and extracted, bench activity; `make power`) | release 1.0 `release_eco`, bad1970 |
-| 90 Hz power | at most 70% of full load | 52.9% (23.36 of 44.20 mW), same run | release 1.0 `release_eco`, bad1970 |
-| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | release 1.0 sign-off, bad1970 |
-| global routing | no overflow | no overflow; on a fresh global route after repair, setup -79.9 ps, TNS -4.45 ns, hold -33.9 ps | release 1.0, bad1970 |
-| detailed routing | no violations | met: no violation after router iterations 0 to 5, 1 h 31 min on 14 threads, router peak 32.4 GB, no swap on the machine; the sign-off's routing check finds none | release 1.0, bad1970 |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 24 passed; failed record (setup slack moved); open rtl, slack, clocks, electrical | release 1.0 sign-off, bad1970 |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | setup met: +24.5 ps at SS after 6 threshold-voltage swaps (+0.6 before), and no setup miss in the sign-off at any corner; hold not met: -16.9 ps at FF (32 endpoints), -10.8 at SS (1), -1.8 at TT (2) (signoff slack) | r15 `release_eco`, 40e5138 |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | r15 sign-off, 40e5138 |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r15 `release_eco`, 40e5138 |
+| starting utilization | 54% | 54% after detailed placement (32,529 um2 in a core of 301.32 x 200.88 um); 57.8% routed, fill left out (`make design-figures`) | r15 `release_eco`, 40e5138 |
+| SLVT share | at most 35% of cells | 10.6%, 15,607 of 146,554 cells, routed, after the ECO (`make design-figures`) | r15 `release_eco`, 40e5138 |
+| flops behind clock gates | at least 90% | 99.3%, 25,273 of 25,445, routed (`make design-figures`) | r15 `release_eco`, 40e5138 |
+| signal layers | M2 to M7, M8 and M9 power | 146,082 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | r15 `release_eco`, 40e5138 |
+| clock skew | 80 ps | not met: 130.9 ps at SS, 122.0 at TT, 118.9 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 38.7 ps, the latest sinks are lane 1's interpolator registers and the earliest the window macros); pclk 29.2 to 44.0 ps | r15 `release_eco`, 40e5138 |
+| static IR drop | 3% per rail | 2.07% on VSS, 1.98% on VDD (signoff ir, fed over the 14 M9 pin shapes of each rail) | r15 sign-off, 40e5138 |
+| idle power | at most 15% of full load | 4.5% (2.01 of 44.94 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r15 `release_eco`, 40e5138 |
+| 90 Hz power | at most 70% of full load | 52.9% (23.79 of 44.94 mW), same run | r15 `release_eco`, 40e5138 |
+| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | r15 sign-off, 40e5138 |
+| global routing | no overflow | no overflow; on the final fresh global route after repair, setup -8.6 ps, TNS -0.009 ns, hold -19.3 ps | r15 `release_eco`, 40e5138 |
+| detailed routing | no violations | met: no violation after router iterations 0 to 5, 1 h 36 min on 14 threads, router peak 31.6 GB, machine peak 33.5 GB, no swap; the sign-off's routing check finds none | r15 `release_eco`, 40e5138 |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 23 passed; failed slack (a stale setup row) and record (figures improved); open rtl, clocks, electrical | r15 sign-off, 40e5138 |
 
 ## Layout of the repository
 
@@ -111,8 +115,9 @@ counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 810 s on the last CI run
-on this kind of machine, against the aim of 20 minutes. The model self tests and the
+The test command is `make ci`, which `.ci/run` calls. It took 2,354 s on the last CI run
+on this kind of machine, against the aim of 20 minutes; the timing-driven global
+placement takes most of the increase from 810 s. The model self tests and the
 bench with assertions (twelve runs, about 145 s on eight threads) run first. Then two
 parts run side by side on separate cores: the sign-off groups lock, design, bench,
 coverage and mutants (six jobs on seven cores, mutants the longest), and the flow from
@@ -154,55 +159,47 @@ each group of eight window rows (4a74c82), for the release layout's worst setup 
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
-Figures are from the release 1.0 run (`runs/release-1.rst`) unless an item says
-otherwise.
+Figures are from closing run r15 (`runs/closing-1.rst`) unless an item says otherwise.
 
-- Setup misses by 62.5 ps at SS on 3 endpoints after the threshold-voltage ECO (114
-  swaps, -131.2 ps before it). The worst path is the pair mask broadcast into lane 1's
-  window `hit` register, through a chain of four BUFx16f wire buffers of 15 to 27
-  loads each. Routed and extracted, the layout's worst slack reads 51 ps below the
-  fresh global route's, and global-route repair carried no margin for that. The gap
-  is a tail on long broadcast nets in lane 1's window, not a per-micron error of the
-  estimate (`runs/correlation-1.rst`). Registered copies of the pair mask now feed each
-  group of eight rows (4a74c82); on a trial's global route `hit` read -55.2 ps against
-  -79.9 ps, limited by 171 ps of skew between the lane clock of the copies and the fill
-  clock of `hit` (`runs/window-1.rst`). Not yet routed.
-- Hold misses by 19.2 ps at FF on 70 endpoints, 12.1 ps at SS and 10.2 ps at TT, in
-  the fill-buffer data into the window banks' write registers (the macros need 50 ps
-  of hold) and in window row state into a neighbour's scan input. No hold repair runs
-  after routing. `make eco` in its full mode now repairs the release layout in under
-  four minutes (setup +0.1 ps, hold +10 ps, 22 slew misses left, 711 cells added, on
-  placement estimates for the changed nets), but the detailed router has no incremental
-  mode and rips up the whole layout: the route of the change was stopped in three forms
-  (39 GB and growing, a full-length route, and an out-of-memory stop with the unchanged
-  nets held as special nets), so no routed ECO exists and `make signoff` keeps the
-  threshold-voltage ECO (`runs/eco-3.rst`).
-- 311 clock pins exceed the 60 ps clock-slew bar at TT (worst 150.4 ps), all in lane
-  1's fill-buffer entries. Each entry has one gate for 138 flops spread over 81 x 46
-  um, and the last level of its tree drives 12 to 18 flops over 71 to 85 um. A smaller
-  sink clustering diameter, and a smaller cluster size as well, left those nets
-  unchanged in two trials (`runs/release-1.rst`). The cause is the tree builder's
-  obstruction-aware mode, which moved the branch points off the window banks and left
-  leaf buffers up to 70 um from their flops; without it, placement estimates put 2
-  clock pins over 60 ps against 321 (`runs/cts-5.rst`). The flow now builds the tree
-  that way; not yet routed.
-- 526 pins exceed the 320 ps slew limit at SS (worst 578.6 ps), 35 at TT and at FF,
-  among them the scan-enable pins of lane 1's window rows. There is no slew repair
-  after routing.
-- The clock tree misses the 80 ps skew target: 114.2 ps at SS, 107.5 at TT and 109.9
-  at FF (`make skew`; 5th to 95th percentile 68 ps at SS). r14 read 123.7, 121.3 and
-  123.3 ps with the same trunk, and the release layout before the trunk 128.7, 96.5
-  and 96.0 ps after three attempts on the builder's tree (`runs/cts-1.rst` to
-  `cts-3.rst`, `runs/cts-4.rst`). The latest sinks are lane 1's fill-buffer flops
-  behind the wide leaf nets above, and the earliest the window macros, which are
-  clocked 30 ps ahead of their launching flops by design. The balance step pads
-  groups to the 75th percentile of their arrivals while the trunk's trim aims 24 ps
-  lower.
-- Port timing passes, but `axi_arready` keeps only 0.2 ps of setup slack at SS against
+- Setup is met on r15, but with little to spare at global route: its one failing
+  endpoint there (-8.6 ps) was lane 1's window `hit`, whose pair-mask copy in the
+  interpolator was clocked at 716 ps at SS and `hit` at 542 ps, 175 ps of skew against
+  the path, with two hold buffers at the copy's output. The copies sit by their window
+  row groups, across the window, while their clock comes from the interpolator's
+  stage-4 gate (see the clock-pin slew item).
+- Hold misses by 16.9 ps at FF on 32 endpoints, 10.8 ps at SS on one and 1.8 ps at TT
+  on two: lane 1's window bank write data into the bank macros, which need 50 ps of
+  hold, and lane 0's window read stage into the filter's scan input. No hold repair
+  runs after routing. `make eco` in its full mode repairs the release 1.0 layout in
+  under four minutes (`runs/eco-3.rst`), but its route of the change does not fit yet.
+  The detailed router does have an incremental rip-up mode, which keeps unchanged nets'
+  wires (`runs/eco-4.rst`); the ECO's schedule now starts in it. On release 1.0's
+  repaired layout that first step took 31 minutes and 27.9 GB and left 12,364
+  violations, and a step in the router's stock workers of 7 cells after it was killed
+  for memory; the ECO's later steps in workers of 14 cells have not run. `make signoff`
+  keeps the threshold-voltage ECO.
+- 37 clock pins exceed the 60 ps clock-slew bar at TT (worst 230.4 ps), against 311 on
+  release 1.0, where all lay in lane 1's fill-buffer entries (fixed in the flow by the
+  tree builder's `-no_obstruction_aware`, `runs/cts-5.rst`). The worst now lie on lane
+  1's interpolator stage-4 clock: its last level drives the pair-mask copies, which
+  placement spreads across the window, so one BUFx12f net of 13 loads spans 107 x 22
+  um.
+- 43 pins exceed the 320 ps slew limit at SS (worst 431.9 ps), 13 at TT and 7 at FF,
+  among them lane 1's fill-buffer entries' `data[43]` inputs (526, 35 and 35 on
+  release 1.0). There is no slew repair after routing.
+- The clock tree misses the 80 ps skew target: 130.9 ps at SS, 122.0 at TT and 118.9
+  at FF (`make skew`; 5th to 95th percentile 38.7 ps at SS). Release 1.0 read 114.2,
+  107.5 and 109.9 ps; the release layout before the trunk 128.7, 96.5 and 96.0 ps after
+  three attempts on the builder's tree (`runs/cts-1.rst` to `cts-3.rst`,
+  `runs/cts-4.rst`). The latest sinks are lane 1's interpolator registers behind the
+  stage-4 net above, whose gates the balance step found no earlier net for (92.9 ps
+  late after balance), and the earliest the window macros, which are clocked 30 ps
+  ahead of their launching flops by design.
+- On release 1.0, port timing passed, but `axi_arready` kept only 0.2 ps of setup slack at SS against
   its 470 ps input budget (35.7 ps on the earlier release layout), so the budget has no
   margin left (`doc/integration.rst`).
-- The sign-off's rtl check finds 518 of 25,959 registers whose next state differs from
-  the RTL: 494 are word 0 of the two filters' small unpacked arrays, 24 have no
+- The sign-off's rtl check finds 518 of 26,211 registers on r15 (518 of 25,959 on
+  release 1.0) whose next state differs from the RTL: 494 are word 0 of the two filters' small unpacked arrays, 24 have no
   partner, and 17 more are undecided. Synthesis packs the three words of each array
   into one wire named after word 0, so the check pairs those bits with the wrong RTL
   bits (`runs/rtl-1.rst`, `runs/release-1.rst`). A synthesis that maps each word to
@@ -210,11 +207,20 @@ otherwise.
   and one without state recoding 2,087 (`runs/rtl-2.rst`), so the flow's synthesis is
   unchanged. No proof stands in for the remaining registers yet.
 - `runs/signoff.csv` holds the figures of the sign-off run with `--record` on the
-  release layout, which ended `SIGNOFF OPEN` (`runs/release-1.rst`); the release
-  run's own record check had failed against the earlier file, on setup slack (-62.5
-  against -37.9 ps) and on 6,152 excepted endpoints against 6,150.
-- Hold repair to a margin of 10 ps added 7,812 buffers in the release run's clock-tree
-  stage (6,104 on r10, 19,948 at 20 ps on r7).
+  release 1.0 layout. r15's record check failed against it because its figures
+  improved (setup slack +24.5 against -62.5 ps, cell area, wire length) and its
+  excepted endpoints rose from 6,152 to 6,154; the sign-off was not run again with
+  `--record` on r15.
+- Hold repair to a margin of 10 ps added 7,390 buffers in r15's clock-tree stage
+  (7,812 on release 1.0, 6,104 on r10, 19,948 at 20 ps on r7).
+- After r15's tree the root clock gates' enables were among the worst endpoints (fill
+  gate -44.0 ps on placement estimates read outside the flow): the core reset
+  synchronizer, clocked at 607 ps, reaches them over the net of every port unit's
+  registers, while the gates are clocked at 179 ps. Global-route repair cleared them
+  on r15. A registered reset copy of their own was tried beside the run and not taken
+  (`runs/closing-1.rst`): the fill gate's enable read +17.3 ps after the tree, but the
+  trial's final fresh global route read -28.7 ps setup and -37.4 ps hold against r15's
+  -8.6 and -19.3 ps.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
 - Mutants (the release run's sign-off): 29 of 30 and 19 of 20 caught. The two
