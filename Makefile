@@ -87,6 +87,10 @@ ECO_DRC_REPORT ?= $(firstword $(wildcard $(WORK)/reports/asap7/$(DESIGN_NICKNAME
 ECO_SETUP_ARGS ?=
 # 1 stops ahead of the incremental route, global and detailed, and writes no database
 ECO_REPAIR_ONLY ?= 0
+# Full mode: hold margin in ps (empty: the flow's HOLD_SLACK_MARGIN) and the
+# clock-pin slew bar in ps at the slow corner (empty: 55, flow/eco.tcl)
+ECO_HOLD_MARGIN ?=
+ECO_CLOCK_SLEW_BAR ?=
 # full: every repair move, then the change routed again; vt: threshold-voltage
 # swaps on failing setup paths only, in place, with no new route
 ECO_MODE ?= full
@@ -103,7 +107,8 @@ eco:
 		export ECO_DB=$(abspath $(ECO_DB)) ECO_SDC=$(abspath $(ECO_SDC)) \
 		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_DRC_REPORT=$(abspath $(ECO_DRC_REPORT)) \
 		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_REPAIR_ONLY=$(ECO_REPAIR_ONLY) \
-		ECO_MODE=$(ECO_MODE); \
+		ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		ECO_CLOCK_SLEW_BAR=$(ECO_CLOCK_SLEW_BAR); \
 		mkdir -p $$LOG_DIR $$REPORTS_DIR; \
 		LD_PRELOAD=$(ROUTER_ALLOCATOR) taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $$LOG_DIR/6_eco.log $(CURDIR)/flow/eco.tcl'
@@ -148,26 +153,39 @@ SIGNOFF_FLOW_THREADS ?= 14
 # (runs/signoff-2.rst).
 OWN_CHECK_CPUS ?= 8-14
 OWN_CHECK_THREADS ?= 7
-# The post-route ECO between the flow and sign-off (scripts/eco_stage.sh), in the
-# mode that make eco takes (vt or full), or none to sign off the flow's own layout.
-# It extracts the layout itself (no sign-off SPEF is read).
-SIGNOFF_ECO_MODE ?= vt
-# Bounds the ECO's setup repair: about a second an iteration at full size, judged
-# from the global-route repair (548 iterations of a 984 s stage).
+# The post-route ECO stages between the flow and sign-off (scripts/eco_stage.sh),
+# in order, each from the previous one's layout: vt (threshold-voltage swaps on
+# failing setup paths, into variant _eco) and full (clock-pin slew, slew,
+# capacitance and hold repair with the change routed again, into variant _fix).
+# An empty list signs off the flow's own layout. Each stage extracts its input
+# itself (no sign-off SPEF is read).
+SIGNOFF_ECO_MODES ?= vt full
+# Bounds the vt stage's setup repair: about a second an iteration at full size,
+# judged from the global-route repair (548 iterations of a 984 s stage).
 SIGNOFF_ECO_ARGS ?= -max_iterations 1000
-SIGNOFF_LAYOUT = $(if $(filter none,$(SIGNOFF_ECO_MODE)),$(SIGNOFF_VARIANT),$(SIGNOFF_VARIANT)_eco)
+# The full stage repairs hold to this margin (ps) at the fast corner
+SIGNOFF_ECO_HOLD_MARGIN ?= 10
+eco_variant = $(SIGNOFF_VARIANT)_$(if $(filter vt,$(1)),eco,fix)
+# 1 runs the sign-off command with --record (runs/signoff.csv takes its figures)
+SIGNOFF_RECORD ?= 0
+SIGNOFF_LAYOUT = $(if $(strip $(SIGNOFF_ECO_MODES)),$(call eco_variant,$(lastword $(SIGNOFF_ECO_MODES))),$(SIGNOFF_VARIANT))
 
 .PHONY: signoff
 signoff:
 	$(MAKE) flow-finish VARIANT=$(SIGNOFF_VARIANT) CPUS=$(SIGNOFF_FLOW_CPUS) \
 		THREADS=$(SIGNOFF_FLOW_THREADS)
-ifneq ($(SIGNOFF_ECO_MODE),none)
-	scripts/eco_stage.sh $(SIGNOFF_VARIANT) $(SIGNOFF_LAYOUT) ECO_MODE=$(SIGNOFF_ECO_MODE) \
-		ECO_SETUP_ARGS="$(SIGNOFF_ECO_ARGS)" ECO_SPEF_DIR=none CPUS=$(SIGNOFF_FLOW_CPUS) \
-		THREADS=$(SIGNOFF_FLOW_THREADS)
-endif
+	source=$(SIGNOFF_VARIANT); for mode in $(SIGNOFF_ECO_MODES); do \
+		case $$mode in vt) target=$(call eco_variant,vt);; full) target=$(call eco_variant,full);; \
+			*) echo "SIGNOFF_ECO_MODES: no ECO mode $$mode"; exit 2;; esac; \
+		scripts/eco_stage.sh $$source $$target ECO_MODE=$$mode \
+			ECO_SETUP_ARGS="$(SIGNOFF_ECO_ARGS)" ECO_HOLD_MARGIN=$(SIGNOFF_ECO_HOLD_MARGIN) \
+			ECO_SPEF_DIR=none \
+			ECO_DRC_REPORT=$(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$(SIGNOFF_VARIANT)/5_route_drc.rpt \
+			CPUS=$(SIGNOFF_FLOW_CPUS) THREADS=$(SIGNOFF_FLOW_THREADS) || exit 1; \
+		source=$$target; \
+	done
 	mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
-	taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
+	SIGNOFF_RECORD=$(SIGNOFF_RECORD) taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
 		$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_LAYOUT) $(SIGNOFF_OUT) \
 		$(SIGNOFF_FLOW_THREADS) $(SIGNOFF_LAYOUT) > $(SIGNOFF_OUT).stage.log 2>&1 & \
 	signoff_pid=$$!; \

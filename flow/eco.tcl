@@ -342,6 +342,18 @@ report_tns
 
 if {$mode eq "vt"} { eco_vt_swap }
 
+# INCREMENTAL GLOBAL ROUTE
+# The global router starts from the routed database's guides and follows every
+# change from here; at the end it routes only the nets that changed, so every
+# other net keeps its guides and its detailed wires. On r15's layout starting it
+# took 9 s and its end 4 s for 506 new cells (runs/eco-5.rst). Setup repair under
+# it stopped with GRT-0703 on the release layout (runs/eco-3.rst), so repair here
+# is design, hold and clock-pin slew; setup repair stays with the
+# threshold-voltage ECO ahead of this one.
+source $::env(PROJECT_DIR)/flow/grt_pre.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+eco_step start_incremental { global_route -start_incremental }
+
 # FILL
 set fill_before 0
 foreach inst [$block getInsts] {
@@ -356,62 +368,74 @@ remove_fillers
 # names only: with an empty list, or names that match nothing, it removes every
 # buffer in the design, the clock tree included. The merged nets lose their
 # wires with the other changed nets below.
-eco_step dead_buffers {
-  set buffer_masters [dict create]
-  set dead_buffers 0
-  set candidates [$block getInsts]
-  while {[llength $candidates]} {
-    set dead {}
-    set drivers {}
-    foreach inst $candidates {
-      set master [[$inst getMaster] getName]
-      if {![dict exists $buffer_masters $master]} {
-        set cell [lindex [get_lib_cells -quiet */$master] 0]
-        dict set buffer_masters $master [expr {$cell ne "" && [get_property $cell is_buffer]}]
+# Each removal merges two nets, which are then routed again, so the step runs only
+# with ECO_DEAD_BUFFERS=1; the sign-off's ECO leaves them (they cost area and
+# leakage, not timing).
+set dead_buffers 0
+if {[info exists ::env(ECO_DEAD_BUFFERS)] && $::env(ECO_DEAD_BUFFERS) == 1} {
+  eco_step dead_buffers {
+    set buffer_masters [dict create]
+    set candidates [$block getInsts]
+    while {[llength $candidates]} {
+      set dead {}
+      set drivers {}
+      foreach inst $candidates {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $buffer_masters $master]} {
+          set cell [lindex [get_lib_cells -quiet */$master] 0]
+          dict set buffer_masters $master [expr {$cell ne "" && [get_property $cell is_buffer]}]
+        }
+        if {![dict get $buffer_masters $master]} continue
+        set input NULL
+        set output NULL
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+          if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+        }
+        if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} continue
+        set loads [llength [$output getBTerms]]
+        foreach iterm [$output getITerms] {
+          if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads} continue
+        lappend dead [$inst getName]
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL"} { lappend drivers [[$driver getInst] getName] }
       }
-      if {![dict get $buffer_masters $master]} continue
-      set input NULL
-      set output NULL
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} { set input [$iterm getNet] }
-        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+      if {![llength $dead]} break
+      set found [get_cells -quiet $dead]
+      if {[llength $found] != [llength $dead]} {
+        error "dead buffers [llength $dead], of which [llength $found] found by name"
       }
-      if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] ne "CLOCK"} continue
-      set loads [llength [$output getBTerms]]
-      foreach iterm [$output getITerms] {
-        if {[$iterm isInputSignal]} { incr loads }
-      }
-      if {$loads} continue
-      lappend dead [$inst getName]
-      set driver [$input getFirstOutput]
-      if {$driver ne "NULL"} { lappend drivers [[$driver getInst] getName] }
-    }
-    if {![llength $dead]} break
-    set found [get_cells -quiet $dead]
-    if {[llength $found] != [llength $dead]} {
-      error "dead buffers [llength $dead], of which [llength $found] found by name"
-    }
-    puts "ECO: removing [llength $dead] clock buffers without load, such as [lrange $dead 0 4]"
-    remove_buffers {*}$dead
-    incr dead_buffers [llength $dead]
+      puts "ECO: removing [llength $dead] clock buffers without load, such as [lrange $dead 0 4]"
+      remove_buffers {*}$dead
+      incr dead_buffers [llength $dead]
 
-    # Only the buffers that drove the removed ones can have lost their last load.
-    set candidates {}
-    foreach name [lsort -unique $drivers] {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL"} { lappend candidates $inst }
+      # Only the buffers that drove the removed ones can have lost their last load.
+      set candidates {}
+      foreach name [lsort -unique $drivers] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} { lappend candidates $inst }
+      }
     }
   }
 }
 
+# CLOCK-PIN SLEW
+source $::env(PROJECT_DIR)/flow/eco_clock.tcl
+set ::eco_twins 0
+set clock_slew_bar [expr {[env_var_or_empty ECO_CLOCK_SLEW_BAR] eq "" ? 55 : $::env(ECO_CLOCK_SLEW_BAR)}]
+eco_step clock_slew { eco_clock_slew $clock_slew_bar }
+
 # REPAIR
-# The incremental global router is not started here. On the release layout setup
-# repair stopped at its first move with GRT-0703 (no routed segment reaches the
-# pin) once the router followed the moves, so the changed nets are routed again
-# from a fresh global route below.
+# Slew and capacitance, then hold to the ECO's own margin (ECO_HOLD_MARGIN, ps),
+# which may differ from the flow's. Setup repair runs only with ECO_SETUP=1.
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} { set_dont_use $::env(DONT_USE_CELLS) }
+if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} { set ::env(HOLD_SLACK_MARGIN) $::env(ECO_HOLD_MARGIN) }
 eco_step repair_design { repair_design_helper }
-eco_step repair_setup { repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS] }
+if {[info exists ::env(ECO_SETUP)] && $::env(ECO_SETUP) == 1} {
+  eco_step repair_setup { repair_timing_helper -setup {*}[env_var_or_empty ECO_SETUP_ARGS] }
+}
 eco_step repair_hold { repair_timing_helper -hold }
 set repaired [eco_figures]
 puts "ECO: figures after repair, ahead of legalization"
@@ -424,7 +448,8 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} continue
+  lassign [dict get $cells_before $name] old_location old_orient old_master
+  if {$old_master ne [[$inst getMaster] getName] || $old_location ne [$inst getLocation]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
@@ -436,6 +461,8 @@ eco_step detailed_placement {
 }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 eco_step check_placement { check_placement -verbose }
+# New cells get their supply pins here, ahead of the route
+global_connect
 
 # CHANGES
 # Every net on a cell that is new, removed, resized, moved or connected anew loses
@@ -479,21 +506,38 @@ if {$repair_only} {
 }
 
 # GLOBAL ROUTE
-# A fresh route with the flow's layer adjustments gives the changed nets their
-# guides.
-source $::env(PROJECT_DIR)/flow/grt_pre.tcl
-eco_step global_route {
-  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The incremental route gives the changed nets their guides; the others keep theirs.
+eco_step end_incremental {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
 
 # DETAILED ROUTE
-# The flow's schedule in its ECO form: a first step in the router's incremental
-# rip-up mode, which keeps the wires of unchanged nets, then steps that rip up only
-# around violations, all in workers of the full size (route_schedule.tcl). The
-# stock command also keeps the wires, but its size-7 workers took 39 GB on eight
-# threads within six minutes on the release layout (runs/eco-3.rst, runs/eco-4.rst).
+# ECO_ROUTE=changed routes the change alone, with the flow's schedule in its ECO
+# form: a first step in the router's incremental rip-up mode, which keeps the wires
+# of unchanged nets, then steps that rip up only around violations, all in workers
+# of the full size (route_schedule.tcl; runs/eco-4.rst). On r15's layout that route
+# stopped 14 minutes into its first step with DRT-1231 (a pin without access point)
+# on a scan-enable pin whose net the ECO had not touched and whose cell had no
+# changed neighbour within 3 um (runs/eco-5.rst). So by default (ECO_ROUTE=all)
+# every signal net loses its wires and the router draws the whole layout again on
+# the kept global-route guides, in the flow's own schedule, as the route stage did.
 source $::env(PROJECT_DIR)/flow/route_schedule.tcl
-set ::route_schedule::mode eco
+set route_scope all
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} { set route_scope $::env(ECO_ROUTE) }
+if {$route_scope ni {all changed}} { error "ECO_ROUTE is $route_scope, not all or changed" }
+if {$route_scope eq "changed"} {
+  set ::route_schedule::mode eco
+} else {
+  set ::route_schedule::mode flow
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  puts "ECO: wires of $unrouted more nets removed, every signal net to be routed again"
+}
 set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1

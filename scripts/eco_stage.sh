@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Runs the post-route ECO (make eco) from a finished variant into a variant of its own, or keeps an earlier result on the same inputs.
 #
-# The stamp covers the source variant's last flow stamp, the ECO script, the
+# The stamp covers the source variant's last flow stamp, the ECO scripts, the
 # Makefile's ECO settings given here and the thread count. On a match the ECO
 # variant is kept; otherwise its folders are cleared, the ECO runs, and the ORFS
 # final report and GDS follow (do-6_report, do-gds). The ECO variant's stamp is
@@ -24,7 +24,7 @@ results=$base/$eco_variant
 stamp=$({
   cat "$source_results/.stamp_finish"
   echo "$*"
-  cat flow/eco.tcl
+  cat flow/eco.tcl flow/eco_clock.tcl flow/grt_pre.tcl flow/route_schedule.tcl
 } | sha256sum | cut -d' ' -f1)
 
 if [[ -f $results/.stamp_finish && $(cat "$results/.stamp_finish") == "$stamp" \
@@ -39,8 +39,9 @@ done
 echo "eco_stage: running the ECO from $variant into $eco_variant"
 make --no-print-directory eco VARIANT="$variant" ECO_VARIANT="$eco_variant" "$@"
 make --no-print-directory orfs-do-6_report orfs-do-gds VARIANT="$eco_variant" "$@"
-# The ECO keeps the synthesized logic (a swap changes no function), so the source
-# variant's synthesis netlist stands for the ECO variant's, as sign-off reads it.
+# The ECO keeps the synthesized logic (swaps, buffers and clock-buffer twins change
+# no function), so the source variant's synthesis netlist stands for the ECO
+# variant's, as sign-off reads it.
 cp "$source_results/1_2_yosys.v" "$results/1_2_yosys.v"
 for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef 1_2_yosys.v; do
   [[ -f $results/$file ]] || { echo "eco_stage: no $file in $results" >&2; exit 2; }

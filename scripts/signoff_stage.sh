@@ -6,6 +6,8 @@
 # the other files the command reads: the design description, bench, test cases,
 # model and specification. The run's log and exit code
 # are kept beside its folder, since every run empties the folder first.
+# With SIGNOFF_RECORD=1 in the environment the command runs with --record, which
+# writes the run's figures to runs/signoff.csv (a generated file, committed).
 #
 # Usage: signoff_stage.sh RESULTS OUT JOBS VARIANT
 set -uo pipefail
@@ -17,6 +19,7 @@ out=${2:?} jobs=${3:?} variant=${4:?}
 stamp=$({
   cat "$results/.stamp_finish"
   signoff --version
+  echo "record ${SIGNOFF_RECORD:-0}"
   find signoff design.json tb tests/cases model doc -type f ! -name '*.pyc' -print0 | sort -z |
     xargs -0 sha256sum
 } | sha256sum | cut -d' ' -f1)
@@ -29,7 +32,9 @@ fi
 
 rm -f "$out.stamp" "$out.status"
 mkdir -p "$(dirname "$out")"
-signoff run signoff/bulbul_atw.toml -D variant="$variant" -j "$jobs" --out "$out" 2>&1 | tee "$out.log"
+record=()
+[[ ${SIGNOFF_RECORD:-0} == 1 ]] && record=(--record)
+signoff run signoff/bulbul_atw.toml -D variant="$variant" -j "$jobs" --out "$out" "${record[@]}" 2>&1 | tee "$out.log"
 status=${PIPESTATUS[0]}
 echo "$status" > "$out.status"
 echo "$stamp" > "$out.stamp"
