@@ -170,8 +170,9 @@ eco_variant = $(SIGNOFF_VARIANT)_$(if $(filter vt,$(1)),eco,fix)
 SIGNOFF_RECORD ?= 0
 SIGNOFF_LAYOUT = $(if $(strip $(SIGNOFF_ECO_MODES)),$(call eco_variant,$(lastword $(SIGNOFF_ECO_MODES))),$(SIGNOFF_VARIANT))
 
-.PHONY: signoff
-signoff:
+.PHONY: signoff signoff-layout
+# The flow and the ECO stages alone: the layout that the sign-off judges
+signoff-layout:
 	$(MAKE) flow-finish VARIANT=$(SIGNOFF_VARIANT) CPUS=$(SIGNOFF_FLOW_CPUS) \
 		THREADS=$(SIGNOFF_FLOW_THREADS)
 	source=$(SIGNOFF_VARIANT); for mode in $(SIGNOFF_ECO_MODES); do \
@@ -184,6 +185,8 @@ signoff:
 			CPUS=$(SIGNOFF_FLOW_CPUS) THREADS=$(SIGNOFF_FLOW_THREADS) || exit 1; \
 		source=$$target; \
 	done
+
+signoff: signoff-layout
 	mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	SIGNOFF_RECORD=$(SIGNOFF_RECORD) taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
 		$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_LAYOUT) $(SIGNOFF_OUT) \
