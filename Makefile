@@ -170,7 +170,7 @@ eco_variant = $(SIGNOFF_VARIANT)_$(if $(filter vt,$(1)),eco,fix)
 SIGNOFF_RECORD ?= 0
 SIGNOFF_LAYOUT = $(if $(strip $(SIGNOFF_ECO_MODES)),$(call eco_variant,$(lastword $(SIGNOFF_ECO_MODES))),$(SIGNOFF_VARIANT))
 
-.PHONY: signoff signoff-layout
+.PHONY: signoff signoff-layout signoff-check
 # The flow and the ECO stages alone: the layout that the sign-off judges
 signoff-layout:
 	$(MAKE) flow-finish VARIANT=$(SIGNOFF_VARIANT) CPUS=$(SIGNOFF_FLOW_CPUS) \
@@ -187,6 +187,10 @@ signoff-layout:
 	done
 
 signoff: signoff-layout
+	$(MAKE) --no-print-directory signoff-check
+
+# The sign-off command and the project's own checks on SIGNOFF_LAYOUT as it stands
+signoff-check:
 	mkdir -p $(dir $(SIGNOFF_OUT)); status=0; \
 	SIGNOFF_RECORD=$(SIGNOFF_RECORD) taskset -c $(SIGNOFF_FLOW_CPUS) scripts/signoff_stage.sh \
 		$(WORK)/results/asap7/bulbul_atw/$(SIGNOFF_LAYOUT) $(SIGNOFF_OUT) \
