@@ -413,6 +413,26 @@ the same layout are in ``signoff-1.rst``.
      - 0
      - 34,967 (58%)
      - closing-1.rst
+   * - r15 full-mode ECO (variant ``release_fix``)
+     - 4a74c82 (ECO bcae306)
+     - the ECO stage of ``make signoff-layout`` on r15's vt-ECO layout: clock-pin slew twins, slew and hold repair, every net routed again on the kept guides, 14 threads
+     - +21.4 (ECO stage's extraction)
+     - 0.000
+     - -13.4 (FF, 38 endpoints)
+     - not run (incremental)
+     - 0
+     - not read
+     - eco-5.rst
+   * - t1 (ECO trial on r15)
+     - 4a74c82 (ECO bcae306 before ``ECO_ROUTE=all``)
+     - the same repair at a 5 ps hold margin, route of the change alone; stopped with DRT-1231 in the first step
+     - not read
+     - not read
+     - +5.1 before the route
+     - not run (incremental)
+     - 4,151 at 60% of the first step
+     - not read
+     - eco-5.rst
    * - release 1.0 ECO route trial
      - f84bf36
      - route of the full-mode ECO's change, first step in the router's incremental mode at size 14, eight threads; second step killed for memory
@@ -439,13 +459,15 @@ chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its
 is read before ``repair_design`` and so says nothing about the design.
 
 ``signoff.csv`` is written by ``signoff run signoff/bulbul_atw.toml --record``; the
-committed one comes from the sign-off run with ``--record`` on the release 1.0 layout
-(``release-1.rst``), and the sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
+committed one comes from the sign-off run with ``--record`` on r15's layout after the
+full-mode ECO (``make signoff-check SIGNOFF_RECORD=1``, ``eco-5.rst``), and the
+sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
 routed layout (``route-3.rst``), ``route-r14.png`` of r14's (``route-6.rst``), and
 ``route-release1.png`` of the release 1.0 run's (``release-1.rst``), and ``route-r15.png``
-of closing run r15's layout after its ECO (``closing-1.rst``), which the README shows.
+of closing run r15's layout after its ECO (``closing-1.rst``), and ``route-fix.png`` of
+r15's layout after the full-mode ECO (``eco-5.rst``), which the README shows.
 
 Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
 changes of ``margin-1.rst``; t5 and t6 are described there.

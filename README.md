@@ -6,32 +6,39 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-r15.png" alt="routed layout of closing run r15" width="480">
+<img src="runs/route-fix.png" alt="routed layout of closing run r15 after the full-mode ECO" width="480">
 
-**Status: not signed off.** The repository's newest layout is closing run r15
-(`runs/closing-1.rst`): `make signoff` from an empty build folder on a machine of 15
-cores and 47 GiB without swap, with the RTL of 4a74c82 (the window's pair-mask copies)
-and the flow after release 1.0 (timing-driven global placement, setup, slew and
-capacitance margins, the tree builder without its obstruction-aware mode). It started
-at a0a0492 and was stopped in its clock tree stage, whose balance step had made lane
-1's interpolator gates up to 580 ps late; it went on at 40e5138, with that step fixed,
-from the kept synthesis and placement. Setup is met: routed and extracted the layout
-read +0.6 ps before the threshold-voltage ECO and +24.5 ps after it (6 swaps), and the
-sign-off finds no setup miss at any corner. Detailed routing ended with no violation at
-a router peak of 31.6 GB. The sign-off ended `SIGNOFF FAIL`: 23 checks passed; slack failed only on its setup pending row, which had nothing left under it (now removed), and record on figures that improved against `runs/signoff.csv` (release 1.0's); rtl, clocks and electrical stayed open under their rows, and hold misses under the slack check's hold row. The sign-off was not run again with `--record`. The project's own checks
-pass but skew (130.9 ps at SS). The figures below are r15's unless a row says otherwise;
-release 1.0 (bad1970, `runs/release-1.rst`) is the layout before it.
+**Status: not signed off.** The repository's newest layout is closing run r15's after
+both ECO stages (variant `release_fix`, `runs/eco-5.rst`). r15 (`runs/closing-1.rst`)
+is `make signoff` from an empty build folder on a machine of 15 cores and 47 GiB
+without swap, with the RTL of 4a74c82 and the flow after release 1.0, stopped once in
+its clock tree stage and continued from the kept placement; it ended with the
+threshold-voltage ECO. On that layout the full-mode ECO stage of `make signoff-layout`
+(bcae306) was run by its stage script, because r15's own route results had been
+removed by the flow's stage stamps when the router schedule changed after r15's route:
+it split 14 clock nets, added 79 slew buffers and 863 hold buffers, and routed every
+signal net again with no violation. `make signoff-check` with `--record` then gave
+`SIGNOFF OPEN`: 25 checks passed, open rtl, slack and clocks, none failed. Setup, slew and capacitance are met; open are hold at FF (-13.4 ps on 38
+endpoints), clock-pin slew at TT (82.0 ps on 2 pins) and the rtl check (518
+registers). The project's own checks pass but skew (117.8 ps at SS). The figures below
+are this layout's unless a row says otherwise; r15 before the full ECO and release 1.0
+(bad1970, `runs/release-1.rst`) are the layouts before it.
 
-## Closing run r15
+## Newest layout: r15 after both ECO stages
 
 | | |
 |---|---|
-| commits | a0a0492 for synthesis, floorplan and placement; 40e5138 from the clock tree on (RTL 4a74c82 at both) |
-| run | `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27, stopped once in the clock tree stage (`runs/closing-1.rst`) |
-| layout | variant `release_eco`: 305.64 x 205.20 um, 146,554 cells and ten macros, 58% utilization, routed on M2 to M7 with no violation |
-| verdict | `SIGNOFF FAIL`: 23 passed; failed slack (its setup row had nothing under it) and record (figures improved); open rtl, clocks, electrical; hold open under the slack check. Not signed off |
-| open | hold -16.9 ps at FF (32 endpoints), -10.8 at SS (1), -1.8 at TT (2); clock-pin slew 230.4 ps at TT on 37 pins; 43 pins over the slew limit at SS; 518 registers of the rtl check; skew 130.9 ps at SS against 80 ps. Each has its figure and cause in signoff/pending or below |
+| commits | r15: a0a0492 for synthesis, floorplan and placement, 40e5138 from the clock tree to the threshold-voltage ECO (RTL 4a74c82); full-mode ECO bcae306; pending rows and sign-off at the commit that records them |
+| run | r15's `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27 (`runs/closing-1.rst`); the full-mode ECO stage 06:24 to 08:31 and `make signoff-check SIGNOFF_RECORD=1` from 08:35 on 2026-12-27 (`runs/eco-5.rst`) |
+| layout | variant `release_fix`: 305.64 x 205.20 um, 147,510 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
+| verdict | `SIGNOFF OPEN`: 25 passed; open rtl, slack (hold at FF) and clocks (clock-pin slew at TT), each under its pending row; record written with `--record`; lock passed. Not signed off |
+| open | hold -13.4 ps at FF (38 endpoints; met at SS and TT); clock-pin slew 82.0 ps at TT on 2 pins; 518 registers of the rtl check; skew 117.8 ps at SS against 80 ps. Each has its figure and cause in signoff/pending or below |
 | views | not built for this layout; `make views` ran on release 1.0's |
+
+r15 before the full ECO (variant `release_eco`, `runs/closing-1.rst`) read setup
++24.5 ps, hold -16.9 ps at FF (32 endpoints), clock-pin slew 230.4 ps at TT on 37 pins,
+43 pins over the slew limit at SS and skew 130.9 ps at SS; its sign-off ended `SIGNOFF
+FAIL` with 23 checks passed.
 
 ## Release 1.0
 
@@ -68,26 +75,27 @@ The closure work behind this release, each with its record in `runs/`:
 
 ## Targets and measured results
 
-All figures are from closing run r15 (RTL 4a74c82, flow 40e5138, `runs/closing-1.rst`)
-unless the row says otherwise.
+All figures are from r15's layout after both ECO stages (variant `release_fix`: RTL
+4a74c82, flow 40e5138, full-mode ECO bcae306; `runs/eco-5.rst`) unless the row says
+otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | setup met: +24.5 ps at SS after 6 threshold-voltage swaps (+0.6 before), and no setup miss in the sign-off at any corner; hold not met: -16.9 ps at FF (32 endpoints), -10.8 at SS (1), -1.8 at TT (2) (signoff slack) | r15 `release_eco`, 40e5138 |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | r15 sign-off, 40e5138 |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r15 `release_eco`, 40e5138 |
-| starting utilization | 54% | 54% after detailed placement (32,529 um2 in a core of 301.32 x 200.88 um); 57.8% routed, fill left out (`make design-figures`) | r15 `release_eco`, 40e5138 |
-| SLVT share | at most 35% of cells | 10.6%, 15,607 of 146,554 cells, routed, after the ECO (`make design-figures`) | r15 `release_eco`, 40e5138 |
-| flops behind clock gates | at least 90% | 99.3%, 25,273 of 25,445, routed (`make design-figures`) | r15 `release_eco`, 40e5138 |
-| signal layers | M2 to M7, M8 and M9 power | 146,082 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | r15 `release_eco`, 40e5138 |
-| clock skew | 80 ps | not met: 130.9 ps at SS, 122.0 at TT, 118.9 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 38.7 ps, the latest sinks are lane 1's interpolator registers and the earliest the window macros); pclk 29.2 to 44.0 ps | r15 `release_eco`, 40e5138 |
-| static IR drop | 3% per rail | 2.07% on VSS, 1.98% on VDD (signoff ir, fed over the 14 M9 pin shapes of each rail) | r15 sign-off, 40e5138 |
-| idle power | at most 15% of full load | 4.5% (2.01 of 44.94 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r15 `release_eco`, 40e5138 |
-| 90 Hz power | at most 70% of full load | 52.9% (23.79 of 44.94 mW), same run | r15 `release_eco`, 40e5138 |
-| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | r15 sign-off, 40e5138 |
-| global routing | no overflow | no overflow; on the final fresh global route after repair, setup -8.6 ps, TNS -0.009 ns, hold -19.3 ps | r15 `release_eco`, 40e5138 |
-| detailed routing | no violations | met: no violation after router iterations 0 to 5, 1 h 36 min on 14 threads, router peak 31.6 GB, machine peak 33.5 GB, no swap; the sign-off's routing check finds none | r15 `release_eco`, 40e5138 |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 23 passed; failed slack (a stale setup row) and record (figures improved); open rtl, clocks, electrical | r15 sign-off, 40e5138 |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | setup met: +21.4 ps at SS (r15 before the full ECO +24.5, after 6 threshold-voltage swaps), no setup miss at any corner; hold not met: -13.4 ps at FF (38 endpoints), met at SS (+10.1) and TT (+2.2) (signoff slack) | `release_fix` sign-off, ECO bcae306 |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | `release_fix` sign-off, ECO bcae306 |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r15 `release_fix`, ECO bcae306 |
+| starting utilization | 54% | 54% after detailed placement (32,529 um2 in a core of 301.32 x 200.88 um, r15); 57.9% routed, fill left out (`make design-figures`) | r15 `release_fix`, ECO bcae306 |
+| SLVT share | at most 35% of cells | 10.6%, 15,625 of 147,510 cells (`make design-figures`) | r15 `release_fix`, ECO bcae306 |
+| flops behind clock gates | at least 90% | 99.3%, 25,273 of 25,445 (`make design-figures`) | r15 `release_fix`, ECO bcae306 |
+| signal layers | M2 to M7, M8 and M9 power | 147,038 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | r15 `release_fix`, ECO bcae306 |
+| clock skew | 80 ps | not met: 117.8 ps at SS, 105.1 at TT, 99.8 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 36.0 ps, the latest sink is lane 1's interpolator `request[28]` and the earliest lane 1's window bank 0 macro); pclk 29.5 to 43.5 ps | r15 `release_fix`, ECO bcae306 |
+| static IR drop | 3% per rail | 1.61% on VSS, 1.98% on VDD (signoff ir, fed over the 14 M9 pin shapes of each rail) | `release_fix` sign-off, ECO bcae306 |
+| idle power | at most 15% of full load | 4.5% (2.02 of 44.97 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r15 `release_fix`, ECO bcae306 |
+| 90 Hz power | at most 70% of full load | 52.9% (23.80 of 44.97 mW), same run | r15 `release_fix`, ECO bcae306 |
+| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | `release_fix` sign-off, ECO bcae306 |
+| global routing | no overflow | no overflow on r15; on its final fresh global route after repair, setup -8.6 ps, TNS -0.009 ns, hold -19.3 ps; the full ECO's incremental global route ended without error | r15 `release_eco`, 40e5138 |
+| detailed routing | no violations | met: the full ECO routed every signal net again with no violation after router iterations 0 to 7, 1 h 51 min on 14 threads, ECO session peak 36.2 GB, machine peak 36.9 GB, no swap; the sign-off's routing check finds none | r15 `release_fix`, ECO bcae306 |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 passed; open rtl, slack (hold at FF), clocks (clock-pin slew at TT) | `release_fix` sign-off, ECO bcae306 |
 
 ## Layout of the repository
 
@@ -134,9 +142,9 @@ and left CI as it is.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | the later stages; `make orfs-TARGET` passes any other ORFS target, such as `orfs-do-cts` to rerun one stage alone |
 | `make route-part` | detailed routing of `ROUTE_PART_ITER` router iterations, saved as `5_2_route_part.odb` (from an earlier part's database if there is one, which at full size stopped with DRT-1231, else from the global route); it writes `5_2_route.odb` when no violation is left, or with `ROUTE_PART_LAST=1` whatever is left; then `make orfs-do-5_3_fillcell` and on |
-| `make eco` | repair after routing (`flow/eco.tcl`): from a routed variant's `6_final.odb` with the sign-off's SPEF, removes fill and the clock buffers that drive nothing, repairs slew, setup and hold, routes the change incrementally and writes `6_1_fill.odb` of the variant `ECO_VARIANT`; then `make orfs-do-6_report orfs-do-gds VARIANT=...` (`runs/eco-1.rst`). With `ECO_MODE=vt` it only swaps cells on failing setup paths to another threshold voltage, in place, keeps every wire and the fill, and stops if any cell was added, moved, reconnected or took a master of another layout (`runs/eco-2.rst`) |
+| `make eco` | repair after routing (`flow/eco.tcl`): from a routed variant's `6_final.odb` (with the sign-off's SPEF, or its own extraction with `ECO_SPEF_DIR=none`), under an incremental global route, splits clock nets that bring a register's clock pin over `ECO_CLOCK_SLEW_BAR` (55 ps at the slow corner) with a twin of their driver (`flow/eco_clock.tcl`), repairs slew and capacitance and then hold to `ECO_HOLD_MARGIN`, legalizes only new and changed cells, routes every signal net again on the kept guides (`ECO_ROUTE=changed` routes only the change), fills, and writes `6_1_fill.odb` of the variant `ECO_VARIANT`; then `make orfs-do-6_report orfs-do-gds VARIANT=...` (`runs/eco-1.rst`, `runs/eco-5.rst`). With `ECO_MODE=vt` it only swaps cells on failing setup paths to another threshold voltage, in place, keeps every wire and the fill, and stops if any cell was added, moved, reconnected or took a master of another layout (`runs/eco-2.rst`) |
 | `make flow-STAGE` | the flow up to STAGE (synth, floorplan, place, cts, grt, route, finish); a stage whose inputs have the same content as when it last ran is kept, and the first changed one and all after it run again |
-| `make signoff` | builds the variant `release` to GDS through `make flow-finish` on 14 threads, runs the threshold-voltage ECO on it into the variant `release_eco` (`scripts/eco_stage.sh`, `SIGNOFF_ECO_MODE=vt`; `none` leaves it out), runs `signoff` on that layout (a run on unchanged inputs is kept, with its log beside `build/signoff/full`) and the project's own checks beside it on cores 8 to 14; a run stopped part way goes on from its last finished stage |
+| `make signoff` | `make signoff-layout` then `make signoff-check`. The first builds the variant `release` to GDS through `make flow-finish` on 14 threads, then runs the ECO stages of `SIGNOFF_ECO_MODES` (`scripts/eco_stage.sh`; `vt full` by default, empty for none): the threshold-voltage ECO into `release_eco` and the full-mode ECO into `release_fix` (clock-pin slew, slew, capacitance and hold repair, then every signal net routed again on the kept guides; `runs/eco-5.rst`). The second runs `signoff` on the last layout (a run on unchanged inputs is kept, with its log beside `build/signoff/full`; `SIGNOFF_RECORD=1` adds `--record`) and the project's own checks beside it on cores 8 to 14. A run stopped part way goes on from its last finished stage; a stage whose inputs changed is run again with every later one, and its earlier results are removed |
 | `make scan-flush` | shifts a pattern through the four scan chains of the routed netlist in mode shift |
 | `make reset-xcheck` | four-state Icarus simulation of the synthesized netlist: no control output is X or Z after reset |
 | `make pixel-path` | measures the pixel path on a window hit in an RTL simulation, against 18 cycles |
@@ -159,42 +167,38 @@ each group of eight window rows (4a74c82), for the release layout's worst setup 
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
-Figures are from closing run r15 (`runs/closing-1.rst`) unless an item says otherwise.
+Figures are from r15's layout after both ECO stages (`release_fix`, `runs/eco-5.rst`)
+unless an item says otherwise.
 
-- Setup is met on r15, but with little to spare at global route: its one failing
-  endpoint there (-8.6 ps) was lane 1's window `hit`, whose pair-mask copy in the
-  interpolator was clocked at 716 ps at SS and `hit` at 542 ps, 175 ps of skew against
-  the path, with two hold buffers at the copy's output. The copies sit by their window
-  row groups, across the window, while their clock comes from the interpolator's
-  stage-4 gate (see the clock-pin slew item).
-- Hold misses by 16.9 ps at FF on 32 endpoints, 10.8 ps at SS on one and 1.8 ps at TT
-  on two: lane 1's window bank write data into the bank macros, which need 50 ps of
-  hold, and lane 0's window read stage into the filter's scan input. No hold repair
-  runs after routing. `make eco` in its full mode repairs the release 1.0 layout in
-  under four minutes (`runs/eco-3.rst`), but its route of the change does not fit yet.
-  The detailed router does have an incremental rip-up mode, which keeps unchanged nets'
-  wires (`runs/eco-4.rst`); the ECO's schedule now starts in it. On release 1.0's
-  repaired layout that first step took 31 minutes and 27.9 GB and left 12,364
-  violations, and a step in the router's stock workers of 7 cells after it was killed
-  for memory; the ECO's later steps in workers of 14 cells have not run. `make signoff`
-  keeps the threshold-voltage ECO.
-- 37 clock pins exceed the 60 ps clock-slew bar at TT (worst 230.4 ps), against 311 on
-  release 1.0, where all lay in lane 1's fill-buffer entries (fixed in the flow by the
-  tree builder's `-no_obstruction_aware`, `runs/cts-5.rst`). The worst now lie on lane
-  1's interpolator stage-4 clock: its last level drives the pair-mask copies, which
-  placement spreads across the window, so one BUFx12f net of 13 loads spans 107 x 22
-  um.
-- 43 pins exceed the 320 ps slew limit at SS (worst 431.9 ps), 13 at TT and 7 at FF,
-  among them lane 1's fill-buffer entries' `data[43]` inputs (526, 35 and 35 on
-  release 1.0). There is no slew repair after routing.
-- The clock tree misses the 80 ps skew target: 130.9 ps at SS, 122.0 at TT and 118.9
-  at FF (`make skew`; 5th to 95th percentile 38.7 ps at SS). Release 1.0 read 114.2,
-  107.5 and 109.9 ps; the release layout before the trunk 128.7, 96.5 and 96.0 ps after
-  three attempts on the builder's tree (`runs/cts-1.rst` to `cts-3.rst`,
-  `runs/cts-4.rst`). The latest sinks are lane 1's interpolator registers behind the
-  stage-4 net above, whose gates the balance step found no earlier net for (92.9 ps
-  late after balance), and the earliest the window macros, which are clocked 30 ps
-  ahead of their launching flops by design.
+- Setup is met (+21.4 ps at SS on the ECO's extraction). On r15 it had little to
+  spare at global route: its one failing endpoint there (-8.6 ps) was lane 1's window
+  `hit`, whose pair-mask copy in the interpolator was clocked at 716 ps at SS and `hit`
+  at 542 ps (`runs/closing-1.rst`).
+- Hold misses by 13.4 ps at FF on 38 endpoints and is met at SS and TT: lane 1's
+  window waiting-read registers, lookup request and pair-mask copies, launched from
+  lane 1's interpolator stage-4 registers. The ECO's clock twin on that stage's net
+  took its clock-pin slew from 230.4 ps to under the bar and clocks those registers
+  30.3 ps earlier at FF; hold repair saw that only on the twins' placement estimates
+  and read +10.0 ps, and the route made it -13.4 ps. The next step is to time the
+  twins' nets as routed before hold repair (a first round for the clock, or a route
+  of the clock nets ahead of repair). The route of the change alone stopped with
+  DRT-1231 on a net the ECO had not touched, so the stage routes every net again,
+  which takes 1 h 51 min (`runs/eco-5.rst`).
+- 2 clock pins exceed the 60 ps clock-slew bar at TT (82.0 and 80.5 ps, lane 1's
+  fill-buffer entries 3 and 4), against 37 (230.4 ps) on r15 and 311 on release 1.0.
+  Both sit on clock nets that the ECO split with a twin of their driver: the worst on
+  twin 8's net, which drives four loads over 27 um with 18.7 fF of routed wire, one of
+  them the tree builder's dummy load at the far end, the other on the kept half of
+  entry 4's net.
+- No pin exceeds the slew or capacitance limits at SS, TT or FF (43, 13 and 7 slew
+  pins on r15, 526, 35 and 35 on release 1.0).
+- The clock tree misses the 80 ps skew target: 117.8 ps at SS, 105.1 at TT and 99.8
+  at FF (`make skew`; 5th to 95th percentile 545.4 to 581.4 ps at SS). r15 read 130.9,
+  122.0 and 118.9 ps, release 1.0 114.2, 107.5 and 109.9 ps, and the release layout
+  before the trunk 128.7, 96.5 and 96.0 ps after three attempts on the builder's tree
+  (`runs/cts-1.rst` to `cts-3.rst`, `runs/cts-4.rst`). The latest sinks are lane 1's
+  interpolator registers (633.8 ps at SS), the earliest lane 1's window bank macros
+  (516.0 ps), which are clocked ahead of their launching flops by design.
 - On release 1.0, port timing passed, but `axi_arready` kept only 0.2 ps of setup slack at SS against
   its 470 ps input budget (35.7 ps on the earlier release layout), so the budget has no
   margin left (`doc/integration.rst`).
@@ -206,11 +210,8 @@ Figures are from closing run r15 (`runs/closing-1.rst`) unless an item says othe
   registers of its own left 2,366 registers unpaired or differing on its trial layout,
   and one without state recoding 2,087 (`runs/rtl-2.rst`), so the flow's synthesis is
   unchanged. No proof stands in for the remaining registers yet.
-- `runs/signoff.csv` holds the figures of the sign-off run with `--record` on the
-  release 1.0 layout. r15's record check failed against it because its figures
-  improved (setup slack +24.5 against -62.5 ps, cell area, wire length) and its
-  excepted endpoints rose from 6,152 to 6,154; the sign-off was not run again with
-  `--record` on r15.
+- `runs/signoff.csv` holds the figures of the sign-off run with `--record` on this
+  layout (`make signoff-check SIGNOFF_RECORD=1`).
 - Hold repair to a margin of 10 ps added 7,390 buffers in r15's clock-tree stage
   (7,812 on release 1.0, 6,104 on r10, 19,948 at 20 ps on r7).
 - After r15's tree the root clock gates' enables were among the worst endpoints (fill
