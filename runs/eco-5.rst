@@ -217,7 +217,9 @@ Sign-off
 main checkout (the lock check ran and passed), with the pending rows written from the
 figures above before it started. The entry-4 pin of the clock-slew row was read after
 the run: it sits on the kept half of a net that the ECO split, not on a twin's net, and
-the row's wording was corrected then.
+the row's wording was corrected then. The hold row named the capture clock's long
+level-1 net as the cause; the comparison with r15 above, made after the run, showed
+the launch clock, and the row was rewritten with it.
 
 ::
 
