@@ -28,12 +28,12 @@ are this layout's unless a row says otherwise; r15 before the full ECO and relea
 
 | | |
 |---|---|
-| commits | r15: a0a0492 for synthesis, floorplan and placement, 40e5138 from the clock tree to the threshold-voltage ECO (RTL 4a74c82); full-mode ECO bcae306; pending rows and sign-off at the commit that records them |
+| commits | r15: a0a0492 for synthesis, floorplan and placement, 40e5138 from the clock tree to the threshold-voltage ECO (RTL 4a74c82); full-mode ECO stage with the scripts of bcae306; sign-off at 7fca6cc, with pending rows reworded after it (aea6c15) |
 | run | r15's `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27 (`runs/closing-1.rst`); the full-mode ECO stage 06:24 to 08:31 and `make signoff-check SIGNOFF_RECORD=1` from 08:35 on 2026-12-27 (`runs/eco-5.rst`) |
 | layout | variant `release_fix`: 305.64 x 205.20 um, 147,510 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
 | verdict | `SIGNOFF OPEN`: 25 passed; open rtl, slack (hold at FF) and clocks (clock-pin slew at TT), each under its pending row; record written with `--record`; lock passed. Not signed off |
 | open | hold -13.4 ps at FF (38 endpoints; met at SS and TT); clock-pin slew 82.0 ps at TT on 2 pins; 518 registers of the rtl check; skew 117.8 ps at SS against 80 ps. Each has its figure and cause in signoff/pending or below |
-| views | not built for this layout; `make views` ran on release 1.0's |
+| views | `make views` on this layout, 10:03 to 10:21: 11 views, each read back and checked (func at SS: setup +21.43 ps, hold +10.11 ps over the ports without drivers); the figures in `doc/integration.rst` are still release 1.0's |
 
 r15 before the full ECO (variant `release_eco`, `runs/closing-1.rst`) read setup
 +24.5 ps, hold -16.9 ps at FF (32 endpoints), clock-pin slew 230.4 ps at TT on 37 pins,
