@@ -202,7 +202,7 @@ unless an item says otherwise.
 - On release 1.0, port timing passed, but `axi_arready` kept only 0.2 ps of setup slack at SS against
   its 470 ps input budget (35.7 ps on the earlier release layout), so the budget has no
   margin left (`doc/integration.rst`).
-- The sign-off's rtl check finds 518 of 26,211 registers on r15 (518 of 25,959 on
+- The sign-off's rtl check finds 518 of 26,211 registers on this layout and on r15 (518 of 25,959 on
   release 1.0) whose next state differs from the RTL: 494 are word 0 of the two filters' small unpacked arrays, 24 have no
   partner, and 17 more are undecided. Synthesis packs the three words of each array
   into one wire named after word 0, so the check pairs those bits with the wrong RTL
