@@ -205,8 +205,12 @@ The capture side did not change (its level-1 clock net, 12 loads, has 51.4 fF of
 extracted capacitance on r15 and 52.0 fF after). The launch clock arrives 30.3 ps
 earlier, which is the stage-4 twin doing what it should for the clock-pin slew. Hold
 repair saw that earlier launch only through the new clock nets' placement estimates,
-which came out later than the routed nets by up to about 25 ps, so it left these
-paths about as they were and read +10.0 ps. The fix that follows is to time the
+and those run late on clock nets: on the repaired database ahead of the route, with
+every net on placement estimates (a reading made afterwards; in the stage only the
+changed nets were estimated), ``request[144]``'s clock read 415.0 ps at FF against
+314.9 ps routed, and ``waiting_read_address[7]``'s 463.4 ps against 390.2 ps. Repair
+read +10.0 ps and left these paths about as they were; how much of the 30.3 ps it saw
+was not read. The fix that follows is to time the
 twins' nets as routed before hold repair: split the clocks and route them in a first
 round, or take the hold margin from the clock change.
 
