@@ -91,9 +91,17 @@ ECO_REPAIR_ONLY ?= 0
 # clock-pin slew bar in ps at the slow corner (empty: 55, flow/eco.tcl)
 ECO_HOLD_MARGIN ?=
 ECO_CLOCK_SLEW_BAR ?=
-# full: every repair move, then the change routed again; vt: threshold-voltage
-# swaps on failing setup paths only, in place, with no new route
+# full: every repair move, then the change routed again; hold: a second round of
+# the full mode on a layout that a full round routed, timed on its extracted
+# clock nets; vt: threshold-voltage swaps on failing setup paths only, in place,
+# with no new route
 ECO_MODE ?= full
+# Route of the change: all (every signal net again) or changed (the change alone);
+# empty: all in the full mode, changed in the hold mode (flow/eco.tcl)
+ECO_ROUTE ?=
+# Attempts of a changed route that may stop on a pin without access point before
+# every net is routed again (empty: 4, flow/eco_route.tcl)
+ECO_ROUTE_RETRIES ?=
 ECO_RESULTS = $(WORK)/results/asap7/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 ECO_OBJECTS = $(WORK)/objects/asap7/$(DESIGN_NICKNAME)/$(ECO_VARIANT)
 
@@ -108,10 +116,19 @@ eco:
 		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_DRC_REPORT=$(abspath $(ECO_DRC_REPORT)) \
 		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_REPAIR_ONLY=$(ECO_REPAIR_ONLY) \
 		ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_CLOCK_SLEW_BAR=$(ECO_CLOCK_SLEW_BAR); \
+		ECO_CLOCK_SLEW_BAR=$(ECO_CLOCK_SLEW_BAR) ECO_ROUTE="$(ECO_ROUTE)"; \
 		mkdir -p $$LOG_DIR $$REPORTS_DIR; \
 		LD_PRELOAD=$(ROUTER_ALLOCATOR) taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
-		-log $$LOG_DIR/6_eco.log $(CURDIR)/flow/eco.tcl'
+		-log $$LOG_DIR/6_eco.log $(CURDIR)/flow/eco.tcl || exit 1; \
+		attempt=0; while [ -f $$OBJECTS_DIR/eco_route_$$attempt.odb ]; do \
+			ECO_ROUTE_DB=$$OBJECTS_DIR/eco_route_$$attempt.odb ECO_ROUTE_ATTEMPT=$$attempt \
+			ECO_ROUTE_RETRIES="$(ECO_ROUTE_RETRIES)" \
+			LD_PRELOAD=$(ROUTER_ALLOCATOR) taskset -c $(CPUS) openroad -no_init -no_splash -exit \
+			-threads $(THREADS) -log $$LOG_DIR/6_eco_route_$$attempt.log $(CURDIR)/flow/eco.tcl; \
+			status=$$?; [ $$status -eq 3 ] || exit $$status; \
+			attempt=$$((attempt + 1)); \
+		done; \
+		[ $$attempt -eq 0 ] || { echo "eco: route attempt $$attempt has no database"; exit 1; }'
 
 # CI stops after global placement, where the scan chains are already stitched.
 ci-place:
@@ -155,17 +172,19 @@ OWN_CHECK_CPUS ?= 8-14
 OWN_CHECK_THREADS ?= 7
 # The post-route ECO stages between the flow and sign-off (scripts/eco_stage.sh),
 # in order, each from the previous one's layout: vt (threshold-voltage swaps on
-# failing setup paths, into variant _eco) and full (clock-pin slew, slew,
-# capacitance and hold repair with the change routed again, into variant _fix).
-# An empty list signs off the flow's own layout. Each stage extracts its input
-# itself (no sign-off SPEF is read).
-SIGNOFF_ECO_MODES ?= vt full
+# failing setup paths, into variant _eco), full (clock-pin slew, slew,
+# capacitance and hold repair with every net routed again, into variant _fix) and
+# hold (the same repairs once more, now on the routed clock nets, with the change
+# alone routed again, into variant _hold). An empty list signs off the flow's own
+# layout. Each stage extracts its input itself (no sign-off SPEF is read), and its
+# router bar is the violation count of its input's last route.
+SIGNOFF_ECO_MODES ?= vt full hold
 # Bounds the vt stage's setup repair: about a second an iteration at full size,
 # judged from the global-route repair (548 iterations of a 984 s stage).
 SIGNOFF_ECO_ARGS ?= -max_iterations 1000
-# The full stage repairs hold to this margin (ps) at the fast corner
+# The full and hold stages repair hold to this margin (ps) at the fast corner
 SIGNOFF_ECO_HOLD_MARGIN ?= 10
-eco_variant = $(SIGNOFF_VARIANT)_$(if $(filter vt,$(1)),eco,fix)
+eco_variant = $(SIGNOFF_VARIANT)_$(if $(filter vt,$(1)),eco,$(if $(filter full,$(1)),fix,hold))
 # 1 runs the sign-off command with --record (runs/signoff.csv takes its figures)
 SIGNOFF_RECORD ?= 0
 SIGNOFF_LAYOUT = $(if $(strip $(SIGNOFF_ECO_MODES)),$(call eco_variant,$(lastword $(SIGNOFF_ECO_MODES))),$(SIGNOFF_VARIANT))
@@ -177,11 +196,13 @@ signoff-layout:
 		THREADS=$(SIGNOFF_FLOW_THREADS)
 	source=$(SIGNOFF_VARIANT); for mode in $(SIGNOFF_ECO_MODES); do \
 		case $$mode in vt) target=$(call eco_variant,vt);; full) target=$(call eco_variant,full);; \
+			hold) target=$(call eco_variant,hold);; \
 			*) echo "SIGNOFF_ECO_MODES: no ECO mode $$mode"; exit 2;; esac; \
+		bar=$(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$$source/6_eco_drc.rpt; \
+		[ -f $$bar ] || bar=$(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$(SIGNOFF_VARIANT)/5_route_drc.rpt; \
 		scripts/eco_stage.sh $$source $$target ECO_MODE=$$mode \
 			ECO_SETUP_ARGS="$(SIGNOFF_ECO_ARGS)" ECO_HOLD_MARGIN=$(SIGNOFF_ECO_HOLD_MARGIN) \
-			ECO_SPEF_DIR=none \
-			ECO_DRC_REPORT=$(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$(SIGNOFF_VARIANT)/5_route_drc.rpt \
+			ECO_SPEF_DIR=none ECO_DRC_REPORT=$$bar \
 			CPUS=$(SIGNOFF_FLOW_CPUS) THREADS=$(SIGNOFF_FLOW_THREADS) || exit 1; \
 		source=$$target; \
 	done

@@ -243,10 +243,14 @@ foreach name {ECO_DB ECO_SDC} {
     error "$name does not name a readable file"
   }
 }
+# A route session (ECO_ROUTE_DB, see DETAILED ROUTE below) reads the repaired
+# database that the repair session wrote, and starts at the detailed route.
+set route_session [env_var_exists_and_non_empty ECO_ROUTE_DB]
+set eco_input_db [expr {$route_session ? $::env(ECO_ROUTE_DB) : $::env(ECO_DB)}]
 eco_step load {
   source_env_var_if_exists PLATFORM_TCL
   source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(ECO_DB)
+  read_db $::eco_input_db
   read_sdc $::env(ECO_SDC)
   if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
   if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
@@ -257,7 +261,14 @@ eco_step load {
   set_propagated_clock [all_clocks]
 }
 set block [ord::get_db_block]
+if {$route_session} {
+  source $::env(PROJECT_DIR)/flow/eco_route.tcl
+  exit
+}
 if {![design_is_routed]} { error "[file tail $::env(ECO_DB)] has unrouted nets" }
+foreach stale [glob -nocomplain $::env(OBJECTS_DIR)/eco_route_*.odb $::env(OBJECTS_DIR)/eco_state.tcl] {
+  file delete $stale
+}
 
 # The router's count on the input is the bar for the incremental route, and the
 # routed result is extracted with the flow's rules.
@@ -265,11 +276,16 @@ set repair_only [expr {[info exists ::env(ECO_REPAIR_ONLY)] && $::env(ECO_REPAIR
 # ECO_MODE full repairs with every move and routes the change again; vt changes
 # only the threshold voltage of cells on failing setup paths. The kit's flavours
 # of a cell share their layout apart from the implant, so a swap leaves every
-# wire in place and needs no new route, only a new GDS.
+# wire in place and needs no new route, only a new GDS. ECO_MODE hold is a second
+# round of the full mode on a layout that a full round has routed: its clock nets,
+# twins included, are timed on their extracted wires, which the first round could
+# only estimate (on r15 the twin on lane 1's interpolator stage-4 clock made its
+# launch 30.3 ps earlier at FF than hold repair read, runs/eco-5.rst), and its
+# change is small enough to route alone.
 set mode full
 if {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) ne ""} { set mode $::env(ECO_MODE) }
-if {$mode ni {full vt}} { error "ECO_MODE is $mode, not full or vt" }
-if {!$repair_only && $mode eq "full"} {
+if {$mode ni {full vt hold}} { error "ECO_MODE is $mode, not full, hold or vt" }
+if {!$repair_only && $mode ne "vt"} {
   set violations_before [eco_count_violations $::env(ECO_DRC_REPORT)]
   if {![env_var_exists_and_non_empty RCX_RULES]} { error "the platform has no extraction rules" }
 }
@@ -329,7 +345,7 @@ if {$unannotated > 0.05 * $nets} { error "parasitics missing on $unannotated dri
 # extracted parasitics. Without a source the resizer times new nets without wires
 # (EST-0027). A threshold-voltage swap makes no new net, so in that mode every net
 # keeps its extracted parasitics.
-if {$mode eq "full"} { est::set_parasitics_src placement }
+if {$mode ne "vt"} { est::set_parasitics_src placement }
 
 # BEFORE
 eco_step before {
@@ -512,23 +528,23 @@ eco_step end_incremental {
 }
 
 # DETAILED ROUTE
+# The route runs in sessions of its own (flow/eco_route.tcl), each started by make
+# eco on the database written here: a session that holds the resizer's and the
+# global router's state beside the detailed router would add its memory to the
+# router's peak (36.2 GB for the whole layout on r15, runs/eco-5.rst), and a route
+# that stops on a pin without access point is begun again in a fresh session.
 # ECO_ROUTE=changed routes the change alone, with the flow's schedule in its ECO
 # form: a first step in the router's incremental rip-up mode, which keeps the wires
 # of unchanged nets, then steps that rip up only around violations, all in workers
-# of the full size (route_schedule.tcl; runs/eco-4.rst). On r15's layout that route
-# stopped 14 minutes into its first step with DRT-1231 (a pin without access point)
-# on a scan-enable pin whose net the ECO had not touched and whose cell had no
-# changed neighbour within 3 um (runs/eco-5.rst). So by default (ECO_ROUTE=all)
-# every signal net loses its wires and the router draws the whole layout again on
+# of the full size (route_schedule.tcl; runs/eco-4.rst). ECO_ROUTE=all takes the
+# wires of every signal net away, and the router draws the whole layout again on
 # the kept global-route guides, in the flow's own schedule, as the route stage did.
-source $::env(PROJECT_DIR)/flow/route_schedule.tcl
-set route_scope all
+# The default is all in the full mode, whose change reaches across the die, and
+# changed in the hold mode, which repairs what a full round leaves.
+set route_scope [expr {$mode eq "hold" ? "changed" : "all"}]
 if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} { set route_scope $::env(ECO_ROUTE) }
 if {$route_scope ni {all changed}} { error "ECO_ROUTE is $route_scope, not all or changed" }
-if {$route_scope eq "changed"} {
-  set ::route_schedule::mode eco
-} else {
-  set ::route_schedule::mode flow
+if {$route_scope eq "all"} {
   set unrouted 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -538,75 +554,13 @@ if {$route_scope eq "changed"} {
   }
   puts "ECO: wires of $unrouted more nets removed, every signal net to be routed again"
 }
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-file delete -force $drc_report
-eco_step detailed_route {
-  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
-    {*}$route_args -verbose 1
-}
-
-# Rerouted nets can break the antenna rule again, so the flow's antenna repair
-# follows as in the route stage.
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  set iteration 0
-  while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    eco_step "detailed_route antenna" {
-      detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log \
-        {*}$route_args -verbose 1
-    }
-    incr iteration
-  }
-}
-if {![design_is_routed]} { error "the incremental route left unrouted nets" }
-set violations_after [eco_count_violations $drc_report]
-
-# FILL
-eco_step fill {
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-}
-check_placement -verbose
-
-# RESULT
-# The new variant gets the fill stage's result. Its final report and GDS then come
-# from ORFS (do-6_report, do-gds), and 6_final.sdc is written here because ORFS
-# copies it from 5_route.sdc, which this variant does not have. The database is
-# written ahead of the extraction below, which stores its RC network in the block.
-set failed [expr {$violations_after > $violations_before}]
-if {$failed} {
-  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
-} else {
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
-}
-
-# AFTER
-# The changed layout is extracted with the flow's own rules for every corner.
-set extracted $::env(OBJECTS_DIR)/eco_output.spef
-define_process_corner -ext_model_index 0 X
-eco_step extract_after {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $extracted
-  foreach corner $::env(CORNERS) { read_spef -corner $corner $extracted }
-}
-set after [eco_figures]
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-
-eco_report [list before $before repaired $repaired routed $after]
-puts "router violations: $violations_before before, $violations_after after"
-if {$failed} {
-  error "the router left $violations_after violations, $violations_before before the ECO"
-}
+write_db $::env(OBJECTS_DIR)/eco_route_0.odb
+set stream [open $::env(OBJECTS_DIR)/eco_state.tcl w]
+puts $stream "# The repair session's figures for the route sessions (flow/eco.tcl, generated)"
+puts $stream [list set ::eco_state [dict create before $before repaired $repaired \
+  violations_before $violations_before added $added resized $resized removed $removed \
+  dead_buffers $dead_buffers fill_before $fill_before eco_times $::eco_times \
+  route_scope $route_scope mode $mode]]
+close $stream
+puts "ECO: repaired database written for the route (scope $route_scope)"
+eco_report [list before $before repaired $repaired]

@@ -78,8 +78,13 @@ proc eco_clock_slew {bar} {
     } else {
       lassign [list $high $mhigh $mlow] moved mm mk
     }
+    # a later round numbers on past the twins that an earlier one left
     set name "eco_clock_twin_[incr ::eco_twins]"
+    while {[$block findInst $name] ne "NULL" || [$block findNet "${name}_net"] ne "NULL"} {
+      set name "eco_clock_twin_[incr ::eco_twins]"
+    }
     set twin [odb::dbInst_create $block $master $name]
+    if {$twin eq "NULL"} { error "clock slew: no twin $name of [$inst getName]" }
     set twin_net [odb::dbNet_create $block "${name}_net"]
     $twin_net setSigType CLOCK
     foreach iterm [$twin getITerms] {
