@@ -175,28 +175,31 @@ OWN_CHECK_THREADS ?= 7
 # failing setup paths, into variant _eco), full (clock-pin slew, slew,
 # capacitance and hold repair with every net routed again, into variant _fix) and
 # hold (the same repairs once more, now on the routed clock nets, with the change
-# alone routed again, into variant _hold). An empty list signs off the flow's own
-# layout. Each stage extracts its input itself (no sign-off SPEF is read), and its
-# router bar is the violation count of its input's last route.
-SIGNOFF_ECO_MODES ?= vt full hold
+# alone routed again, into variant _hold), then vt again (into variant _setup) for
+# setup paths that the hold round's buffers and new wires left short. An empty list
+# signs off the flow's own layout. Each stage extracts its input itself (no
+# sign-off SPEF is read), and its router bar is the violation count of its input's
+# last route. SIGNOFF_ECO_SUFFIXES names each stage's variant, one word a mode.
+SIGNOFF_ECO_MODES ?= vt full hold vt
+SIGNOFF_ECO_SUFFIXES ?= eco fix hold setup
 # Bounds the vt stage's setup repair: about a second an iteration at full size,
 # judged from the global-route repair (548 iterations of a 984 s stage).
 SIGNOFF_ECO_ARGS ?= -max_iterations 1000
 # The full and hold stages repair hold to this margin (ps) at the fast corner
 SIGNOFF_ECO_HOLD_MARGIN ?= 10
-eco_variant = $(SIGNOFF_VARIANT)_$(if $(filter vt,$(1)),eco,$(if $(filter full,$(1)),fix,hold))
 # 1 runs the sign-off command with --record (runs/signoff.csv takes its figures)
 SIGNOFF_RECORD ?= 0
-SIGNOFF_LAYOUT = $(if $(strip $(SIGNOFF_ECO_MODES)),$(call eco_variant,$(lastword $(SIGNOFF_ECO_MODES))),$(SIGNOFF_VARIANT))
+SIGNOFF_LAYOUT = $(if $(strip $(SIGNOFF_ECO_MODES)),$(SIGNOFF_VARIANT)_$(word $(words $(SIGNOFF_ECO_MODES)),$(SIGNOFF_ECO_SUFFIXES)),$(SIGNOFF_VARIANT))
 
 .PHONY: signoff signoff-layout signoff-check
 # The flow and the ECO stages alone: the layout that the sign-off judges
 signoff-layout:
 	$(MAKE) flow-finish VARIANT=$(SIGNOFF_VARIANT) CPUS=$(SIGNOFF_FLOW_CPUS) \
 		THREADS=$(SIGNOFF_FLOW_THREADS)
-	source=$(SIGNOFF_VARIANT); for mode in $(SIGNOFF_ECO_MODES); do \
-		case $$mode in vt) target=$(call eco_variant,vt);; full) target=$(call eco_variant,full);; \
-			hold) target=$(call eco_variant,hold);; \
+	@[ $(words $(SIGNOFF_ECO_MODES)) -eq $(words $(SIGNOFF_ECO_SUFFIXES)) ] || \
+		{ echo "SIGNOFF_ECO_MODES and SIGNOFF_ECO_SUFFIXES differ in length"; exit 2; }
+	set -- $(SIGNOFF_ECO_SUFFIXES); source=$(SIGNOFF_VARIANT); for mode in $(SIGNOFF_ECO_MODES); do \
+		case $$mode in vt|full|hold) target=$(SIGNOFF_VARIANT)_$$1; shift;; \
 			*) echo "SIGNOFF_ECO_MODES: no ECO mode $$mode"; exit 2;; esac; \
 		bar=$(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$$source/6_eco_drc.rpt; \
 		[ -f $$bar ] || bar=$(WORK)/reports/asap7/$(DESIGN_NICKNAME)/$(SIGNOFF_VARIANT)/5_route_drc.rpt; \
