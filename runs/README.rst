@@ -433,6 +433,26 @@ the same layout are in ``signoff-1.rst``.
      - 4,151 at 60% of the first step
      - not read
      - eco-5.rst
+   * - r15 hold round (variant ``release_hold``)
+     - 4a74c82 (ECO a37a762)
+     - the hold round of ``make signoff-layout`` on ``release_fix``: 3 clock nets split again, 17 slew buffers, 192 hold buffers, the change alone routed (second attempt, after DRT-1231 on the first), 14 threads
+     - -13.8 (ECO stage's extraction, lane 1's window ``hit``)
+     - -0.014
+     - +0.6 (FF)
+     - not run (incremental)
+     - 0
+     - not read
+     - eco-6.rst
+   * - r15 second vt ECO (variant ``release_setup``)
+     - 4a74c82 (ECO a37a762)
+     - 17 threshold-voltage swaps on ``release_hold``, no wire changed
+     - +20.3 (ECO stage's extraction)
+     - 0.000
+     - +0.6 (FF)
+     - not run
+     - 0
+     - not read
+     - eco-6.rst
    * - release 1.0 ECO route trial
      - f84bf36
      - route of the full-mode ECO's change, first step in the router's incremental mode at size 14, eight threads; second step killed for memory
@@ -459,15 +479,16 @@ chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its
 is read before ``repair_design`` and so says nothing about the design.
 
 ``signoff.csv`` is written by ``signoff run signoff/bulbul_atw.toml --record``; the
-committed one comes from the sign-off run with ``--record`` on r15's layout after the
-full-mode ECO (``make signoff-check SIGNOFF_RECORD=1``, ``eco-5.rst``), and the
+committed one comes from the sign-off run with ``--record`` on r15's layout after its
+four ECO stages (``make signoff-check SIGNOFF_RECORD=1``, ``eco-6.rst``), and the
 sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
 routed layout (``route-3.rst``), ``route-r14.png`` of r14's (``route-6.rst``), and
 ``route-release1.png`` of the release 1.0 run's (``release-1.rst``), and ``route-r15.png``
-of closing run r15's layout after its ECO (``closing-1.rst``), and ``route-fix.png`` of
-r15's layout after the full-mode ECO (``eco-5.rst``), which the README shows.
+of closing run r15's layout after its ECO (``closing-1.rst``), ``route-fix.png`` of
+r15's layout after the full-mode ECO (``eco-5.rst``), and ``route-setup.png`` of r15's
+layout after all four ECO stages (``eco-6.rst``), which the README shows.
 
 Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
 changes of ``margin-1.rst``; t5 and t6 are described there.

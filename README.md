@@ -6,39 +6,44 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-fix.png" alt="routed layout of closing run r15 after the full-mode ECO" width="480">
+<img src="runs/route-setup.png" alt="routed layout of closing run r15 after its four ECO stages" width="480">
 
 **Status: not signed off.** The repository's newest layout is closing run r15's after
-both ECO stages (variant `release_fix`, `runs/eco-5.rst`). r15 (`runs/closing-1.rst`)
-is `make signoff` from an empty build folder on a machine of 15 cores and 47 GiB
-without swap, with the RTL of 4a74c82 and the flow after release 1.0, stopped once in
-its clock tree stage and continued from the kept placement; it ended with the
-threshold-voltage ECO. On that layout the full-mode ECO stage of `make signoff-layout`
-(bcae306) was run by its stage script, because r15's own route results had been
-removed by the flow's stage stamps when the router schedule changed after r15's route:
-it split 14 clock nets, added 79 slew buffers and 863 hold buffers, and routed every
-signal net again with no violation. `make signoff-check` with `--record` then gave
-`SIGNOFF OPEN`: 25 checks passed, open rtl, slack and clocks, none failed. Setup, slew and capacitance are met; open are hold at FF (-13.4 ps on 38
-endpoints), clock-pin slew at TT (82.0 ps on 2 pins) and the rtl check (518
-registers). The project's own checks pass but skew (117.8 ps at SS). The figures below
-are this layout's unless a row says otherwise; r15 before the full ECO and release 1.0
-(bad1970, `runs/release-1.rst`) are the layouts before it.
+its four ECO stages (variant `release_setup`, `runs/eco-6.rst`). r15
+(`runs/closing-1.rst`) is `make signoff` from an empty build folder on a machine of 15
+cores and 47 GiB without swap, with the RTL of 4a74c82 and the flow after release
+1.0, stopped once in its clock tree stage and continued from the kept placement; it
+ended with the threshold-voltage ECO. On that layout the later ECO stages of `make
+signoff-layout` were run by their stage script, one after another, because r15's own
+route results had been removed by the flow's stage stamps when the router schedule
+changed after r15's route: the full-mode ECO (bcae306, `runs/eco-5.rst`; clock twins,
+slew and hold repair, every net routed again), the hold round on the routed clock
+nets with the route of its change alone, and a second threshold-voltage ECO (a37a762
+and the commit after it, `runs/eco-6.rst`). `make signoff-check` with `--record` then
+gave `SIGNOFF OPEN`: 27 checks passed, only the rtl check open (518 registers), none
+failed. Setup, hold, slew, capacitance and clock-pin slew are met at every corner;
+hold at FF has only +0.6 ps. The project's own checks pass but skew (122.7 ps at SS).
+The figures below are this layout's unless a row says otherwise; r15 after the full
+ECO (`release_fix`), r15 before it and release 1.0 (bad1970, `runs/release-1.rst`) are
+the layouts before it.
 
-## Newest layout: r15 after both ECO stages
+## Newest layout: r15 after its four ECO stages
 
 | | |
 |---|---|
-| commits | r15: a0a0492 for synthesis, floorplan and placement, 40e5138 from the clock tree to the threshold-voltage ECO (RTL 4a74c82); full-mode ECO stage with the scripts of bcae306; sign-off at 7fca6cc, with pending rows reworded after it (aea6c15) |
-| run | r15's `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27 (`runs/closing-1.rst`); the full-mode ECO stage 06:24 to 08:31 and `make signoff-check SIGNOFF_RECORD=1` from 08:35 on 2026-12-27 (`runs/eco-5.rst`) |
-| layout | variant `release_fix`: 305.64 x 205.20 um, 147,510 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
-| verdict | `SIGNOFF OPEN`: 25 passed; open rtl, slack (hold at FF) and clocks (clock-pin slew at TT), each under its pending row; record written with `--record`; lock passed. Not signed off |
-| open | hold -13.4 ps at FF (38 endpoints; met at SS and TT); clock-pin slew 82.0 ps at TT on 2 pins; 518 registers of the rtl check; skew 117.8 ps at SS against 80 ps. Each has its figure and cause in signoff/pending or below |
-| views | `make views` on this layout, 10:03 to 10:21: 11 views, each read back and checked (func at SS: setup +21.43 ps, hold +10.11 ps over the ports without drivers); the figures in `doc/integration.rst` are still release 1.0's |
+| commits | r15: a0a0492 for synthesis, floorplan and placement, 40e5138 from the clock tree to the threshold-voltage ECO (RTL 4a74c82); full-mode ECO stage with the scripts of bcae306; hold round and second threshold-voltage ECO with those of a37a762; sign-off with the make targets and pending rows of the commit after a37a762 |
+| run | r15's `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27 (`runs/closing-1.rst`); the full-mode ECO stage 06:24 to 08:31 (`runs/eco-5.rst`), the hold round 11:24 to 13:01, the second threshold-voltage ECO 13:15 to 13:35 and `make signoff-check SIGNOFF_RECORD=1` 13:34 to 14:50 on 2026-12-27 (`runs/eco-6.rst`) |
+| layout | variant `release_setup`: 305.64 x 205.20 um, 147,722 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
+| verdict | `SIGNOFF OPEN`: 27 passed; open rtl, under its pending row; record written with `--record`; lock passed. Not signed off |
+| open | 518 registers of the rtl check; skew 122.7 ps at SS against 80 ps; hold margin at FF of only +0.6 ps; the four ECO stages take about 4 h 18 min against the hour asked for. Each has its figure and cause in signoff/pending or below |
+| views | see the Views row of the targets table; the figures in `doc/integration.rst` are still release 1.0's |
 
-r15 before the full ECO (variant `release_eco`, `runs/closing-1.rst`) read setup
-+24.5 ps, hold -16.9 ps at FF (32 endpoints), clock-pin slew 230.4 ps at TT on 37 pins,
-43 pins over the slew limit at SS and skew 130.9 ps at SS; its sign-off ended `SIGNOFF
-FAIL` with 23 checks passed.
+r15 after the full ECO (variant `release_fix`, `runs/eco-5.rst`) read setup +21.4 ps,
+hold -13.4 ps at FF (38 endpoints), clock-pin slew 82.0 ps at TT on 2 pins and skew
+117.8 ps at SS (`SIGNOFF OPEN`, 25 passed); r15 before it (variant `release_eco`,
+`runs/closing-1.rst`) read setup +24.5 ps, hold -16.9 ps at FF, clock-pin slew 230.4 ps
+at TT on 37 pins, 43 pins over the slew limit at SS and skew 130.9 ps at SS
+(`SIGNOFF FAIL`, 23 passed).
 
 ## Release 1.0
 
@@ -75,27 +80,28 @@ The closure work behind this release, each with its record in `runs/`:
 
 ## Targets and measured results
 
-All figures are from r15's layout after both ECO stages (variant `release_fix`: RTL
-4a74c82, flow 40e5138, full-mode ECO bcae306; `runs/eco-5.rst`) unless the row says
-otherwise.
+All figures are from r15's layout after its four ECO stages (variant `release_setup`:
+RTL 4a74c82, flow 40e5138, full-mode ECO bcae306, hold round and second
+threshold-voltage ECO a37a762; `runs/eco-6.rst`) unless the row says otherwise.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | setup met: +21.4 ps at SS (r15 before the full ECO +24.5, after 6 threshold-voltage swaps), no setup miss at any corner; hold not met: -13.4 ps at FF (38 endpoints), met at SS (+10.1) and TT (+2.2) (signoff slack) | `release_fix` sign-off, ECO bcae306 |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | `release_fix` sign-off, ECO bcae306 |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r15 `release_fix`, ECO bcae306 |
-| starting utilization | 54% | 54% after detailed placement (32,529 um2 in a core of 301.32 x 200.88 um, r15); 57.9% routed, fill left out (`make design-figures`) | r15 `release_fix`, ECO bcae306 |
-| SLVT share | at most 35% of cells | 10.6%, 15,625 of 147,510 cells (`make design-figures`) | r15 `release_fix`, ECO bcae306 |
-| flops behind clock gates | at least 90% | 99.3%, 25,273 of 25,445 (`make design-figures`) | r15 `release_fix`, ECO bcae306 |
-| signal layers | M2 to M7, M8 and M9 power | 147,038 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | r15 `release_fix`, ECO bcae306 |
-| clock skew | 80 ps | not met: 117.8 ps at SS, 105.1 at TT, 99.8 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 36.0 ps, the latest sink is lane 1's interpolator `request[28]` and the earliest lane 1's window bank 0 macro); pclk 29.5 to 43.5 ps | r15 `release_fix`, ECO bcae306 |
-| static IR drop | 3% per rail | 1.61% on VSS, 1.98% on VDD (signoff ir, fed over the 14 M9 pin shapes of each rail) | `release_fix` sign-off, ECO bcae306 |
-| idle power | at most 15% of full load | 4.5% (2.02 of 44.97 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r15 `release_fix`, ECO bcae306 |
-| 90 Hz power | at most 70% of full load | 52.9% (23.80 of 44.97 mW), same run | r15 `release_fix`, ECO bcae306 |
-| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | `release_fix` sign-off, ECO bcae306 |
-| global routing | no overflow | no overflow on r15; on its final fresh global route after repair, setup -8.6 ps, TNS -0.009 ns, hold -19.3 ps; the full ECO's incremental global route ended without error | r15 `release_eco`, 40e5138 |
-| detailed routing | no violations | met: the full ECO routed every signal net again with no violation after router iterations 0 to 7, 1 h 51 min on 14 threads, ECO session peak 36.2 GB, machine peak 36.9 GB, no swap; the sign-off's routing check finds none | r15 `release_fix`, ECO bcae306 |
-| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 25 passed; open rtl, slack (hold at FF), clocks (clock-pin slew at TT) | `release_fix` sign-off, ECO bcae306 |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | met: setup +20.3 ps at SS (lane 1's window `hit`), +160.1 at TT, +222.4 at FF; hold +10.3 ps at SS, +14.3 at TT, +0.6 at FF (signoff slack) | `release_setup` sign-off, ECO a37a762 |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | `release_setup` sign-off |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r15 `release_setup` |
+| starting utilization | 54% | 54% after detailed placement (32,529 um2 in a core of 301.32 x 200.88 um, r15); 57.9% routed, fill left out (`make design-figures`) | r15 `release_setup` |
+| SLVT share | at most 35% of cells | 10.6%, 15,646 of 147,722 cells (`make design-figures`) | r15 `release_setup` |
+| flops behind clock gates | at least 90% | 99.3%, 25,273 of 25,445 (`make design-figures`) | r15 `release_setup` |
+| signal layers | M2 to M7, M8 and M9 power | 147,250 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | r15 `release_setup` |
+| clock skew | 80 ps | not met: 122.7 ps at SS, 114.2 at TT, 109.9 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 36.1 ps, the latest sink is lane 1's interpolator `request[75]` and the earliest lane 1's window bank 0 macro); pclk 29.1 to 43.1 ps | r15 `release_setup` |
+| clock-pin slew | 60 ps at TT | 49.9 ps worst, no pin over (signoff clocks) | `release_setup` sign-off |
+| static IR drop | 3% per rail | 1.61% on VSS, 1.98% on VDD (signoff ir, fed over the 14 M9 pin shapes of each rail) | `release_setup` sign-off |
+| idle power | at most 15% of full load | 4.5% (2.02 of 44.99 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r15 `release_setup` |
+| 90 Hz power | at most 70% of full load | 52.9% (23.81 of 44.99 mW), same run | r15 `release_setup` |
+| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | `release_setup` sign-off |
+| global routing | no overflow | no overflow on r15; on its final fresh global route after repair, setup -8.6 ps, TNS -0.009 ns, hold -19.3 ps; the ECO rounds' incremental global routes ended without error | r15 `release_eco`, 40e5138 |
+| detailed routing | no violations | met: the hold round routed its change with no violation after 4 router steps (second attempt; the first stopped on DRT-1231), router peak 26.6 GB; the full ECO before it routed every net with no violation; the sign-off's routing check finds none | r15 `release_hold`, ECO a37a762 |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 27 passed; open rtl | `release_setup` sign-off |
 
 ## Layout of the repository
 
@@ -167,38 +173,34 @@ each group of eight window rows (4a74c82), for the release layout's worst setup 
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
-Figures are from r15's layout after both ECO stages (`release_fix`, `runs/eco-5.rst`)
-unless an item says otherwise.
+Figures are from r15's layout after its four ECO stages (`release_setup`,
+`runs/eco-6.rst`) unless an item says otherwise.
 
-- Setup is met (+21.4 ps at SS on the ECO's extraction). On r15 it had little to
-  spare at global route: its one failing endpoint there (-8.6 ps) was lane 1's window
-  `hit`, whose pair-mask copy in the interpolator was clocked at 716 ps at SS and `hit`
-  at 542 ps (`runs/closing-1.rst`).
-- Hold misses by 13.4 ps at FF on 38 endpoints and is met at SS and TT: lane 1's
-  window waiting-read registers, lookup request and pair-mask copies, launched from
-  lane 1's interpolator stage-4 registers. The ECO's clock twin on that stage's net
-  took its clock-pin slew from 230.4 ps to under the bar and clocks those registers
-  30.3 ps earlier at FF; hold repair saw that only on the twins' placement estimates
-  and read +10.0 ps, and the route made it -13.4 ps. The next step is to time the
-  twins' nets as routed before hold repair (a first round for the clock, or a route
-  of the clock nets ahead of repair). The route of the change alone stopped with
-  DRT-1231 on a net the ECO had not touched, so the stage routes every net again,
-  which takes 1 h 51 min (`runs/eco-5.rst`).
-- 2 clock pins exceed the 60 ps clock-slew bar at TT (82.0 and 80.5 ps, lane 1's
-  fill-buffer entries 3 and 4), against 37 (230.4 ps) on r15 and 311 on release 1.0.
-  Both sit on clock nets that the ECO split with a twin of their driver: the worst on
-  twin 8's net, which drives four loads over 27 um with 18.7 fF of routed wire, one of
-  them the tree builder's dummy load at the far end, the other on the kept half of
-  entry 4's net.
-- No pin exceeds the slew or capacitance limits at SS, TT or FF (43, 13 and 7 slew
-  pins on r15, 526, 35 and 35 on release 1.0).
-- The clock tree misses the 80 ps skew target: 117.8 ps at SS, 105.1 at TT and 99.8
-  at FF (`make skew`; 5th to 95th percentile 545.4 to 581.4 ps at SS). r15 read 130.9,
-  122.0 and 118.9 ps, release 1.0 114.2, 107.5 and 109.9 ps, and the release layout
-  before the trunk 128.7, 96.5 and 96.0 ps after three attempts on the builder's tree
-  (`runs/cts-1.rst` to `cts-3.rst`, `runs/cts-4.rst`). The latest sinks are lane 1's
-  interpolator registers (633.8 ps at SS), the earliest lane 1's window bank macros
-  (516.0 ps), which are clocked ahead of their launching flops by design.
+- Setup, hold, slew, capacitance and clock-pin slew are met at every corner, but
+  with little room: hold at FF is +0.6 ps (lane 1's interpolator `context3[65]` into
+  `request[15]`), where the hold round aimed at +10 ps on its estimates, and setup at
+  SS +20.3 ps after the second threshold-voltage ECO. The sign-off's guide reads hold
+  inside a top 4 to 6 ps worse than in the block alone.
+- The ECO stages take about 4 h 18 min on r15's layout (threshold-voltage 14 min,
+  full 2 h 7 min, hold round 1 h 37 min, threshold-voltage 20 min) against the hour
+  asked for. The full round routes every net again (1 h 51 min); the hold round's
+  route of its change alone steps over the whole die in workers of 14 cells (20 to 26
+  min a step while violations remain), and its first attempt stopped after 20 min with
+  DRT-1231 on a scan-enable pin that the round had not touched, the same pin as in an
+  earlier trial; the stage then took that net's wire away and the second attempt
+  routed clean (`runs/eco-6.rst`).
+- The hold round cost setup: it split the stage-4 clock net of lane 1's interpolator
+  again and moved that twin away from its driver (49.3 ps of input wire), and hold
+  repair put two hold buffers at the pair-mask copy that drives `hit`; the second
+  threshold-voltage ECO took `hit` from -13.8 back to +20.3 ps with 17 swaps.
+- The clock tree misses the 80 ps skew target: 122.7 ps at SS, 114.2 at TT and 109.9
+  at FF (`make skew`; 5th to 95th percentile 546.4 to 582.5 ps at SS). The full ECO's
+  layout read 117.8, 105.1 and 99.8 ps, r15 130.9, 122.0 and 118.9 ps, release 1.0
+  114.2, 107.5 and 109.9 ps, and the release layout before the trunk 128.7, 96.5 and
+  96.0 ps after three attempts on the builder's tree (`runs/cts-1.rst` to `cts-3.rst`,
+  `runs/cts-4.rst`). The latest sinks are lane 1's interpolator registers (639.3 ps at
+  SS), the earliest lane 1's window bank macros (516.6 ps), which are clocked ahead
+  of their launching flops by design.
 - On release 1.0, port timing passed, but `axi_arready` kept only 0.2 ps of setup slack at SS against
   its 470 ps input budget (35.7 ps on the earlier release layout), so the budget has no
   margin left (`doc/integration.rst`).
