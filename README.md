@@ -36,7 +36,7 @@ the layouts before it.
 | layout | variant `release_setup`: 305.64 x 205.20 um, 147,722 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
 | verdict | `SIGNOFF OPEN`: 27 passed; open rtl, under its pending row; record written with `--record`; lock passed. Not signed off |
 | open | 518 registers of the rtl check; skew 122.7 ps at SS against 80 ps; hold margin at FF of only +0.6 ps; the four ECO stages take about 4 h 18 min against the hour asked for. Each has its figure and cause in signoff/pending or below |
-| views | see the Views row of the targets table; the figures in `doc/integration.rst` are still release 1.0's |
+| views | `make views` on this layout, 14:51 to 15:04: 11 views, each read back and checked (func at SS: setup +20.33 ps, hold +10.29 ps; at FF: setup +228.45 ps, hold +0.63 ps, over the ports without drivers); `doc/integration.rst` still describes release 1.0 and its figures |
 
 r15 after the full ECO (variant `release_fix`, `runs/eco-5.rst`) read setup +21.4 ps,
 hold -13.4 ps at FF (38 endpoints), clock-pin slew 82.0 ps at TT on 2 pins and skew
