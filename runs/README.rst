@@ -443,6 +443,16 @@ the same layout are in ``signoff-1.rst``.
      - 0
      - not read
      - eco-6.rst
+   * - r15 full round, route of the change alone (trial)
+     - 4a74c82 (ECO a37a762)
+     - the full round of ``release_fix`` from ``release_eco`` with ``ECO_ROUTE=changed``, 14 threads; no final report, GDS or sign-off
+     - -3.8 (ECO stage's extraction)
+     - -0.004
+     - -15.9 (FF)
+     - not run (incremental)
+     - 0
+     - not read
+     - eco-6.rst
    * - r15 second vt ECO (variant ``release_setup``)
      - 4a74c82 (ECO a37a762)
      - 17 threshold-voltage swaps on ``release_hold``, no wire changed

@@ -147,9 +147,43 @@ Time of the ECO stages on r15's layout
 
 vt 14 min (``runs/closing-1.rst``), full 2 h 7 min (``runs/eco-5.rst``), hold 1 h 37
 min (20 min of it in the attempt that stopped on DRT-1231), vt 20 min: about 4 h 18
-min in all, against the "about an hour" asked for. The full round's route of every
+min in all, against a target of about an hour. The trial below routes the full
+round's change alone in 53 min. The full round's route of every
 net (1 h 51 min) and the hold round's route steps over the whole die in workers of 14
 cells (each step 20 to 26 min while violations remain) are most of it.
+
+Trial: the full round with the route of its change alone
+--------------------------------------------------------
+
+After the sign-off, the full round was run again from r15's ``release_eco`` with
+``ECO_ROUTE=changed`` (``make eco`` into a trial variant, 14 threads, 15:04 to 16:05),
+to see what the route of the change alone costs at the full round's size. The repair
+was the same as ``release_fix``'s (956 cells added, 15 resized, 3,486 nets to route
+again). The first attempt did not meet DRT-1231. Router steps: 9,493 violations after
+the incremental rip-up step (14 min 35 s), then 3,563 (23 min 22 s), 95 (9 min 21 s), 16,
+16 and 0; 53 min in all, router peak 27.0 GB.
+
+.. list-table:: Full round on release_eco, routed and extracted (the stage's own extraction)
+   :header-rows: 1
+
+   * - route
+     - route time
+     - setup WNS at SS
+     - hold WNS at FF
+   * - every signal net (``release_fix``, ``runs/eco-5.rst``)
+     - 1 h 51 min
+     - +21.4 ps
+     - -13.4 ps
+   * - the change alone (trial)
+     - 53 min
+     - -3.8 ps
+     - -15.9 ps
+
+The route of the change alone takes half the time of the route of every net, and
+leaves both setup and hold a few picoseconds worse; the hold round and the second
+threshold-voltage stage exist to mend such figures. Its final report and GDS were not
+made, no sign-off ran on it, and ``make signoff`` keeps the route of every net in the
+full round.
 
 Sign-off
 --------

@@ -35,7 +35,7 @@ the layouts before it.
 | run | r15's `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27 (`runs/closing-1.rst`); the full-mode ECO stage 06:24 to 08:31 (`runs/eco-5.rst`), the hold round 11:24 to 13:01, the second threshold-voltage ECO 13:15 to 13:35 and `make signoff-check SIGNOFF_RECORD=1` 13:34 to 14:50 on 2026-12-27 (`runs/eco-6.rst`) |
 | layout | variant `release_setup`: 305.64 x 205.20 um, 147,722 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
 | verdict | `SIGNOFF OPEN`: 27 passed; open rtl, under its pending row; record written with `--record`; lock passed. Not signed off |
-| open | 518 registers of the rtl check; skew 122.7 ps at SS against 80 ps; hold margin at FF of only +0.6 ps; the four ECO stages take about 4 h 18 min against the hour asked for. Each has its figure and cause in signoff/pending or below |
+| open | 518 registers of the rtl check; skew 122.7 ps at SS against 80 ps; hold margin at FF of only +0.6 ps; the four ECO stages take about 4 h 18 min against a target of about an hour. Each has its figure and cause in signoff/pending or below |
 | views | `make views` on this layout, 14:51 to 15:04: 11 views, each read back and checked (func at SS: setup +20.33 ps, hold +10.29 ps; at FF: setup +228.45 ps, hold +0.63 ps, over the ports without drivers); `doc/integration.rst` still describes release 1.0 and its figures |
 
 r15 after the full ECO (variant `release_fix`, `runs/eco-5.rst`) read setup +21.4 ps,
@@ -182,8 +182,10 @@ Figures are from r15's layout after its four ECO stages (`release_setup`,
   SS +20.3 ps after the second threshold-voltage ECO. The sign-off's guide reads hold
   inside a top 4 to 6 ps worse than in the block alone.
 - The ECO stages take about 4 h 18 min on r15's layout (threshold-voltage 14 min,
-  full 2 h 7 min, hold round 1 h 37 min, threshold-voltage 20 min) against the hour
-  asked for. The full round routes every net again (1 h 51 min); the hold round's
+  full 2 h 7 min, hold round 1 h 37 min, threshold-voltage 20 min) against a target
+  of about an hour. The full round routes every net again (1 h 51 min); a trial that
+  routed its change alone took 53 min but left setup at -3.8 ps and hold at -15.9 ps
+  (against +21.4 and -13.4 ps), so `make signoff` keeps the full route. The hold round's
   route of its change alone steps over the whole die in workers of 14 cells (20 to 26
   min a step while violations remain), and its first attempt stopped after 20 min with
   DRT-1231 on a scan-enable pin that the round had not touched, the same pin as in an
