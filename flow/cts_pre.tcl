@@ -302,9 +302,9 @@ puts "Clock trunk: the tree builder gets [llength $tree_nets] nets"
 # MACRO CLOCK PINS
 # The tree builder would put the macros on a tree of their own, clocked well before
 # the registers that face them. Their clock pins leave the net here and rejoin the
-# register tree after it is built (cts_post.tcl). A gated net that clocks only a
-# macro stays, so that the tree builder buffers it: unbuffered, the vertex store
-# gates of run r6 reached their macros about 190 ps after the flops that drive them.
+# register tree after it is built (cts_post.tcl). A macro that is the only load of
+# its net keeps its pin: the vertex stores, which the macro gates above drive
+# through their own buffers, outside the tree builder's nets.
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -209,16 +209,17 @@ module atw_apb_regs
     else status_ack <= status_req;
   end
 
+  // The copy has no reset and loads only while the request is high, when the
+  // core holds its word, in an APB reset too (status_ack is low there, so a
+  // pending request is captured). The gate therefore stays closed in reset
+  // unless a word is waiting, and an APB reset alone keeps the last word.
   atw_clock_gate u_gate_capture (
     .clk        (pclk),
-    .enable     (capture | !preset_n),
+    .enable     (capture),
     .test_enable(scan_en),
     .gated_clk  (clk_capture)
   );
 
-  // No reset. While preset_n is asserted the copy follows the core's held
-  // status, so the status reads stay correct after an APB reset alone. Every
-  // later change arrives by the handshake.
   always_ff @(posedge clk_capture) begin
     status_copy <= status_async;
   end

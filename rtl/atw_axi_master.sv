@@ -168,7 +168,7 @@ module atw_axi_master
   logic         accept;
   logic [1:0]   beat_held;            // per eye, so beat_valid is a flop
   logic [127:0] held_data;
-  logic [1:0]   held_resp;
+  logic         held_error;           // SLVERR or DECERR
   logic         held_last;
 
   assign accept = axi_rvalid && axi_rready;
@@ -198,7 +198,7 @@ module atw_axi_master
 
   always_ff @(posedge clk_beat) begin
     held_data <= axi_rdata;
-    held_resp <= axi_rresp;
+    held_error <= axi_rresp[1];
     held_last <= axi_rlast;
   end
 
@@ -234,7 +234,7 @@ module atw_axi_master
   always_ff @(posedge clk_fill) begin
     if (!rst_n)
       axi_error <= 1'b0;
-    else if (|beat_held && held_resp != 2'b00)
+    else if (|beat_held && held_error)
       axi_error <= 1'b1;
   end
 

@@ -91,16 +91,34 @@ module atw_frame_ctrl
     end
   end
 
+  // STATUS SNAPSHOT
+  // Every field of the status word is a register that takes its event one
+  // edge after the state does: RUNNING and IDLE from the state, the count
+  // from the frame end, the pose time from the frame start. A word sampled
+  // in any cycle then describes one and the same earlier cycle.
+  logic running;
+  logic idle;
+  logic frame_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      idle <= 1'b0;
+      frame_end <= 1'b0;
+    end else begin
+      running <= frame_active;
+      idle <= !frame_active && fill_idle && pipeline_empty;
+      frame_end <= state == RUN && frame_done;
+    end
+  end
+
   // FRAME COUNT
-  logic count_enable;
   logic clk_count;
   logic [31:0] frame_count;
 
-  assign count_enable = state == RUN && frame_done;
-
   atw_clock_gate u_gate_count (
     .clk        (clk),
-    .enable     (count_enable | !rst_n),
+    .enable     (frame_end | !rst_n),
     .test_enable(scan_en),
     .gated_clk  (clk_count)
   );
@@ -127,14 +145,7 @@ module atw_frame_ctrl
   end
 
   // STATUS
-  logic idle;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) idle <= 1'b0;
-    else idle <= !frame_active && fill_idle && pipeline_empty;
-  end
-
-  assign status.running = frame_active;
+  assign status.running = running;
   assign status.idle = idle;
   assign status.axi_error = axi_error;
   assign status.frame_count = frame_count;

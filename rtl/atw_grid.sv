@@ -304,7 +304,7 @@ module atw_grid
     logic [18:0] digits;
 
     digits = {term_b, 1'b0};
-    if (operand_valid && !operand_upper) begin
+    if (operand_valid && !operand_upper && !frame_start) begin
       operand_upper <= 1'b1;
       operand_a <= operand_a << 10;
       operand_b <= operand_b >> 15;
@@ -508,7 +508,7 @@ module atw_grid
   );
 
   always_ff @(posedge clk_step) begin
-    if (!rst_n) begin
+    if (!rst_n || frame_start) begin
       step_digits <= '0;
     end else if (state == DEPTH) begin
       step_digits <= '1;
@@ -685,6 +685,7 @@ module atw_grid
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
+    .clear      (frame_start),
     .start      (state == START && depth_ok),
     .dividend_x (vertex_ray[0]),
     .dividend_y (vertex_ray[1]),

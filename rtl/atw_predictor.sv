@@ -246,7 +246,10 @@ module atw_predictor
   assign next_offset = row_offset + 1'b1;
   assign next_row_shared = share_rows && next_offset >= share_first && next_offset <= share_last;
   assign other_own = predict_own[!parity];
-  assign share = in_footprint & share_pairs & other_own & {8{row_shared}};
+  // A pair of the tile taken before is shared whether or not that tile still
+  // owns its slot. Only this walk can assign a slot again after that tile's
+  // walk, so a released slot still holds the pair or its fill.
+  assign share = in_footprint & share_pairs & {8{row_shared}};
   assign blocked = in_footprint & ~share & (other_own | predict_pending);
   assign assign_pairs = in_footprint & ~share;
   assign step = state == STEP && decidable && !(|blocked) && stage_ready;

@@ -3,6 +3,7 @@ module atw_srt_divider (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
+  input  logic               clear,
   input  logic               start,
   input  logic signed [39:0] dividend_x,
   input  logic signed [39:0] dividend_y,
@@ -29,10 +30,8 @@ module atw_srt_divider (
   logic [4:0] cycle;
 
   // STATE MACHINE
-  // A start is taken in any state, so a divide left over from a stopped frame
-  // never blocks the next one.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || clear) begin
       state <= IDLE;
       done <= 1'b0;
     end else begin
