@@ -679,14 +679,17 @@ Status
 ``RUNNING``, ``IDLE``, ``AXI_ERROR``, ``FRAME_COUNT`` and the pose time are produced in
 the core and cross to ``pclk`` as one word by a second four-phase handshake, sent
 whenever the word changes and the handshake is idle. The five fields always come from
-the same snapshot. They follow the core within 10 ``pclk`` periods (100 ns). Two reads,
+the same snapshot. They follow the core within 10 ``pclk`` periods (100 ns). The core's
+word changes within four ``clk`` cycles of the acceptance of a frame's last beat
+(``FRAME_COUNT``, ``RUNNING``) or of an error beat (``AXI_ERROR``). Two reads,
 for example ``POSE_TIME_LO`` and then ``POSE_TIME_HI``, can straddle an update.
 
 ``FRAME_COUNT`` increments when the last beat of a frame has been accepted at the pixel
 output. ``POSE_TIME_LO`` and ``POSE_TIME_HI`` change at a frame start. After a core
 reset the word is ``IDLE`` = 1 and the other fields 0. The status copy on ``pclk`` has
-no reset and follows the core's last sent word while ``preset_n`` is asserted, so an APB
-reset alone leaves these registers correct.
+no reset and loads a word only while the core's request is high, in an APB reset too, so
+it never samples a word that is changing and an APB reset alone leaves these registers
+correct.
 
 Packed buffer
 -------------
@@ -747,11 +750,14 @@ no commit.
 Clearing ``ENABLE`` during a frame lets the frame complete. It is counted in
 ``FRAME_COUNT`` and no new frame starts. Poses are still accepted and buffered.
 
-Setting ``STOP`` during a frame ends it at the next tile boundary. The tiles already
-started complete and no later tile starts. The output of a stopped frame is therefore
+Setting ``STOP`` during a frame ends it at the next tile boundary. Every tile that the
+interpolators have taken when the core sees ``STOP`` completes, and no later tile starts.
+The output of a stopped frame is therefore
 the first k whole tiles of that frame in output order, for some k, so its last beat (if
 any) has ``pix_eot`` set. All outstanding reads are then returned and written before
-``IDLE`` is set. A stopped frame is not counted, and its pose has been used. No frame
+``IDLE`` is set. A stopped frame is not counted, and its pose has been used. A frame in
+which the core has seen ``STOP`` is a stopped frame even if all its tiles were output. No
+frame
 starts while ``STOP`` is set.
 
 Where requests meet
@@ -825,7 +831,9 @@ Resets
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer, so
 its domain leaves reset at the second or third rising edge of its clock after the
-release. The synchronized reset forces every clock gate of its domain open. The minimum
+release. The synchronized reset forces every clock gate of its domain open, except the
+gate of the status copy on ``pclk``, which has no reset and loads only a word that the
+core offers. The minimum
 length of each reset is given in the Bulbul-ATW specification, section Resets. The
 synchronizers of the two handshakes have no reset and keep tracking the other side, so
 a reset of minimum length leaves each handshake in one of the steps described below.
@@ -922,9 +930,11 @@ alone while ``BUSY`` is set and a frame is running.
 
 For the status handshake, a core reset in any step clears the core's word and sends the
 reset word (``IDLE`` = 1, the other fields 0) once the handshake is idle. Until then
-``STATUS`` can show an earlier word, or that word with some bits cleared. An APB reset in
-any step leaves the status copy following the core, and a transfer in flight completes
-after the reset.
+``STATUS`` can show an earlier word, or that word with some bits cleared. After a core
+reset of at least its minimum length, ``STATUS`` shows the reset word within 10 ``pclk``
+periods of the reset's end. An APB reset in any step keeps the status copy, which still
+takes a word that the core offers while ``preset_n`` is asserted, and a transfer in
+flight completes after the reset.
 
 An APB access whose setup phase falls in the first two ``pclk`` cycles after
 ``preset_n`` rises gets wait states until the APB side has left reset, as stated in APB

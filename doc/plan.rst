@@ -312,14 +312,20 @@ Predictor
 
 The predictor takes the next tile's descriptor as soon as the tile setup has it, and
 once its parity's owner bits are all clear. It first forms the address of the first row,
-which takes 34 cycles, and then steps through the footprint one row a cycle. For each
-word pair of the row, at slot s:
+which takes 34 cycles, and then steps through the footprint, at most one row a cycle.
+A row also waits until the bursts of the row before have left for the burst queue. For
+each word pair of the row, at slot s:
 
-1. If the other live tile owns s and the pair lies in that tile's footprint at the same
-   level, the content is shared: set the new tile's owner bit.
+1. If the pair lies in the footprint of the other live tile (the tile taken before) at
+   the same level, the content is shared: set the new tile's owner bit. This holds even
+   when that tile has already released s, because only the next tile's walk can assign a
+   released slot, so s still holds the pair or its fill.
 2. Otherwise, if the other tile owns s, or s is pending, wait.
 3. Otherwise assign s: clear valid, set both pending bits and the new owner bit, and
    queue the pair for fetch.
+
+The row is decided as a whole: while any of its pairs waits, none of them is shared or
+assigned, and once none waits, all of them are in the same cycle.
 
 The row's pairs to fetch are then issued as bursts (at most 4 pairs, split at 4 KB).
 Border tiles fetch nothing and own nothing.
@@ -458,16 +464,19 @@ Frame control and stop
 ----------------------
 
 The frame controller sequences the frame, drives the root clock-gate enables and reports
-``IDLE``. ``STOP`` ends the frame at the next tile boundary: the current tile completes,
-no later tile starts, and every outstanding read is drained and written before ``IDLE``
-is reported. A stopped frame does not count in ``FRAME_COUNT``. No frame starts while
+``IDLE``. ``STOP`` ends the frame at the next tile boundary. Every tile that the
+interpolators have taken when the core sees ``STOP`` completes, and no later tile starts.
+Every outstanding read is drained and written before ``IDLE`` is reported. A stopped frame does not count in ``FRAME_COUNT``. No frame starts while
 ``STOP`` is set. Clearing ``ENABLE`` lets a running frame complete and starts no new one.
 
 Resets
 ------
 
 The synchronized reset of each domain forces every clock gate of that domain open while
-it is asserted, because a synchronous reset acts only where a clock edge arrives.
+it is asserted, because a synchronous reset acts only where a clock edge arrives. The
+gate of the status copy on ``pclk`` is the exception. The copy has no reset and loads
+only while the core's status request is high, in an APB reset too, because the core's
+word is stable only then.
 
 A core reset alone abandons the frame. While ``rst_n`` is low every core-side port stops
 accepting and offering transfers from the first ``clk`` edge on: ``pose_ready``,
