@@ -689,7 +689,8 @@ output. ``POSE_TIME_LO`` and ``POSE_TIME_HI`` change at a frame start. After a c
 reset the word is ``IDLE`` = 1 and the other fields 0. The status copy on ``pclk`` has
 no reset and loads a word only while the core's request is high, in an APB reset too, so
 it never samples a word that is changing and an APB reset alone leaves these registers
-correct.
+correct. The request passes a two-flop synchronizer first, so a word reaches the copy at
+the third ``pclk`` edge after the core sends it at the earliest.
 
 Packed buffer
 -------------
