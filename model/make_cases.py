@@ -509,6 +509,50 @@ def case_fullwidth():
             "which the grid writes and retires after tile 79."), frames, full_width
 
 
+def covered_eye(case_number, eye, size, center_shift, focal):
+    """Eye whose full and half layers both cover the whole eye buffer of `size`."""
+    center = (size[0] / 2 + center_shift[0], size[1] / 2 + center_shift[1])
+    whole = (0, 0, size[0], size[1])
+    return make_eye(size, whole, whole, center, focal, base_address(case_number, eye), BORDER_COLOURS[eye])
+
+
+# Pose of the frame after a stopped one, with about 8 degrees of roll, 5 of pitch and 3.4 of yaw.
+STOPSTART_POSE = (32641, 1439, 959, 2303)
+
+
+def case_stopstart():
+    eyes = [covered_eye(11, 0, (384, 256), (0.375, 0.25), 300), covered_eye(11, 1, (384, 256), (-1.5, 0.625), 300)]
+    config = make_config((1, 1), 300, eyes)
+    frames = [(config, pose(yaw=0.5, roll=0.4)), (config, pack_pose(STOPSTART_POSE, 0x0000_0100_0050_0001))]
+    return ("Frame 0 is the frame that STOP ends before its first tile and frame 1 the frame that follows it, "
+            "on one tile at unit scale and level 0."), frames, full_resolution
+
+
+def case_latency():
+    tiles = (6, 1)
+    eyes = [simple_eye(12, 0, tiles, 500, (0.375, 0.625)), simple_eye(12, 1, tiles, 500, (0.5, 0.125))]
+    config = make_config(tiles, 500, eyes)
+    frames = [(config, pack_pose((32767, 0, 0, 0), 0x0000_0100_0060_0000))]
+    return ("Identity pose at unit scale and full resolution on one row of six tiles, for the fetch rate "
+            "at long fabric latencies."), frames, full_resolution
+
+
+# Pose times differ in both halves from one frame to the next, so that a read of either
+# half tells the frames apart.
+STATUS_TIMES = (0x1357_0100_2468_0001, 0x1357_0203_2468_1002, 0x1357_0305_2468_2003, 0x1357_0407_2468_3004)
+
+
+def case_status():
+    tiles = (1, 1)
+    eyes = [simple_eye(13, 0, tiles, 300, (0.25, 0.375)), simple_eye(13, 1, tiles, 300, (-0.75, 0.5))]
+    config = make_config(tiles, 300, eyes)
+    angles = ((0.3, 0.2), (-0.4, 0.5), (0.2, -0.6), (-0.1, -0.3))
+    frames = [(config, pack_pose(quaternion(yaw=yaw, roll=roll), time))
+              for (yaw, roll), time in zip(angles, STATUS_TIMES)]
+    return ("Single-tile frames with pose times that differ in both words, for the status snapshots, the "
+            "read responses and the status copy at an APB reset release."), frames, []
+
+
 # MAIN
 
 CASES = {}
@@ -518,7 +562,8 @@ def register_cases():
     for name, function in (("workload", case_workload), ("load90", case_load90),
                            ("backpressure", case_backpressure), ("fillrate", case_fillrate),
                            ("offsets", case_offsets), ("alias", case_alias), ("resets", case_resets),
-                           ("commit", case_commit), ("limits", case_limits), ("fullwidth", case_fullwidth)):
+                           ("commit", case_commit), ("limits", case_limits), ("fullwidth", case_fullwidth),
+                           ("stopstart", case_stopstart), ("latency", case_latency), ("status", case_status)):
         CASES[name] = function
 
 

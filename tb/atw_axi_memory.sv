@@ -22,7 +22,7 @@ module atw_axi_memory (
   output int unsigned  error_count,
   output int unsigned  burst_count,   // accepted AR
   output int unsigned  beat_count,    // R handshakes
-  output int unsigned  error_beats,   // R handshakes with SLVERR
+  output int unsigned  error_beats,   // R handshakes with SLVERR or DECERR
   output int unsigned  outstanding    // bursts accepted and not completed
 );
 
@@ -35,6 +35,9 @@ module atw_axi_memory (
   int arready_percent = 100;
   int rvalid_mode = 0;                // 0 when due, 1 every other cycle, 2 random half, 3 every eighth
   int error_percent = 0;
+  logic [1:0] error_response = 2'd2;  // SLVERR, or 3 for DECERR
+  int exokay_percent = 0;
+  int unsigned exokay_beats = 0;
   bit interleave = 1;
   bit quiet = 0;                      // no AR expected
   bit check_layers = 0;
@@ -237,8 +240,10 @@ module atw_axi_memory (
       // read channel
       if (rvalid && rready) begin
         beat_count++;
-        if (rresp != 2'd0)
+        if (rresp[1])
           error_beats++;
+        if (rresp == 2'd1)
+          exokay_beats++;
         beat_index[present_id]++;
         if (beat_index[present_id] == int'(queue[present_id][0].beats)) begin
           void'(queue[present_id].pop_front());
@@ -268,7 +273,11 @@ module atw_axi_memory (
           present_id = id;
           next_rvalid = 1'b1;
           next_rdata = beat_data(queue[id][0].address + 40'(16 * beat_index[id]));
-          next_rresp = ($urandom % 100 < error_percent) ? 2'd2 : 2'd0;
+          next_rresp = 2'd0;
+          if ($urandom % 100 < error_percent)
+            next_rresp = error_response;
+          else if (exokay_percent > 0 && $urandom % 100 < exokay_percent)
+            next_rresp = 2'd1;
           next_rlast = beat_index[id] == int'(queue[id][0].beats) - 1;
           next_rid = 4'(id);
         end

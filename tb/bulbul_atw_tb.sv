@@ -31,6 +31,7 @@ module bulbul_atw_tb;
   logic preset_n = 1'b1;
   real  period_ns = 0.943;
   int   reset_cycles;
+  realtime clk_rise_ns = 0.0;         // last rising clk edge
 
   initial begin
     int high_ps;
@@ -41,6 +42,7 @@ module bulbul_atw_tb;
     #1.3;
     forever begin
       clk = 1'b1;
+      clk_rise_ns = $realtime;
       #(high_ps * 1ps);
       clk = 1'b0;
       #(low_ps * 1ps);
@@ -193,7 +195,7 @@ module bulbul_atw_tb;
   );
 
   // PIXEL READY
-  int ready_mode = 0;                 // 0 high, 1 toggle, 2 random
+  int ready_mode = 0;                 // 0 high, 1 toggle, 2 random, 3 set by the run
   int ready_percent = 50;
 
   initial pix_ready = 1'b1;
@@ -202,6 +204,7 @@ module bulbul_atw_tb;
     case (ready_mode)
       1: pix_ready = !pix_ready;
       2: pix_ready = ($urandom % 100) < ready_percent;
+      3: ;
       default: pix_ready = 1'b1;
     endcase
 
@@ -530,9 +533,13 @@ module bulbul_atw_tb;
 
   // Status, frame count and pose time once a frame has completed.
   task automatic check_after_frame(input bit axi_error = 1'b0);
-    logic [31:0] seen;
     frames_since_reset++;
     last_pose = frame_pose_word;
+    check_idle_status(axi_error);
+  endtask
+
+  task automatic check_idle_status(input bit axi_error = 1'b0);
+    logic [31:0] seen;
     wait_status(STATUS_IDLE | STATUS_RUNNING, STATUS_IDLE, "idle after frame");
     wait_register(FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_since_reset), "FRAME_COUNT", seen);
     u_apb.read_check(POSE_TIME_LO, last_pose[95:64], 32'hFFFF_FFFF, "POSE_TIME_LO");
@@ -738,7 +745,10 @@ module bulbul_atw_tb;
       fail($sformatf("workload rate %0d pixels per kcycle, below 1980", rate));
   endtask
 
+  // Fill rate at a short fabric latency, then the fetch rate near and at the longest latency
+  // that still keeps the full-resolution rate.
   task automatic run_fillrate();
+    int latencies [2] = '{400, 410};
     int rate;
     realtime from_ns;
     realtime to_ns;
@@ -749,6 +759,17 @@ module bulbul_atw_tb;
     $display("FIGURE fillrate_pixels_per_kcycle %0d", rate);
     if (rate < 1980)
       fail($sformatf("fill-rate run at %0d pixels per kcycle, below 1980", rate));
+
+    load_case("latency");
+    foreach (latencies[i]) begin
+      u_memory.set_latency(latencies[i], latencies[i]);
+      run_frame(0);
+      measure_rate(rate, from_ns, to_ns);
+      $display("FIGURE latency_%0d_pixels_per_kcycle %0d", latencies[i], rate);
+      if (rate < 1980)
+        fail($sformatf("rate at a fabric latency of %0d cycles is %0d pixels per kcycle, below 1980",
+                       latencies[i], rate));
+    end
   endtask
 
   // Busy from the pose to the last beat, then idle so that busy is 55.6% of the time.
@@ -863,10 +884,34 @@ module bulbul_atw_tb;
       stop_frame(1024 * int'(tiles[6:0]) + 768);
       set_ctrl(CTRL_ENABLE);
     end
+    u_memory.set_latency(40, 40);
+    u_memory.spike_percent = 0;
+    stop_before_first_tile();
   endtask
 
-  // Error responses in the first frame only. The second frame must leave AXI_ERROR set.
+  // Read responses. EXOKAY leaves AXI_ERROR clear, SLVERR and DECERR set it, and it holds
+  // until a core reset.
   task automatic run_axierr();
+    int unsigned errors_before;
+
+    // EXOKAY on some beats, then on every beat
+    load_case("status");
+    apply_config(0);
+    commit();
+    set_ctrl(CTRL_ENABLE);
+    u_memory.exokay_percent = 10;
+    arm_frame(0);
+    run_armed();
+    if (u_memory.exokay_beats == 0)
+      fail("no EXOKAY beat was returned");
+    u_apb.read_check(STATUS, STATUS_IDLE, 32'hF, "STATUS after EXOKAY beats");
+    u_memory.exokay_percent = 100;
+    arm_frame(1);
+    run_armed();
+    u_apb.read_check(STATUS, STATUS_IDLE, 32'hF, "STATUS after a frame of EXOKAY beats");
+    u_memory.exokay_percent = 0;
+
+    // SLVERR in the first frame only, and the second frame leaves AXI_ERROR set
     load_case("backpressure");
     u_memory.set_latency(20, 80);
     u_memory.arready_percent = 50;
@@ -877,10 +922,25 @@ module bulbul_atw_tb;
     u_memory.error_percent = 0;
     run_frame(1, 1'b1);
     u_apb.read_check(STATUS, STATUS_AXI_ERROR, STATUS_AXI_ERROR, "STATUS.AXI_ERROR stays set");
+
+    // DECERR alone after a core reset
+    load_case("status");
+    core_reset(frame_pose(2));
+    apply_config(0);
+    u_memory.set_latency(40, 40);
+    u_memory.arready_percent = 100;
+    u_memory.error_response = 2'd3;
+    u_memory.error_percent = 3;
+    errors_before = error_beats;
+    rerun_after_core_reset(2, 1'b1);
+    if (error_beats == errors_before)
+      fail("no DECERR beat was returned");
+    u_apb.read_check(STATUS, STATUS_IDLE | STATUS_AXI_ERROR, 32'hF, "STATUS after DECERR beats");
+    u_memory.error_percent = 0;
   endtask
 
   // Core reset scenarios, each ending with a checked rerun of the frame.
-  task automatic rerun_after_core_reset(input int frame);
+  task automatic rerun_after_core_reset(input int frame, input bit axi_error = 1'b0);
     logic [31:0] seen;
     wait_register(FRAME_COUNT, 32'hFFFF_FFFF, 32'd0, "FRAME_COUNT after core reset", seen);
     wait_status(STATUS_AXI_ERROR | STATUS_RUNNING, 32'd0, "status after core reset");
@@ -888,7 +948,7 @@ module bulbul_atw_tb;
     arm_frame(frame);
     set_ctrl(CTRL_ENABLE);
     wait_frame();
-    check_after_frame();
+    check_after_frame(axi_error);
   endtask
 
   task automatic start_frame(input int frame);
@@ -987,6 +1047,8 @@ module bulbul_atw_tb;
 
     // reset synchronizer bypass in scan mode
     scan_mode_apb_reset();
+
+    sweep_apb_release();
   endtask
 
   // Register map after reset.
@@ -1085,6 +1147,326 @@ module bulbul_atw_tb;
     set_ctrl(CTRL_ENABLE);
     wait_frame();
     check_after_frame();
+    u_memory.rvalid_mode = 0;
+
+    watch_status_snapshots();
+  endtask
+
+  // STOP BEFORE THE FIRST TILE
+  // A clk event lead cycles after a falling pclk edge starts the frame, and STOP is written
+  // a fixed number of pclk cycles after the same edge. Each step of lead then moves STOP one
+  // clk cycle earlier in the frame, where a STOP timed by pclk alone moves in steps of ten.
+  // While the grid forms the rotation matrix, a STOP is hardest in about one cycle of ten, so
+  // each window spans twelve leads.
+  localparam int POSE_STOP_PCLK = 12; // pclk cycles from the reference edge to the STOP write
+  localparam int BEAT_STOP_PCLK = 13; // the last beat starts the frame some cycles after pix_ready
+  localparam int LEADS = 12;
+
+  // The reference edge is taken at one clk phase, away from the phases at which the pose,
+  // pix_ready or the STOP crossing would slip by a cycle. Otherwise two leads can land on
+  // the same cycle and the cycle between them is never tried.
+  localparam realtime PHASE_MIN_NS = 0.28;  // after a rising clk edge
+  localparam realtime PHASE_MAX_NS = 0.44;
+
+  task automatic stop_from_edge(input bit hold_beats, input int lead, input int stop_pclk,
+                                input logic [127:0] pose);
+    do
+      @(negedge pclk);
+    while ($realtime - clk_rise_ns < PHASE_MIN_NS || $realtime - clk_rise_ns >= PHASE_MAX_NS);
+    fork
+      begin
+        repeat (stop_pclk) @(negedge pclk);
+        set_ctrl(CTRL_ENABLE | CTRL_STOP);
+      end
+      begin
+        repeat (lead) @(negedge clk);
+        if (hold_beats)
+          pix_ready = 1'b1;
+        else
+          u_pose.send(pose, 100);
+      end
+    join
+  endtask
+
+  // Holds the last beats of the armed frame in the output buffer.
+  task automatic hold_last_beats();
+    int unsigned remaining;
+    wait_beats(beats_expected - 4, "last beats");
+    @(negedge clk);
+    ready_mode = 3;
+    pix_ready = 1'b0;
+    repeat (100) @(negedge clk);
+    remaining = beats_expected - beats_accepted;
+    if (remaining == 0 || remaining > 4 || !pix_valid)
+      abort($sformatf("%0d beats held, pix_valid %b", remaining, pix_valid));
+  endtask
+
+  // The stopped frame is armed in the checker, because a late STOP may still leave it
+  // whole tiles. Returns whether it took its pose and ended with no tile.
+  task automatic check_stopped(input logic [127:0] pose, output bit empty);
+    logic [31:0] seen;
+    int unsigned taken;
+    empty = 1'b0;
+    repeat (12) @(negedge pclk);
+    wait_status(STATUS_IDLE | STATUS_RUNNING, STATUS_IDLE, "idle after STOP");
+    u_checker.abandon(taken);
+    if (taken % 1024 != 0)
+      fail($sformatf("STOP left %0d beats, not a whole tile", taken));
+    if (outstanding != 0)
+      fail($sformatf("IDLE with %0d bursts outstanding", outstanding));
+    u_apb.read_check(FRAME_COUNT, 32'(frames_since_reset), 32'hFFFF_FFFF, "FRAME_COUNT after STOP");
+    reg_read(POSE_TIME_LO, seen);
+    if (seen == pose[95:64]) begin
+      empty = taken == 0;
+      last_pose = pose;
+    end else if (seen != last_pose[95:64]) begin
+      fail($sformatf("POSE_TIME_LO reads %h after STOP, expected %h or %h",
+                     seen, pose[95:64], last_pose[95:64]));
+    end
+    expect_quiet(100, "STOP set");
+  endtask
+
+  task automatic run_fresh_frame(input int frame);
+    set_ctrl(32'd0);
+    arm_frame(frame);
+    u_pose.send(frame_pose_word, 100);
+    set_ctrl(CTRL_ENABLE);
+    wait_frame();
+    check_after_frame();
+  endtask
+
+  // Every stop is followed by a checked frame with another pose.
+  task automatic stop_before_first_tile();
+    logic [127:0] stopped_pose;
+    logic [127:0] checked_pose;
+    bit empty;
+    int empty_stops;
+    load_case("stopstart");
+    apply_config(0);
+    commit();
+    stopped_pose = frame_pose(0);
+    checked_pose = frame_pose(1);
+
+    // frame start set by the pose, with ENABLE set
+    empty_stops = 0;
+    for (int lead = 0; lead < LEADS; lead++) begin
+      set_ctrl(CTRL_ENABLE);
+      arm_frame(0);
+      stop_from_edge(1'b0, lead, POSE_STOP_PCLK, stopped_pose);
+      check_stopped(stopped_pose, empty);
+      empty_stops += int'(empty);
+      run_fresh_frame(1);
+    end
+    $display("stop before the first tile: %0d of %0d frames started by the pose ended with no tile",
+             empty_stops, LEADS);
+    if (empty_stops == 0)
+      fail("no frame started by the pose was stopped before its first tile");
+
+    // frame start set by the last beat of the frame before, with the next pose held
+    set_ctrl(32'd0);
+    empty_stops = 0;
+    for (int lead = 0; lead < LEADS; lead++) begin
+      arm_frame(1);
+      u_pose.send(checked_pose, 100);
+      set_ctrl(CTRL_ENABLE);
+      wait_beats(beats_expected / 2, "first half of frame");
+      u_pose.send(stopped_pose, 100);
+      hold_last_beats();
+      fork
+        stop_from_edge(1'b1, lead, BEAT_STOP_PCLK, stopped_pose);
+        begin
+          wait_frame();
+          ready_mode = 0;
+          frames_since_reset++;
+          last_pose = checked_pose;
+          arm_frame(0);
+        end
+      join
+      check_stopped(stopped_pose, empty);
+      empty_stops += int'(empty);
+      set_ctrl(32'd0);
+    end
+    run_fresh_frame(1);
+    $display("stop before the first tile: %0d of %0d frames started by the last beat ended with no tile",
+             empty_stops, LEADS);
+    if (empty_stops == 0)
+      fail("no frame started by the last beat was stopped before its first tile");
+  endtask
+
+  // STATUS SNAPSHOTS
+  // Each read is a snapshot of its own, so reads are only checked for order: once a read
+  // shows that the frame has started or ended, no later read may show an earlier state.
+  task automatic watch_frame(input bit every_field, input logic [127:0] previous_pose,
+                             input logic [127:0] pose);
+    logic [11:0] fields [4] = '{STATUS, FRAME_COUNT, POSE_TIME_LO, POSE_TIME_HI};
+    logic [11:0] address;
+    logic [31:0] seen;
+    logic [31:0] old_time;
+    logic [31:0] new_time;
+    bit started;
+    bit ended;
+    bit idle_at_end;
+    int reads;
+    started = 1'b0;
+    ended = 1'b0;
+    idle_at_end = 1'b0;
+    reads = 0;
+    while (!idle_at_end) begin
+      if (reads == POLL_LIMIT)
+        abort("frame end never seen in STATUS");
+      address = every_field ? fields[reads % 4] : STATUS;
+      reg_read(address, seen);
+      reads++;
+      case (address)
+        STATUS: begin
+          if (seen[1] && seen[3])
+            fail($sformatf("STATUS reads %h, RUNNING and IDLE together", seen));
+          if (seen[0] || seen[2])
+            fail($sformatf("STATUS reads %h with BUSY or AXI_ERROR", seen));
+          if (seen[1] && ended)
+            fail($sformatf("STATUS reads %h after a read showed the frame ended", seen));
+          if (seen[1])
+            started = 1'b1;
+          if (seen[3] && !seen[1] && started)
+            ended = 1'b1;
+          idle_at_end = ended && seen[3];
+        end
+        FRAME_COUNT: begin
+          if (seen == 32'(frames_since_reset + 1)) begin
+            started = 1'b1;
+            ended = 1'b1;
+          end else if (seen != 32'(frames_since_reset) || ended) begin
+            fail($sformatf("FRAME_COUNT reads %0d with %0d frames done and the frame %s",
+                           seen, frames_since_reset, ended ? "ended" : "not ended"));
+          end
+        end
+        default: begin
+          old_time = address == POSE_TIME_LO ? previous_pose[95:64] : previous_pose[127:96];
+          new_time = address == POSE_TIME_LO ? pose[95:64] : pose[127:96];
+          if (seen == new_time)
+            started = 1'b1;
+          else if (seen != old_time || started)
+            fail($sformatf("pose time (%h) reads %h, the earlier frame's is %h and this frame's %h%s",
+                           address, seen, old_time, new_time, started ? ", frame started" : ""));
+        end
+      endcase
+    end
+  endtask
+
+  // Every frame starts at the ENABLE write, with its pose already held. STATUS is read
+  // alone for the first four starts, then all four fields in turn.
+  task automatic watch_status_snapshots();
+    int frame;
+    logic [127:0] previous_pose;
+    load_case("status");
+    apply_config(0);
+    commit();
+    for (int start = 0; start < 8; start++) begin
+      frame = start % frame_total;
+      previous_pose = last_pose;
+      set_ctrl(32'd0);
+      arm_frame(frame);
+      u_pose.send(frame_pose_word, 100);
+      set_ctrl(CTRL_ENABLE);
+      watch_frame(start >= 4, previous_pose, frame_pose_word);
+      wait_frame();
+      check_after_frame();
+    end
+  endtask
+
+  // STATUS COPY AT AN APB RESET RELEASE
+  // A word reaches the pclk copy at the third pclk edge after the core sends it at the
+  // earliest, and a read returns the copy as it was at its sampling edge, one pclk period
+  // before it completes. A read that returns the count of a frame must therefore complete at
+  // least four pclk periods after the last beat of that frame was accepted.
+  localparam realtime COPY_DELAY_NS = 4.0 * PCLK_PERIOD_NS;
+  localparam int APB_RESET_PCLK = 8;
+
+  realtime beat_ns = 0.0;             // acceptance of the latest pixel beat
+  realtime access_ns = 0.0;           // completing edge of the latest APB access
+
+  always @(posedge clk)
+    if (pix_valid && pix_ready)
+      beat_ns = $realtime;
+
+  always @(posedge pclk)
+    if (apb_psel && apb_penable && apb_pready)
+      access_ns = $realtime;
+
+  // A FRAME_COUNT read waits through an APB reset while the last beat of a frame moves across
+  // the release, in clk steps over the pclk period where the new count stops arriving in time
+  // and in four-cycle steps after it. The next pose is held meanwhile, and its frame starts at
+  // the ENABLE write after the checks.
+  task automatic sweep_apb_release();
+    logic [31:0] seen;
+    realtime read_ns;
+    realtime shortest;
+    int frame;
+    int counted;
+    int tries;
+    load_case("status");
+    apply_config(0);
+    commit();
+    frame = 0;
+    arm_frame(frame);
+    u_pose.send(frame_pose_word, 100);
+    set_ctrl(CTRL_ENABLE);
+    shortest = 0.0;
+    counted = 0;
+    tries = 0;
+    for (int offset = -12; offset <= 14; offset += offset < -2 ? 1 : 4) begin
+      int unsigned remaining;
+      realtime elapsed;
+      wait_beats(beats_expected / 2, "first half of frame");
+      u_pose.send(frame_pose((frame + 1) % frame_total), 100);
+      hold_last_beats();
+      remaining = beats_expected - beats_accepted;
+      @(negedge pclk);
+      preset_n = 1'b0;
+      fork
+        begin
+          repeat (APB_RESET_PCLK) @(negedge pclk);
+          preset_n = 1'b1;
+          u_apb.read(FRAME_COUNT, seen, 1'b1);
+          read_ns = access_ns;
+        end
+        begin
+          repeat ($rtoi(APB_RESET_PCLK * PCLK_PERIOD_NS / period_ns) + offset - int'(remaining))
+            @(negedge clk);
+          pix_ready = 1'b1;
+          ready_mode = 0;
+        end
+      join
+      wait_frame();
+      tries++;
+      elapsed = read_ns - beat_ns;
+      if (seen == 32'(frames_since_reset + 1)) begin
+        if (counted == 0 || elapsed < shortest)
+          shortest = elapsed;
+        counted++;
+        if (elapsed < COPY_DELAY_NS)
+          fail($sformatf("FRAME_COUNT read through an APB reset returns the new count %0.1f ns %s",
+                         elapsed, "after the last beat"));
+      end else if (seen != 32'(frames_since_reset)) begin
+        fail($sformatf("FRAME_COUNT read through an APB reset returns %0d with %0d frames done",
+                       seen, frames_since_reset));
+      end
+      frames_since_reset++;
+      last_pose = frame_pose_word;
+      clear_held();
+      ctrl_bits = 32'd0;
+      u_apb.read_check(CTRL, 32'd0, 32'hFFFF_FFFF, "CTRL after APB reset");
+      check_idle_status();
+      frame = (frame + 1) % frame_total;
+      arm_frame(frame);
+      set_ctrl(CTRL_ENABLE);
+    end
+    wait_frame();
+    check_after_frame();
+    $display("APB reset release: %0d of %0d reads returned the new count, the earliest %0.1f ns %s",
+             counted, tries, shortest, "after the last beat");
+    if (counted == 0)
+      fail("no read through an APB reset returned the new count");
   endtask
 
   // MAIN
@@ -1112,13 +1494,16 @@ module bulbul_atw_tb;
 
     // about two and a half times the simulated time of a passing run
     case (test_name)
-      "offsets", "resets":   watchdog_us = 200.0;
-      "alias":               watchdog_us = 250.0;
+      "offsets":             watchdog_us = 200.0;
+      "resets":              watchdog_us = 270.0;
+      "alias":               watchdog_us = 360.0;
       "limits":              watchdog_us = 350.0;
       "fullwidth":           watchdog_us = 420.0;
       "backpressure":        watchdog_us = 100.0;
-      "commit":              watchdog_us = 120.0;
+      "commit":              watchdog_us = 160.0;
       "workload", "load90":  watchdog_us = 90.0;
+      "fillrate":            watchdog_us = 95.0;
+      "axierr":              watchdog_us = 75.0;
       default:               watchdog_us = 60.0;
     endcase
     watchdog_armed = 1'b1;
