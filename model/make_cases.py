@@ -6,7 +6,9 @@ import sys
 from .config import Config, Eye, Level, decode, encode, held_offsets
 from .frame import beat_word, run_frame
 from .grid import rectangle
+from .pixel import interpolate
 from .rotation import pack_pose
+from .tile import map_point
 
 CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -537,6 +539,50 @@ def case_latency():
             "at long fabric latencies."), frames, full_resolution
 
 
+# Eye 0's tile starts at packed column 0.375 and row 40.25, so its footprint starts at pair slot 0
+# and row slot 40 and is fetched as pairs 0-3 and pair 4 a row. The last pixel of each output row
+# reads pairs 3 and 4, and the first seven of those reads fall in row slots 41 to 47. Eye 1 lies
+# wholly left of its eye buffer, so it fetches nothing and every beat belongs to eye 0.
+SLOWFILL_SIZE = (128, 128)
+
+
+def case_slowfill():
+    eyes = []
+    for number, center in enumerate(((16.375, 56.25), (-300.0, 56.25))):
+        eyes.append(make_eye(SLOWFILL_SIZE, (0, 0, 64, 96), (0, 0, 96, 112), center, 300,
+                             base_address(14, number), BORDER_COLOURS[number]))
+    config = make_config((1, 1), 300, eyes)
+    frames = [(config, pack_pose((32767, 0, 0, 0), 0x0000_0100_0070_0000))]
+
+    def notes(results):
+        decisions = results[0].decisions
+        tile = decisions[0][0]
+        if tile.border or tile.level != 0 or not decisions[1][0].border:
+            raise AssertionError("slowfill case: eye 0 is not fetched at level 0 or eye 1 is fetched")
+        area = tile.footprint
+        if area.column_min % 64 > 7 or area.pairs != 5 or area.row_min % 64 != 40:
+            raise AssertionError("slowfill case: eye 0 footprint does not start at pair slot 0 and row slot 40")
+        eye = config.eye[0]
+        v00, v10, v01, v11 = tile.corners
+        us = interpolate(v00.u, v10.u, v01.u, v11.u)
+        vs = interpolate(v00.v, v10.v, v01.v, v11.v)
+        crossing = []
+        for position, (u, v) in enumerate(zip(us, vs)):
+            x0, x1, fx, y0, y1, fy = map_point(eye.level[0], 0, u, v)
+            if (x0 >> 3) % 8 == 3 and (x1 >> 3) % 8 == 4 and 40 <= y1 % 64 <= 47 and fx != 0:
+                crossing.append(position)
+        if not crossing:
+            raise AssertionError("slowfill case: no eye 0 pixel reads pair slots 3 and 4 in row slots 40 to 47")
+        return ["Eye 0 footprint: columns %d-%d (pairs %d-%d), rows %d-%d."
+                % (area.column_min, area.column_max, area.column_min >> 3, area.column_max >> 3,
+                   area.row_min, area.row_max),
+                "Eye 0 pixels that read pair slots 3 and 4 in row slots 40 to 47: %s."
+                % " ".join(str(position) for position in crossing)]
+
+    return ("One tile fetched by eye 0 alone, for a fabric that returns a beat only every few cycles. "
+            "Pixels wait on each word pair, including the second burst of a row."), frames, notes
+
+
 # Pose times differ in both halves from one frame to the next, so that a read of either
 # half tells the frames apart.
 STATUS_TIMES = (0x1357_0100_2468_0001, 0x1357_0203_2468_1002, 0x1357_0305_2468_2003, 0x1357_0407_2468_3004)
@@ -563,7 +609,8 @@ def register_cases():
                            ("backpressure", case_backpressure), ("fillrate", case_fillrate),
                            ("offsets", case_offsets), ("alias", case_alias), ("resets", case_resets),
                            ("commit", case_commit), ("limits", case_limits), ("fullwidth", case_fullwidth),
-                           ("stopstart", case_stopstart), ("latency", case_latency), ("status", case_status)):
+                           ("stopstart", case_stopstart), ("latency", case_latency), ("status", case_status),
+                           ("slowfill", case_slowfill)):
         CASES[name] = function
 
 

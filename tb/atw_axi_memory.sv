@@ -33,7 +33,8 @@ module atw_axi_memory (
   int spike_min = 200;
   int spike_max = 600;
   int arready_percent = 100;
-  int rvalid_mode = 0;                // 0 when due, 1 every other cycle, 2 random half, 3 every eighth
+  int rvalid_mode = 0;                // 0 when due, 1 every other cycle, 2 random half, 3 every beat_gap
+  int beat_gap = 8;                   // cycles, rvalid_mode 3
   int error_percent = 0;
   logic [1:0] error_response = 2'd2;  // SLVERR, or 3 for DECERR
   int exokay_percent = 0;
@@ -260,7 +261,7 @@ module atw_axi_memory (
         case (rvalid_mode)
           1: allowed = !rvalid;
           2: allowed = ($urandom % 2) == 0;
-          3: allowed = cycle % 8 == 0;
+          3: allowed = cycle % longint'(beat_gap) == 0;
           default: allowed = 1'b1;
         endcase
         next_rvalid = 1'b0;

@@ -746,7 +746,7 @@ module bulbul_atw_tb;
   endtask
 
   // Fill rate at a short fabric latency, then the fetch rate near and at the longest latency
-  // that still keeps the full-resolution rate.
+  // that still keeps the full-resolution rate, then a fabric too slow for any rate.
   task automatic run_fillrate();
     int latencies [2] = '{400, 410};
     int rate;
@@ -770,6 +770,18 @@ module bulbul_atw_tb;
         fail($sformatf("rate at a fabric latency of %0d cycles is %0d pixels per kcycle, below 1980",
                        latencies[i], rate));
     end
+
+    // One beat in 16 cycles, for eye 0 alone, so every pixel waits for its word pairs. The last
+    // pixel of each of the first seven output rows reads pair slots 3 and 4 in row slots 41 to 47,
+    // and pair 4 arrives in the row's second burst. A hit check that passes on pair 3 alone reads
+    // an earlier frame's data there.
+    load_case("slowfill");
+    u_memory.set_latency(40, 40);
+    u_memory.rvalid_mode = 3;
+    u_memory.beat_gap = 16;
+    run_frame(0);
+    u_memory.rvalid_mode = 0;
+    u_memory.beat_gap = 8;
   endtask
 
   // Busy from the pose to the last beat, then idle so that busy is 55.6% of the time.
@@ -1502,7 +1514,7 @@ module bulbul_atw_tb;
       "backpressure":        watchdog_us = 100.0;
       "commit":              watchdog_us = 160.0;
       "workload", "load90":  watchdog_us = 90.0;
-      "fillrate":            watchdog_us = 95.0;
+      "fillrate":            watchdog_us = 115.0;
       "axierr":              watchdog_us = 75.0;
       default:               watchdog_us = 60.0;
     endcase
