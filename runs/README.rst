@@ -483,6 +483,36 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - 31,788 (54%)
      - none
+   * - r16
+     - 6c78a3f
+     - detailed placement
+     - +3.2
+     - 0.0
+     - not run
+     - not run
+     - not run
+     - not read
+     - closing-2.rst
+   * - r16
+     - 6c78a3f
+     - clock tree, setup and hold repair
+     - +20.8
+     - 0.0
+     - +10.0
+     - not run
+     - not run
+     - not read
+     - closing-2.rst
+   * - r16
+     - 6c78a3f
+     - global route (final fresh route after repair)
+     - -89.5
+     - -4.13
+     - -7.0
+     - 0
+     - not run
+     - not read
+     - closing-2.rst
 
 The ci row is the clean-checkout run of ``make ci``: 130,349 synthesized cells, scan
 chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its slack
@@ -500,7 +530,8 @@ of closing run r15's layout after its ECO (``closing-1.rst``), ``route-fix.png``
 r15's layout after the full-mode ECO (``eco-5.rst``), and ``route-setup.png`` of r15's
 layout after all four ECO stages (``eco-6.rst``), which the README shows.
 
-Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
+r16 is the layout of the repaired RTL (``rtl-3.rst``), still in detailed routing at
+its record. Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
 changes of ``margin-1.rst``; t5 and t6 are described there.
 
 Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the

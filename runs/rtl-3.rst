@@ -134,3 +134,24 @@ Weaknesses of these tests:
   order branch for an earlier pose time after a frame start were never seen to fail.
 * The twelve runs take about 45 s together on a quiet machine, over the 40 s that the
   sign-off advises for gate-level simulation and mutants.
+
+Mutation testing
+----------------
+
+``signoff run --only mutants`` on the repaired RTL and the bench above (the CI run of
+9ba1969) caught 28 of 30 mutants and 19 of 20 control mutants. One survivor was new:
+bit 4 of lane 0's pair-mask copy for row group 5 stuck at 0 (mutant 18), which lets the
+window's hit check skip word-pair slot 4 in row slots 40 to 47. No run reached a
+request that needs pair slot 4 there while its fill is still on the way.
+
+The ``fillrate`` run now ends with a frame of the model case ``slowfill``. Eye 0 has one
+level-0 tile whose footprint covers pairs 0 to 4 and rows 40 to 73, so each row is
+fetched as pairs 0 to 3 and then pair 4. Eye 1 lies outside its buffer and fetches
+nothing. The fabric returns one beat every 16 cycles, so the last pixel of each output
+row waits for pair 4 with pair 3 already in. On a copy of the RTL with that bit forced
+to 0 (kept outside the repository), the run failed on exactly the seven pixels expected
+(``slowfill frame 0 beat 31 (tile 0, x 31, y 0): seen 003c0f03ee0aaeca eye 0, expected
+003c0f03eb0a2aa1``). ``signoff run --only mutants`` then caught 29 of 30 (mutant 18 by
+``test=fillrate``, 634 s) and 19 of 20. The check relies on the SRAM holding other data
+from the run's earlier frames, and it covers lane 0 and the boundary between pair
+slots 3 and 4 in row group 5 only.

@@ -8,7 +8,18 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 
 <img src="runs/route-setup.png" alt="routed layout of closing run r15 after its four ECO stages" width="480">
 
-**Status: not signed off.** The repository's newest layout is closing run r15's after
+**Status: not signed off, and no layout of the current RTL yet.** Five defects found
+at the ports after r15's layout were repaired in the RTL at 6c78a3f (`runs/rtl-3.rst`):
+a stop before a frame's first tile no longer corrupts the next frame, the word pair that
+neighbouring tiles share is kept at a fabric latency of up to 410 cycles, every field
+of the status word comes from one cycle, EXOKAY counts as OKAY, and the `pclk` status
+copy loads only a word that the core offers. Each has a test in the bench, which fails
+before the repair and passes after it. The layout of the repaired RTL, run r16 (`make
+signoff` from an empty build folder at 6c78a3f, `runs/closing-2.rst`), was in detailed
+routing when this was written, so it has no sign-off. Every layout figure below is
+from r15, whose RTL (4a74c82) is the RTL before the repairs.
+
+The repository's newest complete layout is closing run r15's after
 its four ECO stages (variant `release_setup`, `runs/eco-6.rst`). r15
 (`runs/closing-1.rst`) is `make signoff` from an empty build folder on a machine of 15
 cores and 47 GiB without swap, with the RTL of 4a74c82 and the flow after release
@@ -168,13 +179,28 @@ has landed since: each source window's row clock gates open on the row select
 (09d2d10, f84bf36), for the setup paths of the release layout (`runs/rtl-2.rst`).
 After release 1.0, the pair mask and parity of the hit check have a registered copy for
 each group of eight window rows (4a74c82), for the release layout's worst setup path
-(`runs/window-1.rst`).
+(`runs/window-1.rst`). After r15, five defects found at the ports were repaired in the
+grid unit, the divider, the predictor, the frame controller, the AXI master and the APB
+register file (6c78a3f), each with a failing bench test as its reason (`runs/rtl-3.rst`).
 
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
 Figures are from r15's layout after its four ECO stages (`release_setup`,
 `runs/eco-6.rst`) unless an item says otherwise.
+
+- No layout of the current RTL has been signed off. r16 (`runs/closing-2.rst`) ran
+  synthesis, placement, the clock tree and global routing and was in detailed routing
+  at 6c78a3f's record. Its final fresh global route read setup -89.5 ps (TNS -4.13 ns),
+  where the repair before it had reached +20.3 ps; r15's read -8.6 ps. On this machine
+  every stage took 1.5 to 2.1 times as long as r15's, so `make signoff` from an empty
+  build folder, about 11 hours for r15 with its ECO stages and sign-off, needs more than
+  one session; it goes on from its last finished stage.
+- The bench tests of the RTL repairs have little margin in places: the rate at a
+  fabric latency of 400 and 410 cycles is 1983 and 1987 pixels per 1000 cycles against
+  1980, and the stop before the first tile failed at only 3 of about 30 positions on
+  the RTL before the repair. Some of their checks were never seen to fail
+  (`runs/rtl-3.rst`).
 
 - Setup, hold, slew, capacitance and clock-pin slew are met at every corner, but
   with little room: hold at FF is +0.6 ps (lane 1's interpolator `context3[65]` into
@@ -228,14 +254,17 @@ Figures are from r15's layout after its four ECO stages (`release_setup`,
   -8.6 and -19.3 ps.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
-- Mutants (the release run's sign-off): 29 of 30 and 19 of 20 caught. The two
-  survivors give the same behaviour at the ports as the RTL, as far as we can see, and
-  no bench check catches them: the lane 1 vertex store's `ram_ce` stuck at 1 (the macro
-  repeats its last operation), and the `MULTIPLY` case match stuck at 1 for the
-  predictor's `pair_low_high`, which then loads in every walk cycle (its inputs are
-  stable while it is used).
-- The bench's twelve runs take about 62 s together, over the 40 s the sign-off tool
-  advises for gate-level simulation and mutants. The power check took 15 minutes in
+- Mutants (`signoff run --only mutants` on the repaired RTL and the bench of 1912b30):
+  29 of 30 and 19 of 20 caught. A third survivor of the run before it, bit 4 of lane
+  0's pair-mask copy for row group 5 stuck at 0, is now caught by a slow-fabric frame in
+  the `fillrate` run (`runs/rtl-3.rst`). The two survivors give the same behaviour at the
+  ports as the RTL, as far as we can see, and no bench check catches them: the lane 1
+  vertex store's `ram_ce` stuck at 1 (the macro repeats its last operation), and the
+  `MULTIPLY` case match stuck at 1 for the predictor's `pair_low_high`, which then loads
+  in every walk cycle (its inputs are stable while it is used).
+- The bench's twelve runs take about 46 s together on a quiet machine (60 to 65 s
+  while the flow ran beside them), over the 40 s the sign-off tool advises for
+  gate-level simulation and mutants. The power check took 15 minutes in
   the release run, 12 of them for its gate-level build.
 - The bench's assertions are not enabled in the sign-off bench build, so the RTL's
   assertions go unchecked in its bench, mutant and coverage runs. `make bench-assert`,
