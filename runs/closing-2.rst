@@ -68,5 +68,5 @@ kind of gap between a repair and its final fresh route (64 ps of setup on a tria
 here it is wider. The worst paths of that route were not read.
 
 Detailed routing started at 05:35 on these guides, on 14 threads. Its iteration 0
-ended at 06:53 with 21,076 violations (r15 needed 1 h 36 min for iterations 0 to 5),
+ended at 06:53 with 21,076 violations (r15 needed 1 h 35 min for iterations 0 to 5),
 while a clean-checkout run of ``make ci`` and bench work shared the machine.

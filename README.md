@@ -17,7 +17,7 @@ copy loads only a word that the core offers. Each has a test in the bench, which
 before the repair and passes after it. The layout of the repaired RTL, run r16 (`make
 signoff` from an empty build folder at 6c78a3f, `runs/closing-2.rst`), was in detailed
 routing when this was written, so it has no sign-off. Every layout figure below is
-from r15, whose RTL (4a74c82) is the RTL before the repairs.
+from r15, whose RTL (4a74c82) is the RTL before the repairs, unless it names r16.
 
 The repository's newest complete layout is closing run r15's after
 its four ECO stages (variant `release_setup`, `runs/eco-6.rst`). r15
