@@ -140,10 +140,12 @@ counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 2,354 s on the last CI run
-on this kind of machine, against the aim of 20 minutes; the timing-driven global
-placement takes most of the increase from 810 s. The model self tests and the
-bench with assertions (twelve runs, about 145 s on eight threads) run first. Then two
+The test command is `make ci`, which `.ci/run` calls. It took 2,091 s on the last CI run
+that landed, and 6,067 s in a clean clone of 9ba1969 with `HOME` unset on the machine of
+r16 while r16's detailed routing ran beside it, against the aim of 20 minutes; the
+timing-driven global placement takes most of the increase from 810 s. The model self
+tests and the bench with assertions (twelve runs, 555 s on eight threads in that clone,
+495 s of it the Verilator build) run first. Then two
 parts run side by side on separate cores: the sign-off groups lock, design, bench,
 coverage and mutants (six jobs on seven cores, mutants the longest), and the flow from
 synthesis (about 4 minutes) through global placement with the floorplan check and
