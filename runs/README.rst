@@ -513,6 +513,36 @@ the same layout are in ``signoff-1.rst``.
      - not run
      - not read
      - closing-2.rst
+   * - r17
+     - 6c78a3f
+     - global route (final fresh route after repair)
+     - -89.5
+     - -4.13
+     - -7.0
+     - 0
+     - not run
+     - not read
+     - closing-3.rst
+   * - r17
+     - 6c78a3f
+     - routed, before the ECO stages (the vt stage's own extraction)
+     - -61.7
+     - -1.38
+     - -16.0
+     - 0
+     - 0
+     - not read
+     - closing-3.rst
+   * - r17
+     - 6c78a3f
+     - threshold-voltage ECO (variant release_eco, its own extraction)
+     - -9.6
+     - -0.010
+     - -16.0
+     - 0
+     - 0
+     - not read
+     - closing-3.rst
 
 The ci row is the clean-checkout run of ``make ci``: 130,349 synthesized cells, scan
 chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its slack
@@ -530,8 +560,9 @@ of closing run r15's layout after its ECO (``closing-1.rst``), ``route-fix.png``
 r15's layout after the full-mode ECO (``eco-5.rst``), and ``route-setup.png`` of r15's
 layout after all four ECO stages (``eco-6.rst``), which the README shows.
 
-r16 is the layout of the repaired RTL (``rtl-3.rst``), still in detailed routing at
-its record. Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
+r16 is the layout of the repaired RTL (``rtl-3.rst``); it was stopped in detailed
+routing and its build folder is gone. r17 is the same run again from an empty build
+folder (``closing-3.rst``), identical to r16 up to global route. Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
 changes of ``margin-1.rst``; t5 and t6 are described there.
 
 Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the

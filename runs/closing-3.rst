@@ -1,0 +1,146 @@
+Closing run r17: the repaired RTL, routed
+=========================================
+
+r17 is ``make signoff SIGNOFF_FLOW_CPUS=0-13`` at aec64f9 (RTL of 6c78a3f, the repairs
+of ``rtl-3.rst``) from an empty build folder, on a machine of 15 cores and 47 GiB
+without swap, started at 09:29 on 2026-12-28. r16 (``closing-2.rst``) was the same run
+on another machine; it was stopped in detailed routing and its build folder is gone.
+The flow ran on 14 threads on cores 0 to 13.
+
+r17 repeated r16 exactly up to global route: +3.23 ps after placement, 4,837 hold
+buffers and +20.76 / +10.00 ps after the clock tree, +19.38 / -8.14 ps on the
+incremental routes of the global-route repair, and -89.50 ps, TNS -4128.46 ps, hold
+-6.98 ps on the final fresh route.
+
+This record covers the stages that had finished when its figures were committed. The
+full-mode ECO stage was routing every net, so r17 has neither the hold round, the
+second threshold-voltage stage nor a sign-off yet.
+
+.. list-table:: Stage times (from the flow's logs)
+   :header-rows: 1
+
+   * - stage
+     - r17
+     - r16
+     - r15
+   * - synthesis
+     - 6 min 49 s
+     - 9 min 10 s
+     - 4 min 17 s
+   * - floorplan, macros, taps, grid
+     - 1 min 55 s
+     - 2 min 40 s
+     - 1 min 11 s
+   * - placement
+     - 46 min
+     - 1 h 8 min 30 s
+     - 33 min 40 s
+   * - clock tree
+     - 24 min
+     - 34 min 33 s
+     - 21 min 18 s
+   * - global route with its repair
+     - 54 min
+     - 1 h 20 min 26 s
+     - 54 min 21 s
+   * - detailed route
+     - 1 h 54 min 9 s (peak 32.9 GB)
+     - stopped
+     - 1 h 35 min for iterations 0 to 5
+   * - fill, final report, GDS
+     - 7 min
+     - not run
+     - not in this record
+   * - threshold-voltage ECO (``release_eco``) with its final report and GDS
+     - 16 min
+     - not run
+     - 14 min
+
+Detailed routing
+----------------
+
+The router ended with no violation after its iteration with 32,218, then 6,436, 5,350,
+131, 14, 2, 2 and 0 violations (``5_2_route.log``). Antenna checking found no net or
+pin violation.
+
+The worst fresh global-route path
+---------------------------------
+
+We read the final fresh route's worst paths in a short session of our own on
+``5_1_grt.odb``, with the layer adjustments of ``flow/grt_pre.tcl`` and the route
+arguments of the stage. The session reproduced the stage's figures (setup -89.50 ps,
+hold -6.98 ps, TNS -4128.46 ps). Its placement estimate of the same netlist read
+-128.97 ps, so the route does not add the loss to a layout that met timing on placement
+parasitics. The paths' nets whose route is longest against their bounding box:
+
+.. list-table:: Nets of the 30 worst setup paths, final fresh global route
+   :header-rows: 1
+
+   * - net
+     - pins
+     - bounding box (um)
+     - routed (um)
+     - ratio
+     - worst path (ps)
+   * - net10829
+     - 24
+     - 73.1
+     - 200.1
+     - 2.74
+     - -89.5
+   * - net7793
+     - 4
+     - 110.7
+     - 194.4
+     - 1.76
+     - -89.5
+   * - net7792
+     - 4
+     - 124.5
+     - 183.5
+     - 1.47
+     - -72.7
+
+The worst path passes a 24-pin net routed at 2.7 times its half perimeter. Which repair
+left these nets so long, and why the repair before the final route read +20.3 ps, was
+not found.
+
+Routed layout and threshold-voltage ECO
+---------------------------------------
+
+The vt stage extracted the routed layout itself (no sign-off SPEF) and swapped
+thresholds on failing setup paths (``scripts/eco_stage.sh``, mode vt)::
+
+                             before        swapped
+    setup WNS (ps)            -61.7           -9.6
+    setup TNS (ps)          -1379.0           -9.6
+    hold WNS (ps)             -16.0          -16.0
+    slew violators               38             38
+    cells swapped 195, none added, removed or moved; wires of 146078 nets unchanged
+
+Routed and extracted, the layout read 27.8 ps better than its final fresh global route.
+One endpoint is left at -9.6 ps.
+
+Full-mode ECO
+-------------
+
+The full stage split 12 clock nets over the 55 ps clock-pin slew bar, then repaired slew
+and hold on ``release_eco``::
+
+                             before       repaired
+    setup WNS (ps)             -9.6           -9.6
+    setup TNS (ps)             -9.6           -9.6
+    hold WNS (ps)             -16.0           10.0
+    slew violators               38             28
+    cells added 800, resized 13, removed 0
+
+These figures are on the repaired, not yet routed database. Its route of every signal
+net started at 14:02 and was still running when this record was written.
+
+Not run yet
+-----------
+
+The full stage's route, the hold round, the second threshold-voltage stage, the
+sign-off, the project's own checks on the layout and ``make views``. The release_eco
+layout above has 28 to 38 slew violators and hold at -16.0 ps, so it is not the layout
+to sign off.

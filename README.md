@@ -6,6 +6,8 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
+<img src="runs/route-r17.png" alt="routed layout of closing run r17 after its threshold-voltage ECO (the repaired RTL)" width="480">
+
 <img src="runs/route-setup.png" alt="routed layout of closing run r15 after its four ECO stages" width="480">
 
 **Status: not signed off, and no layout of the current RTL yet.** Five defects found
@@ -14,10 +16,13 @@ a stop before a frame's first tile no longer corrupts the next frame, the word p
 neighbouring tiles share is kept at a fabric latency of up to 410 cycles, every field
 of the status word comes from one cycle, EXOKAY counts as OKAY, and the `pclk` status
 copy loads only a word that the core offers. Each has a test in the bench, which fails
-before the repair and passes after it. The layout of the repaired RTL, run r16 (`make
-signoff` from an empty build folder at 6c78a3f, `runs/closing-2.rst`), was in detailed
-routing when this was written, so it has no sign-off. Every layout figure below is
-from r15, whose RTL (4a74c82) is the RTL before the repairs, unless it names r16.
+before the repair and passes after it. The layout of the repaired RTL is run r17 (`make
+signoff` from an empty build folder at aec64f9, RTL of 6c78a3f, `runs/closing-3.rst`).
+It is routed with no violation and has been through the threshold-voltage ECO (setup
+-9.6 ps on one endpoint, hold -16.0 ps, 38 slew violators, on the stage's own
+extraction); its full-mode ECO was routing when this was written, so it has neither
+the later ECO stages nor a sign-off. Every layout figure below is from r15, whose RTL
+(4a74c82) is the RTL before the repairs, unless it names r17.
 
 The repository's newest complete layout is closing run r15's after
 its four ECO stages (variant `release_setup`, `runs/eco-6.rst`). r15
@@ -191,13 +196,17 @@ Each is in signoff/pending (sign-off items) or below (the project's own targets)
 Figures are from r15's layout after its four ECO stages (`release_setup`,
 `runs/eco-6.rst`) unless an item says otherwise.
 
-- No layout of the current RTL has been signed off. r16 (`runs/closing-2.rst`) ran
-  synthesis, placement, the clock tree and global routing and was in detailed routing
-  at 6c78a3f's record. Its final fresh global route read setup -89.5 ps (TNS -4.13 ns),
-  where the repair before it had reached +20.3 ps; r15's read -8.6 ps. On this machine
-  every stage took 1.5 to 2.1 times as long as r15's, so `make signoff` from an empty
-  build folder, about 11 hours for r15 with its ECO stages and sign-off, needs more than
-  one session; it goes on from its last finished stage.
+- No layout of the current RTL has been signed off. r17 (`runs/closing-3.rst`, the
+  same run as r16 of `runs/closing-2.rst`, which was stopped in detailed routing) is
+  routed with no violation and through its threshold-voltage ECO, with the full-mode
+  ECO's route of every net still running at its record. Its final fresh global route
+  read setup -89.5 ps (TNS -4.13 ns) where the repair before it had reached +20.3 ps;
+  the worst path there passes a 24-pin net routed at 2.7 times its half perimeter, and
+  why the repair left it so was not found. Routed and extracted it read -61.7 ps, and
+  -9.6 ps after the threshold-voltage ECO. On r17's machine the flow to the routed
+  layout took 4 h 16 min; the four ECO stages and the sign-off need about as long
+  again, so `make signoff` from an empty build folder spans more than one working
+  period and goes on from its last finished stage.
 - The bench tests of the RTL repairs have little margin in places: the rate at a
   fabric latency of 400 and 410 cycles is 1983 and 1987 pixels per 1000 cycles against
   1980, and the stop before the first tile failed at only 3 of about 30 positions on
