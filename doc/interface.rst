@@ -935,7 +935,8 @@ reset word (``IDLE`` = 1, the other fields 0) once the handshake is idle. Until 
 reset of at least its minimum length, ``STATUS`` shows the reset word within 10 ``pclk``
 periods of the reset's end. An APB reset in any step keeps the status copy, which still
 takes a word that the core offers while ``preset_n`` is asserted, and a transfer in
-flight completes after the reset.
+flight completes after the reset. After an APB reset, ``STATUS`` follows the core again
+within 15 ``pclk`` periods of the reset's end.
 
 An APB access whose setup phase falls in the first two ``pclk`` cycles after
 ``preset_n`` rises gets wait states until the APB side has left reset, as stated in APB
