@@ -548,8 +548,10 @@ module bulbul_atw_tb;
   endtask
 
   // Runs an armed frame whose pose is sent here. RUNNING is read in the middle.
-  task automatic run_armed(input bit axi_error = 1'b0);
+  task automatic run_armed(input bit axi_error = 1'b0, input bit time_error = 1'b0);
     send_pose_background(frame_pose_word);
+    if (time_error)
+      check_error_time();
     wait_beats(beats_expected / 2, "first half of frame");
     if (!frame_done)
       wait_status(STATUS_RUNNING | STATUS_IDLE, STATUS_RUNNING, "running in mid frame");
@@ -558,12 +560,137 @@ module bulbul_atw_tb;
     check_after_frame(axi_error);
   endtask
 
-  task automatic run_frame(input int frame, input bit axi_error = 1'b0);
+  task automatic run_frame(input int frame, input bit axi_error = 1'b0, input bit time_error = 1'b0);
     apply_config(frame, frame == 0);
     commit();
     set_ctrl(CTRL_ENABLE);
     arm_frame(frame);
-    run_armed(axi_error);
+    run_armed(axi_error, time_error);
+  endtask
+
+  // STATUS DEADLINES
+  // The status registers follow the core's word within ten pclk periods. That word
+  // changes within four clk cycles of a frame's last beat or an error beat, and after a
+  // core reset the reset word is due ten pclk periods after rst_n rises. A read returns
+  // a register as it was at the pclk edge that ends its setup phase, so every read whose
+  // setup phase ends after the deadline must show the new field. The first such read is
+  // placed exactly on that edge, and up to three reads before it, 30 ns apart, measure
+  // how early the field showed.
+  localparam realtime STATUS_FOLLOW_NS = 10.0 * PCLK_PERIOD_NS;
+  localparam int      WORD_CYCLES = 4;
+  localparam realtime READ_SPACING_NS = 3.0 * PCLK_PERIOD_NS;
+  localparam realtime READ_LEAD_NS = 12.0;  // before the sampling edge, to meet the setup negedge
+
+  realtime pclk_rise_ns = 0.0;        // last rising pclk edge
+  realtime sample_ns = 0.0;           // edge that ended the latest setup phase
+  realtime error_beat_ns = -1.0;      // first error beat since it was cleared
+
+  always @(posedge pclk) begin
+    pclk_rise_ns = $realtime;
+    if (apb_psel && !apb_penable)
+      sample_ns = $realtime;
+  end
+
+  always @(posedge clk)
+    if (axi_rvalid && axi_rready && axi_rresp[1] && error_beat_ns < 0.0)
+      error_beat_ns = $realtime;
+
+  function automatic realtime first_edge_after(input realtime time_ns);
+    return pclk_rise_ns + PCLK_PERIOD_NS * ($floor((time_ns - pclk_rise_ns) / PCLK_PERIOD_NS) + 1.0);
+  endfunction
+
+  task automatic read_at(input realtime edge_ns, input logic [11:0] address, output logic [31:0] data);
+    if ($realtime < edge_ns - READ_LEAD_NS)
+      #(edge_ns - READ_LEAD_NS - $realtime);
+    reg_read(address, data);
+    if (sample_ns < edge_ns - 0.01 || sample_ns > edge_ns + 0.01)
+      fail($sformatf("read of %h sampled at %0.1f ns, it was placed at %0.1f ns", address, sample_ns, edge_ns));
+  endtask
+
+  // With poll clear the field is read once, at the first edge past the deadline that
+  // can still be reached, because a read before the deadline may show part of an
+  // earlier word.
+  task automatic read_by_deadline(input realtime event_ns, input realtime deadline_ns,
+                                  input logic [11:0] address, input logic [31:0] mask,
+                                  input logic [31:0] value, input bit poll, input string what);
+    realtime read_edge_ns;
+    realtime last_edge_ns;
+    realtime before_ns;
+    logic [31:0] seen;
+    last_edge_ns = first_edge_after(deadline_ns);
+    if (last_edge_ns < $realtime + READ_LEAD_NS)
+      last_edge_ns = first_edge_after($realtime + READ_LEAD_NS);
+    read_edge_ns = last_edge_ns;
+    if (poll)
+      for (int i = 0; i < 3 && read_edge_ns - READ_SPACING_NS >= $realtime + READ_LEAD_NS &&
+                      read_edge_ns - READ_SPACING_NS > event_ns; i++)
+        read_edge_ns -= READ_SPACING_NS;
+    before_ns = -1.0;
+    forever begin
+      read_at(read_edge_ns, address, seen);
+      if ((seen & mask) == (value & mask))
+        break;
+      if (read_edge_ns > last_edge_ns - 0.01) begin
+        fail($sformatf("%s: %h reads %h in a read sampled %0.1f ns after the event, expected %h under mask %h by %0.1f ns",
+                       what, address, seen, read_edge_ns - event_ns, value, mask, deadline_ns - event_ns));
+        return;
+      end
+      before_ns = read_edge_ns - event_ns;
+      read_edge_ns += READ_SPACING_NS;
+    end
+    if (before_ns < 0.0)
+      $display("status deadline, %s: shown at %0.1f ns, limit %0.1f ns", what, read_edge_ns - event_ns,
+               deadline_ns - event_ns);
+    else
+      $display("status deadline, %s: shown at %0.1f ns, not at %0.1f ns, limit %0.1f ns", what,
+               read_edge_ns - event_ns, before_ns, deadline_ns - event_ns);
+  endtask
+
+  // Called at the last beat of a frame with no pose held for the next one. count_first
+  // picks which of FRAME_COUNT and RUNNING is read at the deadline edge.
+  task automatic check_frame_end_time(input bit count_first);
+    realtime beat;
+    realtime deadline;
+    if (!frame_done || beats_expected < 1024) begin
+      fail("frame end not timed: the frame is incomplete");
+      return;
+    end
+    beat = u_checker.last_ns(int'(beats_expected / 1024) - 1);
+    deadline = beat + WORD_CYCLES * period_ns + STATUS_FOLLOW_NS;
+    for (int i = 0; i < 2; i++)
+      if ((i == 0) == count_first)
+        read_by_deadline(beat, deadline, FRAME_COUNT, 32'hFFFF_FFFF, 32'(frames_since_reset + 1),
+                         i == 0, "FRAME_COUNT after the last beat");
+      else
+        read_by_deadline(beat, deadline, STATUS, STATUS_RUNNING, 32'd0, i == 0,
+                         "RUNNING after the last beat");
+  endtask
+
+  // Called after the frame start with AXI_ERROR clear, before any error beat.
+  task automatic check_error_time();
+    error_beat_ns = -1.0;
+    while (error_beat_ns < 0.0 && !frame_done)
+      @(posedge clk);
+    if (error_beat_ns < 0.0) begin
+      fail("AXI_ERROR not timed: the frame had no error beat");
+      return;
+    end
+    read_by_deadline(error_beat_ns, error_beat_ns + WORD_CYCLES * period_ns + STATUS_FOLLOW_NS,
+                     STATUS, STATUS_AXI_ERROR, STATUS_AXI_ERROR, 1'b1, "AXI_ERROR after the first error beat");
+  endtask
+
+  // The reset word is IDLE alone, with the count and the pose time 0.
+  task automatic check_reset_word_time(input realtime release_ns);
+    realtime deadline;
+    deadline = release_ns + STATUS_FOLLOW_NS;
+    read_by_deadline(release_ns, deadline, FRAME_COUNT, 32'hFFFF_FFFF, 32'd0, 1'b1,
+                     "FRAME_COUNT after a core reset");
+    read_by_deadline(release_ns, deadline, STATUS, STATUS_RUNNING | STATUS_AXI_ERROR | STATUS_IDLE,
+                     STATUS_IDLE, 1'b0, "STATUS after a core reset");
+    read_by_deadline(release_ns, deadline, POSE_TIME_LO, 32'hFFFF_FFFF, 32'd0, 1'b0,
+                     "POSE_TIME_LO after a core reset");
+    read_by_deadline(release_ns, deadline, POSE_TIME_HI, 32'hFFFF_FFFF, 32'd0, 1'b0,
+                     "POSE_TIME_HI after a core reset");
   endtask
 
   // THROUGHPUT
@@ -609,6 +736,7 @@ module bulbul_atw_tb;
   // before the commit. A pose is offered in the first cycle after release.
   task automatic core_reset(input logic [127:0] pose, input bit keep_ctrl = 1'b0);
     int taken;
+    realtime release_ns;
     @(negedge clk);
     rst_n = 1'b0;
     u_checker.abandon(taken);
@@ -624,7 +752,9 @@ module bulbul_atw_tb;
     repeat (reset_cycles) @(negedge clk);
     wait_background();
     rst_n = 1'b1;
+    release_ns = $realtime;
     u_pose.send(pose, 2000, 1'b1);
+    check_reset_word_time(release_ns);
     frames_since_reset = 0;
     clear_shadow();
   endtask
@@ -647,6 +777,7 @@ module bulbul_atw_tb;
   task automatic both_reset(input logic [127:0] pose);
     int taken;
     logic [31:0] seen;
+    realtime release_ns;
     @(negedge clk);
     rst_n = 1'b0;
     preset_n = 1'b0;
@@ -655,6 +786,7 @@ module bulbul_atw_tb;
     fork
       begin
         rst_n = 1'b1;
+        release_ns = $realtime;
         u_pose.send(pose, 2000, 1'b1);
       end
       begin
@@ -665,6 +797,7 @@ module bulbul_atw_tb;
           fail($sformatf("CTRL reads %h right after both resets", seen));
       end
     join
+    check_reset_word_time(release_ns);
     frames_since_reset = 0;
     clear_held();
     clear_shadow();
@@ -928,7 +1061,7 @@ module bulbul_atw_tb;
     u_memory.set_latency(20, 80);
     u_memory.arready_percent = 50;
     u_memory.error_percent = 4;
-    run_frame(0, 1'b1);
+    run_frame(0, 1'b1, 1'b1);
     if (error_beats == 0)
       fail("no error beat was returned");
     u_memory.error_percent = 0;
@@ -944,7 +1077,7 @@ module bulbul_atw_tb;
     u_memory.error_response = 2'd3;
     u_memory.error_percent = 3;
     errors_before = error_beats;
-    rerun_after_core_reset(2, 1'b1);
+    rerun_after_core_reset(2, 1'b1, 1'b1);
     if (error_beats == errors_before)
       fail("no DECERR beat was returned");
     u_apb.read_check(STATUS, STATUS_IDLE | STATUS_AXI_ERROR, 32'hF, "STATUS after DECERR beats");
@@ -952,13 +1085,16 @@ module bulbul_atw_tb;
   endtask
 
   // Core reset scenarios, each ending with a checked rerun of the frame.
-  task automatic rerun_after_core_reset(input int frame, input bit axi_error = 1'b0);
+  task automatic rerun_after_core_reset(input int frame, input bit axi_error = 1'b0,
+                                        input bit time_error = 1'b0);
     logic [31:0] seen;
     wait_register(FRAME_COUNT, 32'hFFFF_FFFF, 32'd0, "FRAME_COUNT after core reset", seen);
     wait_status(STATUS_AXI_ERROR | STATUS_RUNNING, 32'd0, "status after core reset");
     commit();
     arm_frame(frame);
     set_ctrl(CTRL_ENABLE);
+    if (time_error)
+      check_error_time();
     wait_frame();
     check_after_frame(axi_error);
   endtask
@@ -1118,6 +1254,7 @@ module bulbul_atw_tb;
                        "BUSY while the frame runs");
     end
     wait_frame();
+    check_frame_end_time(1'b1);
     wait_background();
     check_after_frame();
     wait_status(STATUS_BUSY, 32'd0, "commit after the frame");
@@ -1158,6 +1295,7 @@ module bulbul_atw_tb;
     arm_frame(1);
     set_ctrl(CTRL_ENABLE);
     wait_frame();
+    check_frame_end_time(1'b0);
     check_after_frame();
     u_memory.rvalid_mode = 0;
 
