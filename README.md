@@ -212,6 +212,14 @@ Figures are from r15's layout after its four ECO stages (`release_setup`,
   1980, and the stop before the first tile failed at only 3 of about 30 positions on
   the RTL before the repair. Some of their checks were never seen to fail
   (`runs/rtl-3.rst`).
+- The bench checks the two status deadlines of the interface specification, Status, at
+  the ports: the reset word by 100 ns after `rst_n` rises (runs `resets` and `axierr`)
+  and `FRAME_COUNT`, `RUNNING` and `AXI_ERROR` by four `clk` cycles and 100 ns after
+  their beat (runs `commit` and `axierr`), read on the APB sampling edge. The worst
+  seen were 75.7 and 51.1 ns. Both checks failed on a scratch copy of the RTL that
+  delays the status word by 100 cycles. Their runs never meet the status handshake
+  still busy with an earlier word, the slow case of the 100 ns bound, and the first core
+  reset of the `resets` run comes too early to catch a late reset word.
 
 - Setup, hold, slew, capacitance and clock-pin slew are met at every corner, but
   with little room: hold at FF is +0.6 ps (lane 1's interpolator `context3[65]` into
@@ -265,8 +273,9 @@ Figures are from r15's layout after its four ECO stages (`release_setup`,
   -8.6 and -19.3 ps.
 - After detailed placement the worst path is the core reset synchronizer into the
   output buffer's data (-40 ps on r6). The output buffer has no reset copy of its own.
-- Mutants (`signoff run --only mutants` on the repaired RTL and the bench of 1912b30):
-  29 of 30 and 19 of 20 caught. A third survivor of the run before it, bit 4 of lane
+- Mutants (`signoff run --only mutants` on the repaired RTL and the bench of 1912b30,
+  and again with the bench's status deadline checks, ff8ae93, 2,374 s on one core):
+  29 of 30 and 19 of 20 caught, the same two survivors in both runs. A third survivor of the run before it, bit 4 of lane
   0's pair-mask copy for row group 5 stuck at 0, is now caught by a slow-fabric frame in
   the `fillrate` run (`runs/rtl-3.rst`). The two survivors give the same behaviour at the
   ports as the RTL, as far as we can see, and no bench check catches them: the lane 1
