@@ -12,9 +12,11 @@ buffers and +20.76 / +10.00 ps after the clock tree, +19.38 / -8.14 ps on the
 incremental routes of the global-route repair, and -89.50 ps, TNS -4128.46 ps, hold
 -6.98 ps on the final fresh route.
 
-This record covers the stages that had finished when its figures were committed. The
-full-mode ECO stage was routing every net, so r17 has neither the hold round, the
-second threshold-voltage stage nor a sign-off yet.
+The run was stopped during the full-mode ECO stage's route and continued with
+``make signoff SIGNOFF_FLOW_CPUS=0-13 OWN_CHECK_CPUS=8-14 SIGNOFF_RECORD=1`` at
+75c93f7 (flow, scripts and RTL as at aec64f9) at 16:45 on 2026-12-28. Every flow stage
+and the threshold-voltage ECO were kept by their stamps, and the full-mode stage ran
+again from its start.
 
 .. list-table:: Stage times (from the flow's logs)
    :header-rows: 1
@@ -55,6 +57,10 @@ second threshold-voltage stage nor a sign-off yet.
      - 16 min
      - not run
      - 14 min
+   * - full-mode ECO (``release_fix``), repair and route of every signal net
+     - 2 h 16 min (route 1 h 53 min)
+     - not run
+     - 2 h 7 min
 
 Detailed routing
 ----------------
@@ -134,13 +140,24 @@ and hold on ``release_eco``::
     slew violators               38             28
     cells added 800, resized 13, removed 0
 
-These figures are on the repaired, not yet routed database. Its route of every signal
-net started at 14:02 and was still running when this record was written.
+Its route of every signal net, run again from the start after a stop, took 6,803 s
+(1 h 53 min; 32,661, 6,392, 5,450, 156, 1 and 0 violations, peak 31.6 GB,
+``6_eco_route_0.log``). Extracted after the route, by the stage itself::
+
+                             before       repaired         routed
+    setup WNS (ps)             -9.6           -9.6          -16.2
+    setup TNS (ps)             -9.6           -9.6          -36.4
+    hold WNS (ps)             -16.0           10.0           -6.8
+    slew violators               38             28             28
+    cap violators                 0              0              0
+    cells                    154735         155535         155535
+
+The route cost 6.6 ps of setup and 16.8 ps of hold margin, as the new wires of the 800
+cells and the rerouted nets around them moved. The hold round and the second
+threshold-voltage stage that follow are for exactly these misses.
 
 Not run yet
 -----------
 
-The full stage's route, the hold round, the second threshold-voltage stage, the
-sign-off, the project's own checks on the layout and ``make views``. The release_eco
-layout above has 28 to 38 slew violators and hold at -16.0 ps, so it is not the layout
-to sign off.
+The hold round, the second threshold-voltage stage, the sign-off, the project's own
+checks on the layout and ``make views``.
