@@ -87,10 +87,12 @@ ECO_DRC_REPORT ?= $(firstword $(wildcard $(WORK)/reports/asap7/$(DESIGN_NICKNAME
 ECO_SETUP_ARGS ?=
 # 1 stops ahead of the incremental route, global and detailed, and writes no database
 ECO_REPAIR_ONLY ?= 0
-# Full mode: hold margin in ps (empty: the flow's HOLD_SLACK_MARGIN) and the
-# clock-pin slew bar in ps at the slow corner (empty: 55, flow/eco.tcl)
+# Full mode: hold margin in ps (empty: the flow's HOLD_SLACK_MARGIN), the
+# clock-pin slew bar in ps at the slow corner (empty: 55, flow/eco.tcl) and the
+# load slew margin in percent of the slew limit (empty: 20, flow/eco.tcl)
 ECO_HOLD_MARGIN ?=
 ECO_CLOCK_SLEW_BAR ?=
+ECO_LOAD_SLEW_MARGIN ?=
 # full: every repair move, then the change routed again; hold: a second round of
 # the full mode on a layout that a full round routed, timed on its extracted
 # clock nets; vt: threshold-voltage swaps on failing setup paths only, in place,
@@ -116,7 +118,8 @@ eco:
 		ECO_SPEF_DIR=$(abspath $(ECO_SPEF_DIR)) ECO_DRC_REPORT=$(abspath $(ECO_DRC_REPORT)) \
 		ECO_SETUP_ARGS="$(ECO_SETUP_ARGS)" ECO_REPAIR_ONLY=$(ECO_REPAIR_ONLY) \
 		ECO_MODE=$(ECO_MODE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-		ECO_CLOCK_SLEW_BAR=$(ECO_CLOCK_SLEW_BAR) ECO_ROUTE="$(ECO_ROUTE)"; \
+		ECO_CLOCK_SLEW_BAR=$(ECO_CLOCK_SLEW_BAR) ECO_LOAD_SLEW_MARGIN=$(ECO_LOAD_SLEW_MARGIN) \
+		ECO_ROUTE="$(ECO_ROUTE)"; \
 		mkdir -p $$LOG_DIR $$REPORTS_DIR; \
 		LD_PRELOAD=$(ROUTER_ALLOCATOR) taskset -c $(CPUS) openroad -no_init -no_splash -exit -threads $(THREADS) \
 		-log $$LOG_DIR/6_eco.log $(CURDIR)/flow/eco.tcl || exit 1; \

@@ -364,7 +364,7 @@ if {$mode eq "vt"} { eco_vt_swap }
 # other net keeps its guides and its detailed wires. On r15's layout starting it
 # took 9 s and its end 4 s for 506 new cells (runs/eco-5.rst). Setup repair under
 # it stopped with GRT-0703 on the release layout (runs/eco-3.rst), so repair here
-# is design, hold and clock-pin slew; setup repair stays with the
+# is design, hold, clock-pin and load slew; setup repair stays with the
 # threshold-voltage ECO ahead of this one.
 source $::env(PROJECT_DIR)/flow/grt_pre.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -442,6 +442,11 @@ source $::env(PROJECT_DIR)/flow/eco_clock.tcl
 set ::eco_twins 0
 set clock_slew_bar [expr {[env_var_or_empty ECO_CLOCK_SLEW_BAR] eq "" ? 55 : $::env(ECO_CLOCK_SLEW_BAR)}]
 eco_step clock_slew { eco_clock_slew $clock_slew_bar }
+
+# LOAD SLEW
+source $::env(PROJECT_DIR)/flow/eco_load_slew.tcl
+set load_slew_margin [expr {[env_var_or_empty ECO_LOAD_SLEW_MARGIN] eq "" ? 20 : $::env(ECO_LOAD_SLEW_MARGIN)}]
+eco_step load_slew { eco_load_slew $load_slew_margin }
 
 # REPAIR
 # Slew and capacitance, then hold to the ECO's own margin (ECO_HOLD_MARGIN, ps),

@@ -24,7 +24,8 @@ results=$base/$eco_variant
 stamp=$({
   cat "$source_results/.stamp_finish"
   echo "$*"
-  cat flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/grt_pre.tcl flow/route_schedule.tcl
+  cat flow/eco.tcl flow/eco_clock.tcl flow/eco_load_slew.tcl flow/eco_route.tcl flow/grt_pre.tcl \
+    flow/route_schedule.tcl
 } | sha256sum | cut -d' ' -f1)
 
 if [[ -f $results/.stamp_finish && $(cat "$results/.stamp_finish") == "$stamp" \

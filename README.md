@@ -166,7 +166,7 @@ and left CI as it is.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make finish` | the later stages; `make orfs-TARGET` passes any other ORFS target, such as `orfs-do-cts` to rerun one stage alone |
 | `make route-part` | detailed routing of `ROUTE_PART_ITER` router iterations, saved as `5_2_route_part.odb` (from an earlier part's database if there is one, which at full size stopped with DRT-1231, else from the global route); it writes `5_2_route.odb` when no violation is left, or with `ROUTE_PART_LAST=1` whatever is left; then `make orfs-do-5_3_fillcell` and on |
-| `make eco` | repair after routing (`flow/eco.tcl`): from a routed variant's `6_final.odb` (with the sign-off's SPEF, or its own extraction with `ECO_SPEF_DIR=none`), under an incremental global route, splits clock nets that bring a register's clock pin over `ECO_CLOCK_SLEW_BAR` (55 ps at the slow corner) with a twin of their driver (`flow/eco_clock.tcl`), repairs slew and capacitance and then hold to `ECO_HOLD_MARGIN`, legalizes only new and changed cells, and writes the repaired database; route sessions of their own (`flow/eco_route.tcl`) then route every signal net again on the kept guides (`ECO_ROUTE=all`, the default of `ECO_MODE=full`) or only the change (`ECO_ROUTE=changed`, the default of `ECO_MODE=hold`, a second round on a layout that a full round routed), begin again in a fresh session with the nets of a pin that the router finds without access point (DRT-1231) stripped of their wires, route everything after `ECO_ROUTE_RETRIES` such attempts, fill, and write `6_1_fill.odb` of the variant `ECO_VARIANT`; then `make orfs-do-6_report orfs-do-gds VARIANT=...` (`runs/eco-1.rst`, `runs/eco-5.rst`). With `ECO_MODE=vt` it only swaps cells on failing setup paths to another threshold voltage, in place, keeps every wire and the fill, and stops if any cell was added, moved, reconnected or took a master of another layout (`runs/eco-2.rst`) |
+| `make eco` | repair after routing (`flow/eco.tcl`): from a routed variant's `6_final.odb` (with the sign-off's SPEF, or its own extraction with `ECO_SPEF_DIR=none`), under an incremental global route, splits clock nets that bring a register's clock pin over `ECO_CLOCK_SLEW_BAR` (55 ps at the slow corner) with a twin of their driver (`flow/eco_clock.tcl`), gives the loads whose slew is over the limit less `ECO_LOAD_SLEW_MARGIN` (20%) behind a driver within it a buffer at their middle (`flow/eco_load_slew.tcl`), repairs slew and capacitance and then hold to `ECO_HOLD_MARGIN`, legalizes only new and changed cells, and writes the repaired database; route sessions of their own (`flow/eco_route.tcl`) then route every signal net again on the kept guides (`ECO_ROUTE=all`, the default of `ECO_MODE=full`) or only the change (`ECO_ROUTE=changed`, the default of `ECO_MODE=hold`, a second round on a layout that a full round routed), begin again in a fresh session with the nets of a pin that the router finds without access point (DRT-1231) stripped of their wires, route everything after `ECO_ROUTE_RETRIES` such attempts, fill, and write `6_1_fill.odb` of the variant `ECO_VARIANT`; then `make orfs-do-6_report orfs-do-gds VARIANT=...` (`runs/eco-1.rst`, `runs/eco-5.rst`). With `ECO_MODE=vt` it only swaps cells on failing setup paths to another threshold voltage, in place, keeps every wire and the fill, and stops if any cell was added, moved, reconnected or took a master of another layout (`runs/eco-2.rst`) |
 | `make flow-STAGE` | the flow up to STAGE (synth, floorplan, place, cts, grt, route, finish); a stage whose inputs have the same content as when it last ran is kept, and the first changed one and all after it run again |
 | `make signoff` | `make signoff-layout` then `make signoff-check`. The first builds the variant `release` to GDS through `make flow-finish` on 14 threads, then runs the ECO stages of `SIGNOFF_ECO_MODES` (`scripts/eco_stage.sh`; `vt full hold vt` by default into the variants named by `SIGNOFF_ECO_SUFFIXES`, empty for none): the threshold-voltage ECO into `release_eco`, the full-mode ECO into `release_fix` (clock-pin slew, slew, capacitance and hold repair, then every signal net routed again on the kept guides; `runs/eco-5.rst`), the hold round into `release_hold` (the same repairs on the routed clock nets, then the change alone routed) and a second threshold-voltage ECO into `release_setup` (`runs/eco-6.rst`). The second runs `signoff` on the last layout (a run on unchanged inputs is kept, with its log beside `build/signoff/full`; `SIGNOFF_RECORD=1` adds `--record`) and the project's own checks beside it on cores 8 to 14. A run stopped part way goes on from its last finished stage; a stage whose inputs changed is run again with every later one, and its earlier results are removed |
 | `make scan-flush` | shifts a pattern through the four scan chains of the routed netlist in mode shift |
