@@ -543,6 +543,36 @@ the same layout are in ``signoff-1.rst``.
      - 0
      - not read
      - closing-3.rst
+   * - r17
+     - 6c78a3f
+     - full-mode ECO, every net routed again (variant release_fix, its own extraction)
+     - -16.2
+     - -0.036
+     - -6.8
+     - 0
+     - 0
+     - not read
+     - closing-3.rst
+   * - r17
+     - 6c78a3f
+     - hold round, the change routed again (variant release_hold, its own extraction)
+     - -16.4
+     - -0.044
+     - +6.2
+     - 0
+     - 0
+     - not read
+     - closing-3.rst
+   * - r17
+     - 6c78a3f
+     - second threshold-voltage ECO (variant release_setup, its own extraction)
+     - -16.4
+     - -0.036
+     - +6.2
+     - 0
+     - 0
+     - not read
+     - closing-3.rst
 
 The ci row is the clean-checkout run of ``make ci``: 130,349 synthesized cells, scan
 chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its slack

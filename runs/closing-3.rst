@@ -156,8 +156,64 @@ The route cost 6.6 ps of setup and 16.8 ps of hold margin, as the new wires of t
 cells and the rerouted nets around them moved. The hold round and the second
 threshold-voltage stage that follow are for exactly these misses.
 
+Hold round and second threshold-voltage ECO
+-------------------------------------------
+
+The hold round (``release_hold``, 19:01 to 20:22) split 3 clock nets over the clock-pin
+slew bar, buffered 18 nets that ``repair_design`` found over its 20% slew margin (11
+buffers) and added 187 hold buffers: 201 cells. Its first route attempt stopped on
+DRT-1231 (no access point for the scan-enable pin of ``g_lane[0].u_window``'s
+``predict_select[56]`` flop), as on r15; the second routed the change in 2,833 s
+(2,930, 595, 12, 2, 2 and 0 violations, peak 26.1 GB). The second threshold-voltage
+stage (``release_setup``) swapped 64 cells. Both on the stages' own extraction::
+
+                          release_fix   hold repaired   release_hold   release_setup
+    setup WNS (ps)              -16.2           -16.2          -16.4           -16.4
+    setup TNS (ps)              -36.4           -36.3          -44.2           -36.3
+    hold WNS (ps)                -6.8            10.0            6.2             6.2
+    slew violators                 28              28             28              28
+    cells                     155,535         155,736        155,736         155,736
+
+The 28 slew violators of every stage since the full-mode ECO's route are the same
+pins, 341 to 397 ps against 320 ps. We read them in a session of our own on
+``release_fix`` (its ``6_final.odb`` and the stage's post-route SPEF):
+
+.. list-table:: Pins over the slew limit, release_fix
+   :header-rows: 1
+
+   * - net
+     - driver
+     - pins over
+     - slew (ps)
+     - cause
+   * - net10829
+     - BUFx10_ASAP7_75t_SL at (209.3, 165.6) um
+     - 23
+     - 341 to 376
+     - the loads stand at x 258 to 273 um, y 157 um, east of lane 1's window macros;
+       162 um of wire on M2 to M6 with 162 vias; the driver's own slew is 18 ps
+   * - lane 1's interpolator stage-4 clock, ``clknet_1_1_0``
+     - BUFx12f_ASAP7_75t_L at (190.5, 144.3) um, in the channel between lane 1's
+       window banks 0 and 1
+     - 4 leaf buffers
+     - 350 to 397
+     - 14 leaf buffers at y 172 to 192 um, 260 um of wire on M4 to M7
+   * - ``fill_data[805]``
+     - OR3x1_ASAP7_75t_R
+     - 1 (a window write register)
+     - 341
+     - 20 fF of wire behind an x1 driver
+
+``repair_design`` judges a net by its driver pin, and each of these drivers meets its
+limit, so no stage touched them. net10829 is the 24-pin net that the final fresh global
+route already took at 2.7 times its half perimeter. The load-slew step of the ECO
+(``flow/eco_load_slew.tcl``) now gives such loads a buffer at their middle. In a trial
+session on ``release_fix``, after the clock-pin slew step as in the flow, it added 18
+buffers on 21 nets over its bar and took the estimate of the 28 pins to 28 to 77 ps,
+and setup from -16.2 to -8.3 ps, on placement-estimated wires for the new nets. It has
+not been routed; r17's layout is without it.
+
 Not run yet
 -----------
 
-The hold round, the second threshold-voltage stage, the sign-off, the project's own
-checks on the layout and ``make views``.
+The sign-off, the project's own checks on ``release_setup`` and ``make views``.
