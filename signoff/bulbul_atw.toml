@@ -109,6 +109,11 @@ what = "unread_input"
 names = ["axi_rid[1]", "axi_rid[2]", "axi_rid[3]", "axi_rlast"]
 reason = "beats are steered by axi_rid[0] and counted per eye, so the upper ID bits and the last flag are not needed"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "an EXOKAY response counts as OKAY, so only axi_rresp[1] marks an error (interface specification, AXI4 read master)"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
