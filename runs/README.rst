@@ -592,7 +592,9 @@ layout after all four ECO stages (``eco-6.rst``), which the README shows.
 
 r16 is the layout of the repaired RTL (``rtl-3.rst``); it was stopped in detailed
 routing and its build folder is gone. r17 is the same run again from an empty build
-folder (``closing-3.rst``), identical to r16 up to global route. Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
+folder (``closing-3.rst``), identical to r16 up to global route, and
+``route-r17.png`` is the flow's picture of its layout after the four ECO stages
+(``final_routing`` of ``release_setup``, scaled down), which the README shows. Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
 changes of ``margin-1.rst``; t5 and t6 are described there.
 
 Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the

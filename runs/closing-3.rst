@@ -213,6 +213,84 @@ buffers on 21 nets over its bar and took the estimate of the 28 pins to 28 to 77
 and setup from -16.2 to -8.3 ps, on placement-estimated wires for the new nets. It has
 not been routed; r17's layout is without it.
 
+Sign-off
+--------
+
+``make signoff-check`` started at 20:37 on ``release_setup``. Its sign-off run stopped
+at once on the structure check: ``axi_rresp[0]`` is no longer read, since EXOKAY now
+counts as OKAY, and the configuration did not list it. We stopped that run, listed
+the input under ``[[allow]]`` with its reason (225f926), and ran the sign-off stage
+again by hand as ``make signoff-check`` runs it (``scripts/signoff_stage.sh`` with
+``--record``, cores 0 to 13) from 20:44 to 21:52. The project's own checks of the
+first ``make signoff-check`` ran on through both.
+
+It ended::
+
+    SIGNOFF FAIL bulbul_atw (not signed off): 25 passed; failed: rtl; open: slack,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off of release_setup
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - open: setup -16.4 ps at SS on 4 of 52,536 endpoints (36.3 ps in all), from lane
+       1's window ``read_stage[70]`` through net10829 into the enable of row 1's clock
+       gate; TT +164.2 ps, FF +238.8 ps; hold +11.7, +13.6 and +6.2 ps at SS, TT, FF
+   * - electrical
+     - open: 28 pins over the 320 ps slew limit at SS and 27 at TT and FF, worst
+       lane 1's interpolator stage-4 leaf buffer 18 at 389.8, 386.3 and 395.2 ps; no
+       capacitance or fanout miss
+   * - rtl
+     - fail: 4 of 1,262 macro inputs unmatched (bits 46 and 47 of both vertex stores'
+       write data), not on the pending list; 2,158 of 25,607 registers differ, open
+       under its row (518 of 26,211 on r15), with 581 RTL and 442 netlist registers
+       unpaired. Why r17 differs so from r15 was not read
+   * - clocks
+     - pass: clock-pin slew 46.96 ps at TT, port skew 30.6 ps against 47.2 ps
+   * - ir
+     - pass: 2.31% on VDD, 2.12% on VSS, 96.0 mW of which 51.26 mW in the macros
+   * - record
+     - not compared: with ``--record`` it wrote its 23 figures to ``runs/signoff.csv``;
+       we kept r15's figures there, since r17 failed and its setup slack would lower
+       the bar
+   * - every other check
+     - pass, among them equiv, gatesim (24 items), bench, coverage (98.9% of lines,
+       96.9% of branches), mutants (29 of 30, 19 of 20), drc (131 of 651 windows),
+       lvs, routing, structure, crossings and sdc
+
+The rtl check's macro miss is new. The equiv check and the gate-level bench runs pass
+on the same layout, so the four inputs carry what the bench needs, but no proof or
+reading of those bits stands behind that. The pending list now names the miss, the
+register figure of r17 and the slack and electrical items with the path read above.
+
+.. list-table:: Project's own checks on release_setup
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan flush
+     - pass: 8,151, 8,151, 8,151 and 977 flops, each pattern back after as many shifts
+   * - four-state reset
+     - pass: 2,542 checks over 400 ``clk`` cycles after reset
+   * - pixel path
+     - pass: 16 cycles on a window hit, against 18
+   * - routed layers
+     - pass: 146,990 signal nets on M2 to M7 only
+   * - design figures
+     - utilization 57.9%, 147,447 cells, SLVT 9.7% (14,237), 99.3% of flops (25,272
+       of 25,446) behind a clock gate
+   * - skew
+     - fail: ``clk`` 148.2 ps at SS, 132.8 at TT, 137.4 at FF against 80 ps; ``pclk``
+       31.1, 24.1 and 22.1 ps. At SS the 1st to 99th percentile of arrivals span 71.4
+       ps (520.9 to 592.3 ps); the earliest sink is lane 1's interpolator
+       ``request_valid`` (498.2 ps), the latest a pair-mask copy register of lane 1's
+       interpolator (646.4 ps)
+   * - power
+     - pass: standard cells at TT 43.81 mW at full load, 23.14 mW (52.8%) at 90 Hz and
+       1.94 mW (4.4%) idle, with 27 mW of macros on top (1,403 s)
+
 Not run yet
 -----------
 

@@ -6,60 +6,43 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-r17.png" alt="routed layout of closing run r17 after its threshold-voltage ECO (the repaired RTL)" width="480">
+<img src="runs/route-r17.png" alt="routed layout of closing run r17 after its four ECO stages" width="480">
 
-<img src="runs/route-setup.png" alt="routed layout of closing run r15 after its four ECO stages" width="480">
+**Status: not signed off.** Five defects found at the ports after r15's layout were
+repaired in the RTL at 6c78a3f (`runs/rtl-3.rst`): a stop before a frame's first tile
+no longer corrupts the next frame, the word pair that neighbouring tiles share is kept
+at a fabric latency of up to 410 cycles, every field of the status word comes from one
+cycle, EXOKAY counts as OKAY, and the `pclk` status copy loads only a word that the
+core offers. Each has a test in the bench, which fails before the repair and passes
+after it. The layout of the repaired RTL is closing run r17 (`runs/closing-3.rst`),
+`make signoff` with the four ECO stages, and its sign-off gave `SIGNOFF FAIL`, 25 checks passed. The ECO
+stages left 28 load pins over the 320 ps slew limit behind drivers that meet it, which
+`repair_design` does not see, and setup at -16.4 ps on their own extraction. The ECO's
+load-slew step (`flow/eco_load_slew.tcl`, after r17) buffers such loads; it has been
+tried on r17's full-mode ECO layout on estimated wires only, and no layout has been
+built with it. r15 (RTL 4a74c82, before the repairs) remains the best-closed layout:
+`SIGNOFF OPEN` with only the rtl check open.
 
-**Status: not signed off, and no layout of the current RTL yet.** Five defects found
-at the ports after r15's layout were repaired in the RTL at 6c78a3f (`runs/rtl-3.rst`):
-a stop before a frame's first tile no longer corrupts the next frame, the word pair that
-neighbouring tiles share is kept at a fabric latency of up to 410 cycles, every field
-of the status word comes from one cycle, EXOKAY counts as OKAY, and the `pclk` status
-copy loads only a word that the core offers. Each has a test in the bench, which fails
-before the repair and passes after it. The layout of the repaired RTL is run r17 (`make
-signoff` from an empty build folder at aec64f9, RTL of 6c78a3f, `runs/closing-3.rst`).
-It is routed with no violation and has been through the threshold-voltage ECO (setup
--9.6 ps on one endpoint, hold -16.0 ps, 38 slew violators, on the stage's own
-extraction); its full-mode ECO was routing when this was written, so it has neither
-the later ECO stages nor a sign-off. Every layout figure below is from r15, whose RTL
-(4a74c82) is the RTL before the repairs, unless it names r17.
-
-The repository's newest complete layout is closing run r15's after
-its four ECO stages (variant `release_setup`, `runs/eco-6.rst`). r15
-(`runs/closing-1.rst`) is `make signoff` from an empty build folder on a machine of 15
-cores and 47 GiB without swap, with the RTL of 4a74c82 and the flow after release
-1.0, stopped once in its clock tree stage and continued from the kept placement; it
-ended with the threshold-voltage ECO. On that layout the later ECO stages of `make
-signoff-layout` were run by their stage script, one after another, because r15's own
-route results had been removed by the flow's stage stamps when the router schedule
-changed after r15's route: the full-mode ECO (bcae306, `runs/eco-5.rst`; clock twins,
-slew and hold repair, every net routed again), the hold round on the routed clock
-nets with the route of its change alone, and a second threshold-voltage ECO (a37a762
-and the commit after it, `runs/eco-6.rst`). `make signoff-check` with `--record` then
-gave `SIGNOFF OPEN`: 27 checks passed, only the rtl check open (518 registers), none
-failed. Setup, hold, slew, capacitance and clock-pin slew are met at every corner;
-hold at FF has only +0.6 ps. The project's own checks pass but skew (122.7 ps at SS).
-The figures below are this layout's unless a row says otherwise; r15 after the full
-ECO (`release_fix`), r15 before it and release 1.0 (bad1970, `runs/release-1.rst`) are
-the layouts before it.
-
-## Newest layout: r15 after its four ECO stages
+## Newest layout: r17 after its four ECO stages
 
 | | |
 |---|---|
-| commits | r15: a0a0492 for synthesis, floorplan and placement, 40e5138 from the clock tree to the threshold-voltage ECO (RTL 4a74c82); full-mode ECO stage with the scripts of bcae306; hold round and second threshold-voltage ECO with those of a37a762; sign-off with the make targets and pending rows of the commit after a37a762 |
-| run | r15's `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27 (`runs/closing-1.rst`); the full-mode ECO stage 06:24 to 08:31 (`runs/eco-5.rst`), the hold round 11:24 to 13:01, the second threshold-voltage ECO 13:15 to 13:35 and `make signoff-check SIGNOFF_RECORD=1` 13:34 to 14:50 on 2026-12-27 (`runs/eco-6.rst`) |
-| layout | variant `release_setup`: 305.64 x 205.20 um, 147,722 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
-| verdict | `SIGNOFF OPEN`: 27 passed; open rtl, under its pending row; record written with `--record`; lock passed. Not signed off |
-| open | 518 registers of the rtl check; skew 122.7 ps at SS against 80 ps; hold margin at FF of only +0.6 ps; the four ECO stages take about 4 h 18 min against a target of about an hour. Each has its figure and cause in signoff/pending or below |
-| views | `make views` on this layout, 14:51 to 15:04: 11 views, each read back and checked (func at SS: setup +20.33 ps, hold +10.29 ps; at FF: setup +228.45 ps, hold +0.63 ps, over the ports without drivers); `doc/integration.rst` still describes release 1.0 and its figures |
+| commits | flow from an empty build folder at aec64f9 (RTL 6c78a3f) to the threshold-voltage ECO; continued at 75c93f7 with the same flow, scripts and RTL for the full-mode ECO, the hold round and the second threshold-voltage ECO; sign-off at 225f926 (pending rows and the `axi_rresp[0]` allow entry) |
+| run | `make signoff SIGNOFF_FLOW_CPUS=0-13`, 09:29 to 14:01 on 2026-12-28 through the threshold-voltage ECO; `make signoff SIGNOFF_FLOW_CPUS=0-13 OWN_CHECK_CPUS=8-14 SIGNOFF_RECORD=1` from 16:45: full-mode ECO to 19:01, hold round to 20:22, second threshold-voltage ECO to 20:37; the sign-off from 20:44 to 21:52, by `scripts/signoff_stage.sh` as `make signoff-check` runs it, after the first run stopped on an input that the configuration did not list (`runs/closing-3.rst`) |
+| layout | variant `release_setup`: 305.64 x 205.20 um, 147,447 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
+| verdict | `SIGNOFF FAIL`: 25 passed; failed rtl (4 vertex-store write-data inputs unmatched, not on the pending list when it ran); open slack and electrical under their pending rows; record written with `--record`; lock passed. Not signed off |
+| open | setup -16.4 ps at SS on 4 endpoints; 28 pins over the slew limit at SS (27 at TT and FF), up to 395.2 ps; the rtl check (2,158 registers, 4 macro inputs); skew 148.2 ps at SS against 80 ps; the four ECO stages take about 4 h 8 min. Each has its figure and cause in signoff/pending or below |
+| views | not built for r17; `doc/integration.rst` gives r17's figures from the sign-off and the project's own checks |
 
-r15 after the full ECO (variant `release_fix`, `runs/eco-5.rst`) read setup +21.4 ps,
-hold -13.4 ps at FF (38 endpoints), clock-pin slew 82.0 ps at TT on 2 pins and skew
-117.8 ps at SS (`SIGNOFF OPEN`, 25 passed); r15 before it (variant `release_eco`,
-`runs/closing-1.rst`) read setup +24.5 ps, hold -16.9 ps at FF, clock-pin slew 230.4 ps
-at TT on 37 pins, 43 pins over the slew limit at SS and skew 130.9 ps at SS
-(`SIGNOFF FAIL`, 23 passed).
+## Earlier layout: r15, the RTL before the repairs
+
+| | |
+|---|---|
+| commits | r15: a0a0492 for synthesis, floorplan and placement, 40e5138 from the clock tree to the threshold-voltage ECO (RTL 4a74c82); full-mode ECO stage with the scripts of bcae306; hold round and second threshold-voltage ECO with those of a37a762 |
+| run | r15's `make signoff`, 22:55 on 2026-12-26 to 04:27 on 2026-12-27 (`runs/closing-1.rst`); the later ECO stages and `make signoff-check SIGNOFF_RECORD=1` on 2026-12-27 (`runs/eco-5.rst`, `runs/eco-6.rst`) |
+| layout | variant `release_setup`: 147,722 cells and ten macros, 57.9% utilization, routed with no violation |
+| verdict | `SIGNOFF OPEN`: 27 passed; open rtl. Setup +20.3 ps at SS, hold +0.6 ps at FF, skew 122.7 ps at SS |
+| views | `make views` on this layout, 11 views, each read back and checked |
 
 ## Release 1.0
 
@@ -96,28 +79,32 @@ The closure work behind this release, each with its record in `runs/`:
 
 ## Targets and measured results
 
-All figures are from r15's layout after its four ECO stages (variant `release_setup`:
-RTL 4a74c82, flow 40e5138, full-mode ECO bcae306, hold round and second
-threshold-voltage ECO a37a762; `runs/eco-6.rst`) unless the row says otherwise.
+All figures are from closing run r17's layout after its four ECO stages (variant
+`release_setup`, RTL 6c78a3f; `runs/closing-3.rst`): the sign-off run on it and the
+project's own checks of `make signoff-check`.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | met: setup +20.3 ps at SS (lane 1's window `hit`), +160.1 at TT, +222.4 at FF; hold +10.3 ps at SS, +14.3 at TT, +0.6 at FF (signoff slack) | `release_setup` sign-off, ECO a37a762 |
-| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) | `release_setup` sign-off |
-| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) | r15 `release_setup` |
-| starting utilization | 54% | 54% after detailed placement (32,529 um2 in a core of 301.32 x 200.88 um, r15); 57.9% routed, fill left out (`make design-figures`) | r15 `release_setup` |
-| SLVT share | at most 35% of cells | 10.6%, 15,646 of 147,722 cells (`make design-figures`) | r15 `release_setup` |
-| flops behind clock gates | at least 90% | 99.3%, 25,273 of 25,445 (`make design-figures`) | r15 `release_setup` |
-| signal layers | M2 to M7, M8 and M9 power | 147,250 signal nets on M2 to M7 only, both supplies connected (`make check-routed`) | r15 `release_setup` |
-| clock skew | 80 ps | not met: 122.7 ps at SS, 114.2 at TT, 109.9 at FF, both modes, routed and extracted (`make skew`; at SS the 5th to 95th percentile of arrivals span 36.1 ps, the latest sink is lane 1's interpolator `request[75]` and the earliest lane 1's window bank 0 macro); pclk 29.1 to 43.1 ps | r15 `release_setup` |
-| clock-pin slew | 60 ps at TT | 49.9 ps worst, no pin over (signoff clocks) | `release_setup` sign-off |
-| static IR drop | 3% per rail | 1.61% on VSS, 1.98% on VDD (signoff ir, fed over the 14 M9 pin shapes of each rail) | `release_setup` sign-off |
-| idle power | at most 15% of full load | 4.5% (2.02 of 44.99 mW standard cells, TT, routed and extracted, bench activity; `make power`) | r15 `release_setup` |
-| 90 Hz power | at most 70% of full load | 52.9% (23.81 of 44.99 mW), same run | r15 `release_setup` |
-| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) | `release_setup` sign-off |
-| global routing | no overflow | no overflow on r15; on its final fresh global route after repair, setup -8.6 ps, TNS -0.009 ns, hold -19.3 ps; the ECO rounds' incremental global routes ended without error | r15 `release_eco`, 40e5138 |
-| detailed routing | no violations | met: the hold round routed its change with no violation after 4 router steps (second attempt; the first stopped on DRT-1231), router peak 26.6 GB; the full ECO before it routed every net with no violation; the sign-off's routing check finds none | r15 `release_hold`, ECO a37a762 |
-| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 27 passed; open rtl | `release_setup` sign-off |
+| target | specification | measured |
+|---|---|---|
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: setup -16.4 ps at SS on 4 of 52,536 endpoints (lane 1's window `read_stage[70]` through net10829 into a row clock gate's enable), +164.2 at TT, +238.8 at FF; hold met, +11.7 ps at SS, +13.6 at TT, +6.2 at FF (signoff slack) |
+| window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) |
+| pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) |
+| starting utilization | 54% | 57.9% routed, fill left out (`make design-figures`) |
+| SLVT share | at most 35% of cells | 9.7%, 14,237 of 147,447 cells (`make design-figures`) |
+| flops behind clock gates | at least 90% | 99.3%, 25,272 of 25,446 (`make design-figures`) |
+| signal layers | M2 to M7, M8 and M9 power | 146,990 signal nets on M2 to M7 only (`make check-routed`) |
+| clock skew | 80 ps | not met: 148.2 ps at SS, 132.8 at TT, 137.4 at FF, both modes, routed and extracted (`make skew`; at SS the 1st to 99th percentile of arrivals span 71.4 ps, the earliest sink is lane 1's interpolator `request_valid` at 498.2 ps and the latest one of its pair-mask copy registers at 646.4 ps); `pclk` 22.1 to 31.1 ps |
+| clock-pin slew | 60 ps at TT | 46.96 ps worst, no pin over (signoff clocks) |
+| static IR drop | 3% per rail | 2.12% on VSS, 2.31% on VDD (signoff ir, 96.0 mW, fed over the 14 M9 pin shapes of each rail) |
+| idle power | at most 15% of full load | 4.4% (1.94 of 43.81 mW standard cells, TT, routed and extracted, bench activity; `make power`) |
+| 90 Hz power | at most 70% of full load | 52.8% (23.14 of 43.81 mW), same run |
+| line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) |
+| global routing | no overflow | no overflow; on the final fresh global route after repair, setup -89.5 ps, TNS -4.13 ns, hold -7.0 ps |
+| detailed routing | no violations | met: the flow's route, the full-mode ECO's route of every net and the hold round's route of its change each ended with no violation; the sign-off's routing check finds none |
+| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 25 passed; failed rtl; open slack, electrical |
+
+r15's layout (RTL 4a74c82, before the repairs; `runs/eco-6.rst`) met setup (+20.3 ps at
+SS), hold (+0.6 ps at FF), slew and clock-pin slew, with skew 122.7 ps at SS, and
+signed off `SIGNOFF OPEN` with only the rtl check open.
 
 ## Layout of the repository
 
@@ -193,20 +180,26 @@ register file (6c78a3f), each with a failing bench test as its reason (`runs/rtl
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
-Figures are from r15's layout after its four ECO stages (`release_setup`,
-`runs/eco-6.rst`) unless an item says otherwise.
+Figures are from r17's layout after its four ECO stages (`release_setup`,
+`runs/closing-3.rst`) unless an item says otherwise.
 
-- No layout of the current RTL has been signed off. r17 (`runs/closing-3.rst`, the
-  same run as r16 of `runs/closing-2.rst`, which was stopped in detailed routing) is
-  routed with no violation and through its threshold-voltage ECO, with the full-mode
-  ECO's route of every net still running at its record. Its final fresh global route
-  read setup -89.5 ps (TNS -4.13 ns) where the repair before it had reached +20.3 ps;
-  the worst path there passes a 24-pin net routed at 2.7 times its half perimeter, and
-  why the repair left it so was not found. Routed and extracted it read -61.7 ps, and
-  -9.6 ps after the threshold-voltage ECO. On r17's machine the flow to the routed
-  layout took 4 h 16 min; the four ECO stages and the sign-off need about as long
-  again, so `make signoff` from an empty build folder spans more than one working
-  period and goes on from its last finished stage.
+- No layout of the current RTL has been signed off. r17's sign-off ended `SIGNOFF
+  FAIL`. The ECO stages left 28 load pins over the 320 ps slew limit on three nets
+  whose drivers meet it (net10829, 24 pins, whose BUFx10 stands 60 um from its loads
+  above lane 1's window macros and whose route has 162 vias; the stage-4 clock net of
+  lane 1's interpolator, whose driver the tree builder placed in the channel between
+  two window macros; one window write register behind 20 fF of wire), and the worst
+  setup path (-16.4 ps) runs through net10829. `repair_design` judges a net by its
+  driver pin, so no stage acted. The ECO's load-slew step (`flow/eco_load_slew.tcl`)
+  now buffers such loads; tried on r17's full-mode ECO layout, it took the 28 pins to
+  28 to 77 ps and setup to -8.3 ps on estimated wires, but it has not been routed and
+  no layout has been built with it. The final fresh global route of r17 read setup
+  -89.5 ps where the repair before it had reached +20.3 ps; why was not found.
+- The rtl check on r17 finds 4 of 1,262 macro inputs unmatched (bits 46 and 47 of both
+  vertex stores' write data) and 2,158 of 25,607 registers whose next state differs
+  from the RTL (518 on r15), with 581 RTL and 442 netlist registers unpaired. The
+  causes were not read. The equiv check and the gate-level bench runs pass on the same
+  layout.
 - The bench tests of the RTL repairs have little margin in places: the rate at a
   fabric latency of 400 and 410 cycles is 1983 and 1987 pixels per 1000 cycles against
   1980, and the stop before the first tile failed at only 3 of about 30 positions on
@@ -220,38 +213,21 @@ Figures are from r15's layout after its four ECO stages (`release_setup`,
   delays the status word by 100 cycles. Their runs never meet the status handshake
   still busy with an earlier word, the slow case of the 100 ns bound, and the first core
   reset of the `resets` run comes too early to catch a late reset word.
-
-- Setup, hold, slew, capacitance and clock-pin slew are met at every corner, but
-  with little room: hold at FF is +0.6 ps (lane 1's interpolator `context3[65]` into
-  `request[15]`), where the hold round aimed at +10 ps on its estimates, and setup at
-  SS +20.3 ps after the second threshold-voltage ECO. The sign-off's guide reads hold
-  inside a top 4 to 6 ps worse than in the block alone.
-- The ECO stages take about 4 h 18 min on r15's layout (threshold-voltage 14 min,
-  full 2 h 7 min, hold round 1 h 37 min, threshold-voltage 20 min) against a target
-  of about an hour. The full round routes every net again (1 h 51 min); a trial that
-  routed its change alone took 53 min but left setup at -3.8 ps and hold at -15.9 ps
-  (against +21.4 and -13.4 ps), so `make signoff` keeps the full route. The hold round's
-  route of its change alone steps over the whole die in workers of 14 cells (20 to 26
-  min a step while violations remain), and its first attempt stopped after 20 min with
-  DRT-1231 on a scan-enable pin that the round had not touched, the same pin as in an
-  earlier trial; the stage then took that net's wire away and the second attempt
-  routed clean (`runs/eco-6.rst`).
-- The hold round cost setup: it split the stage-4 clock net of lane 1's interpolator
-  again and moved that twin away from its driver (49.3 ps of input wire), and hold
-  repair put two hold buffers at the pair-mask copy that drives `hit`; the second
-  threshold-voltage ECO took `hit` from -13.8 back to +20.3 ps with 17 swaps.
-- The clock tree misses the 80 ps skew target: 122.7 ps at SS, 114.2 at TT and 109.9
-  at FF (`make skew`; 5th to 95th percentile 546.4 to 582.5 ps at SS). The full ECO's
-  layout read 117.8, 105.1 and 99.8 ps, r15 130.9, 122.0 and 118.9 ps, release 1.0
-  114.2, 107.5 and 109.9 ps, and the release layout before the trunk 128.7, 96.5 and
-  96.0 ps after three attempts on the builder's tree (`runs/cts-1.rst` to `cts-3.rst`,
-  `runs/cts-4.rst`). The latest sinks are lane 1's interpolator registers (639.3 ps at
-  SS), the earliest lane 1's window bank macros (516.6 ps), which are clocked ahead
-  of their launching flops by design.
-- On release 1.0, port timing passed, but `axi_arready` kept only 0.2 ps of setup slack at SS against
-  its 470 ps input budget (35.7 ps on the earlier release layout), so the budget has no
-  margin left (`doc/integration.rst`).
-- The sign-off's rtl check finds 518 of 26,211 registers on this layout and on r15 (518 of 25,959 on
+- The ECO stages took 4 h 8 min on r17 (threshold-voltage 16 min, full 2 h 16 min,
+  hold round 1 h 21 min, threshold-voltage 15 min) against a target of about an hour.
+  The full round routes every net again (1 h 53 min); the hold round's first route
+  attempt stopped on DRT-1231 at the same scan-enable pin as on r15, and the second
+  routed the change in 47 min. With the flow's 4 h 16 min to the routed layout,
+  `make signoff` from an empty build folder spans more than one working period and
+  goes on from its last finished stage.
+- The clock tree misses the 80 ps skew target: 148.2 ps at SS, 132.8 at TT and 137.4
+  at FF on r17 (`make skew`; 1st to 99th percentile 520.9 to 592.3 ps at SS). The
+  earliest sink is lane 1's interpolator `request_valid` (498.2 ps), the latest a
+  pair-mask copy register of the same unit (646.4 ps). r15 read 122.7, 114.2 and
+  109.9 ps, release 1.0 114.2, 107.5 and 109.9 ps (`runs/cts-1.rst` to `cts-4.rst`).
+- `axi_arready` keeps 22.5 ps of setup slack at SS against its 470 ps input budget
+  on r17 (0.2 ps on release 1.0), the least of any port (`doc/integration.rst`).
+- On r15 the sign-off's rtl check found 518 of 26,211 registers (518 of 25,959 on
   release 1.0) whose next state differs from the RTL: 494 are word 0 of the two filters' small unpacked arrays, 24 have no
   partner, and 17 more are undecided. Synthesis packs the three words of each array
   into one wire named after word 0, so the check pairs those bits with the wrong RTL
@@ -259,8 +235,10 @@ Figures are from r15's layout after its four ECO stages (`release_setup`,
   registers of its own left 2,366 registers unpaired or differing on its trial layout,
   and one without state recoding 2,087 (`runs/rtl-2.rst`), so the flow's synthesis is
   unchanged. No proof stands in for the remaining registers yet.
-- `runs/signoff.csv` holds the figures of the sign-off run with `--record` on this
-  layout (`make signoff-check SIGNOFF_RECORD=1`).
+- `runs/signoff.csv` holds the figures of the sign-off run with `--record` on r15's
+  layout after its four ECO stages, which the record check holds later runs to. r17's
+  sign-off also ran with `--record`, but its figures were not committed, since r17
+  failed and its setup slack (-16.4 against +20.3 ps) would lower the bar.
 - Hold repair to a margin of 10 ps added 7,390 buffers in r15's clock-tree stage
   (7,812 on release 1.0, 6,104 on r10, 19,948 at 20 ps on r7).
 - After r15's tree the root clock gates' enables were among the worst endpoints (fill
@@ -295,6 +273,7 @@ Figures are from r15's layout after its four ECO stages (`release_setup`,
   then gets a duty of 0.5.
 - The four-state reset check reads the synthesized netlist only, since Icarus does
   not read the RTL (`inside` expressions in the grid unit).
-- After stitching, `scan_out` follows an unreset flop, so it is left out of the reset
-  check on stitched netlists (`RESET_OPTIONS=--stitched`).
+- After stitching, `scan_out[0]` to `scan_out[2]` follow unreset flops and
+  `scan_out[3]` the APB read data register, so the scan outputs are left out of the
+  reset check on stitched netlists (`RESET_OPTIONS=--stitched`).
 - The planned size is corrected to about 140,000 cells (`runs/synth-1.rst`).
