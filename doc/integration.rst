@@ -2,38 +2,46 @@ Bulbul-ATW integration notes
 ============================
 
 ``bulbul_atw`` is one flat ASAP7 block with ten SRAM macros (eight fakeram_256x128 for
-the source windows, two fakeram_256x64 for the vertex stores) and 146,969 placed cells.
+the source windows, two fakeram_256x64 for the vertex stores) and 147,447 placed cells.
 It runs on ``clk`` at 943 ps and on the APB clock ``pclk`` at 10 ns, in two modes:
 ``func`` and ``shift``, the scan shift at 100 MHz. These notes give what the SoC needs
 to place, connect, clock, reset and power it. Ports and registers are defined in the
 Bulbul-ATW interface specification, and the budgets below are derived in the
 specification's Port timing section.
 
-Unless a table or paragraph says otherwise, every figure comes from the release 1.0
-run, ``make signoff`` at bad1970 from an empty build folder, recorded as "Release 1.0
-run: make signoff from an empty build folder". Its layout is variant ``release_eco``,
-the routed layout after a threshold-voltage ECO of 114 swaps, with results
-``6_final.odb``, ``.def``, ``.v``, ``.gds`` and ``.spef``. Timing and IR figures come
-from the whole sign-off run on that layout (run ``full``), and the skew, scan, power and
-design figures from the project's own checks that ``make signoff`` runs beside it.
-Constraint values are those of the functional and shift constraints at bad1970. They
-differ from those of the earlier release layout (threshold-voltage ECO at 6a5085a, the
-basis of earlier issues of these notes) only in the 6 fF load on ``scan_out``, which
-was 4 fF.
+Unless a table or paragraph says otherwise, every figure comes from closing run r17,
+``make signoff`` started from an empty build folder at aec64f9 with the RTL of 6c78a3f
+and continued later with the same flow, scripts and RTL. Its
+layout is variant ``release_setup``, with results ``6_final.odb``, ``.def``, ``.v``,
+``.gds`` and ``.spef``. It is the routed layout after the four post-route ECO stages
+that ``make signoff`` runs in order:
+
+* a threshold-voltage ECO into ``release_eco``, which swaps cells on failing setup
+  paths in place and changes no wire,
+* the full-mode ECO into ``release_fix``, which splits clock nets with slow clock pins,
+  repairs slew, capacitance and hold, and routes every signal net again,
+* a hold round into ``release_hold``, with the same repairs on the routed clock nets
+  and only the change routed again,
+* a second threshold-voltage ECO into ``release_setup``.
+
+Timing and IR figures come from the sign-off run on that layout (run ``full``), and the
+skew, power and design figures from the project's own checks that ``make signoff`` runs
+beside it. The sign-off ran on the checkout at 225f926, and the own checks at 634d625,
+which differs from it only in the sign-off configuration. The functional and shift
+constraints are the same as for release 1.0, so the port budgets have not changed.
 
 Outline
 -------
 
 The die is 305.64 x 205.20 um (62,717 um2, against the specification's limit of 62,720
 um2), with the origin at the south-west corner. The core is inset 2.16 um on every side
-(301.32 x 200.88 um). Cells and macros fill 58.8% of the core, fill cells left out
-(``make design-figures`` in the release 1.0 run).
+(301.32 x 200.88 um). Cells and macros fill 57.9% of the core, fill cells left out
+(``make design-figures``).
 
 The ten macros stand in one row across the core, from y = 77.76 to 163.92 um, and block
 M1 to M4 there. The two vertex stores are stacked at the west end of the row with a gap
-of 2.16 um between them, so the row reaches 2.16 um higher than in the earlier release
-layout, where they abutted. Signals are routed on M2 to M7 only, and M8 and M9 carry the
-block's power straps.
+of 2.16 um between them. Signals are routed on M2 to M7 only (146,990 signal nets,
+``make check-routed``), and M8 and M9 carry the block's power straps.
 
 Pin map
 -------
@@ -43,7 +51,7 @@ Every signal pin is a 0.024 x 0.084 um shape on M5 at the north and south edges,
 The east edge has no pins. Positions are x on the north and south edges and y on the
 west edge, from the die origin.
 
-.. list-table:: Pins of the release 1.0 run (6_final.def)
+.. list-table:: Pins of closing run r17 (final DEF)
    :header-rows: 1
 
    * - edge
@@ -107,11 +115,10 @@ west edge, from the die origin.
      -
      -
 
-Within each group the pins stand in bus order at a pitch of 0.096 um. Every signal and
-supply pin has the same layer, shape and position as in the earlier release layout. The
-pin counts per edge (279 north, 67 south, 140 west) and the layers are those of the
-specification, and ``clk`` and ``rst_n`` sit at the middle of the south edge as it
-requires. The layout
+Within each group the pins stand in bus order at a pitch of 0.096 um. The signal and
+supply pins have the same layers, shapes and positions as in release 1.0. The pin counts
+per edge (279 north, 67 south, 140 west) and the layers are those of the specification,
+and ``clk`` and ``rst_n`` sit at the middle of the south edge as it requires. The layout
 differs from the specification's Pin sides table in the spacing. That table gives mean
 spacings of 0.9, 3.7 and 1.2 um over the whole edge, while the pin placer packed each
 group into a few micrometres at 0.096 um. The SoC's wires to the block therefore
@@ -130,7 +137,7 @@ goes through a two-flop synchronizer or is data held stable by one. Paths betwee
 two clocks are bounded to one ``clk`` period (943 ps) and have no hold check, so the SoC
 needs no phase relation between them.
 
-.. list-table:: Clocks (constraints; arrivals and skew of the release 1.0 run)
+.. list-table:: Clocks (constraints, with the arrivals and skew of closing run r17)
    :header-rows: 1
 
    * - clock
@@ -143,18 +150,19 @@ needs no phase relation between them.
      - 943 ps
      - 10 ns
      - 28 ps, 8 ps
-     - 523, 388, 313 ps
-     - 114.2 ps at SS, 107.5 at TT, 109.9 at FF (target 80 ps)
+     - 539, 396, 317 ps
+     - 148.2 ps at SS, 132.8 at TT, 137.4 at FF (target 80 ps)
    * - ``pclk``
      - 10 ns
      - 10 ns
      - 28 ps, 8 ps
-     - 234, 172, 139 ps
-     - at most 43.7 ps (at SS)
+     - 227, 167, 135 ps
+     - at most 31.1 ps
 
 The arrivals are the sign-off's figures (run ``full``). The skew is from ``make skew``
-in the same run, over the 24,220 ``clk`` and 983 ``pclk`` sinks. Timing uses a 5%
-on-chip variation derate (0.95 early, 1.05 late) and 10% on the macros.
+in the same run, over the 24,473 ``clk`` sinks (the flops and the ten macros) and the
+983 ``pclk`` sinks. Timing uses a 5% on-chip variation derate (0.95 early, 1.05 late)
+and 10% on the macros.
 
 The port budgets count from the mean arrival of the clock at the block's registers, not
 from the clock pin. The SoC must therefore clock the block as a sink with the insertion
@@ -164,7 +172,10 @@ BUFx4_ASAP7_75t_R.
 
 The block gates its own clocks. Four root gates (grid, lane 0, lane 1, fill) and the
 local gates below them use the kit's ICG, and ``scan_en`` opens all of them. No clock
-needs to be stopped from outside.
+needs to be stopped from outside. The full-mode and hold ECO stages split the leaf clock
+nets whose slew at a register clock pin was over the ECO's bar, each with a twin of its
+driver that takes part of the loads, so the final netlist has more clock buffers than
+the clock tree stage placed.
 
 Resets
 ------
@@ -174,7 +185,7 @@ synchronizer, so each domain leaves reset at the second or third rising edge of 
 clock after the release. The minimum lengths come from the specification's Resets
 section.
 
-.. list-table:: Resets (specification; slack of the release 1.0 run)
+.. list-table:: Resets (specification, with the slack of closing run r17)
    :header-rows: 1
 
    * - reset
@@ -184,16 +195,19 @@ section.
    * - ``rst_n``
      - ``clk``
      - 8 ``pclk`` periods (80 ns, 85 ``clk`` cycles)
-     - 943 ps maximum delay, no hold check, 901 ps of slack at SS
+     - 943 ps maximum delay, no hold check, 891.0 ps of slack at SS
    * - ``preset_n``
      - ``pclk``
      - 8 ``pclk`` periods (80 ns)
-     - 10 ns maximum delay, no hold check, 9.92 ns of slack at SS
+     - 10 ns maximum delay, no hold check, 9.93 ns of slack at SS
 
 Read beats of bursts issued before a core reset cannot be told from new ones. ``rst_n``
 may therefore be asserted alone only while ``IDLE`` is set, or together with the reset
 of the memory fabric. ``preset_n`` must not be asserted alone while ``BUSY`` is set and
 a frame is running. The interface specification's Resets section gives the sequences.
+Its Reset during a handshake section also bounds ``STATUS``, which shows the reset word
+within 10 ``pclk`` periods of the end of a core reset and follows the core again within
+15 ``pclk`` periods of the end of an APB reset.
 
 In ``scan_mode`` the resets bypass their synchronizers and act directly.
 
@@ -204,7 +218,7 @@ Every interface was timed with the same budgets in sign-off and in the flow. The
 external delay is 0 at every port. The slacks are the worst at any port of the group, in
 mode ``func``.
 
-.. list-table:: Port budgets (constraints) and slack (release 1.0 run, sign-off)
+.. list-table:: Port budgets (constraints) and slack (closing run r17, sign-off)
    :header-rows: 1
 
    * - ports
@@ -219,62 +233,71 @@ mode ``func``.
      - 470 ps
      - 445 ps
      - 4 fF
-     - 0.2 ps (``axi_arready``), 197.8 ps
-     - 19.5 ps, 50.5 ps
+     - 22.5 ps (``axi_arready``), 197.0 ps
+     - 17.6 ps, 52.0 ps
    * - ``pose_*``
      - ``clk``
      - 380 ps
      - 535 ps
      - 4 fF
-     - 87.3 ps (``pose_data[69]``), 389.2 ps
-     - 26.0 ps, 63.8 ps
+     - 96.9 ps (``pose_data[124]``), 305.5 ps
+     - 15.4 ps, 99.4 ps
    * - ``pix_*``
      - ``clk``
      - 330 ps
      - 585 ps
      - 2 fF
-     - 85.9 ps (``pix_ready``), 323.6 ps
-     - 31.6 ps, 48.7 ps
+     - 79.6 ps (``pix_ready``), 302.1 ps
+     - 16.8 ps, 52.1 ps
    * - ``apb_*``
      - ``pclk``
      - 4 ns
      - 5,972 ps
      - 4 fF
-     - 4,809 ps, 5,708 ps
-     - 36.4 ps, 57.0 ps
+     - 4,993.1 ps (``apb_paddr[3]``), 5,735.8 ps
+     - 25.1 ps, 65.6 ps
    * - ``scan_*``
      - ``clk`` for chains 0 to 2, ``pclk`` for chain 3
      - half the period of that clock (471.5 ps or 5 ns)
      - about half the period
      - 6 fF
-     - 90.4 ps, 311.4 ps
-     - 9.4 ps (``scan_in[3]``), 43.3 ps
+     - 137.6 ps (``scan_in[2]``), 323.5 ps
+     - 15.4 ps, 34.0 ps
 
 Every input is driven by a BUFx4_ASAP7_75t_R, and the loads are one BUFx4 input and the
 stub to the neighbour. The specification's Drivers and loads table gives 6 fF for
-``scan_*``, ``rst_n`` and ``preset_n``. The release 1.0 layout was built and timed
-with 6 fF on ``scan_out``, as the constraints and the sign-off configuration now give.
-The resets are inputs and take no load. A neighbour that drives through a weaker cell or
-a longer wire than these takes from the slacks above. The hold slacks assume the minimum
-external delay of 0, so data into the block must not change before the block's clock
-edge at its mean arrival.
+``scan_*``, ``rst_n`` and ``preset_n``. The layout was built and timed with 6 fF on
+``scan_out``, as the constraints and the sign-off configuration give. The resets are
+inputs and take no load. A neighbour that drives through a weaker cell or a longer wire
+than these takes from the slacks above. The hold slacks assume the minimum external
+delay of 0, so data into the block must not change before the block's clock edge at its
+mean arrival.
 
 Outputs come straight from flops and data inputs go straight into flops. The two
 exceptions are ``pix_ready`` and ``axi_arready``, which act in the same cycle on the
 hold enable of their output register. No path runs combinationally from an input to an
-output. ``axi_arready`` has the least setup slack of any port, 0.2 ps at SS (136 ps at
-TT), so its 470 ps budget must be met exactly. An arrival later than that fails there
-first.
+output. The port with the least setup slack is ``axi_arready``, with 22.5 ps at SS
+(164.2 ps at TT). A neighbour whose arrival exceeds its budget by more than that
+slack fails there first.
 
 Scan
 ----
 
-The flops are muxed-D scan flops (SDFH), stitched by location after global placement
-into four chains. Chains 0 to 2 shift on ``clk`` and chain 3 on ``pclk``. In the
-tester's shift both clocks run at 10 ns (100 MHz) and may come from unrelated sources,
-since paths between them are bounded to one period without a hold check.
+The flops are muxed-D scan flops (SDFH), stitched into four chains after global
+placement. Chains 0 to 2 shift on ``clk`` and chain 3 on ``pclk``. In the tester's shift
+both clocks run at 10 ns (100 MHz) and may come from unrelated sources, since paths
+between them are bounded to one period without a hold check.
 
-.. list-table:: Scan chains (make scan-flush in the release 1.0 run)
+The stitch orders the flops of each clock by their gated clock net, because a hop
+between flops of two gated clocks sees the whole skew between them in hold. The flops of
+one gated net are chained in bands 10 um high, west to east and back, from the south
+edge up, and the gated nets follow each other by their centres in bands 40 um high. For
+each of chains 0 to 2, the free ``clk`` flops nearest to its ``scan_in`` and
+``scan_out`` pins are set aside first as the chain's first and last flop. The remaining
+``clk`` flops, in the order above, are then cut into three parts of equal length, one for
+each chain. Chain 3 takes the ``pclk`` flops in the same order, with no flops set aside.
+
+.. list-table:: Scan chains of closing run r17
    :header-rows: 1
 
    * - chain
@@ -284,15 +307,15 @@ since paths between them are bounded to one period without a hold check.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 8,067
+     - 8,151
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 8,067
+     - 8,151
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 8,066
+     - 8,151
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``pclk``
@@ -303,67 +326,69 @@ test enable. ``scan_mode`` is static in test and bypasses both reset synchronize
 functional operation both must be tied to 0. Sign-off times ``shift`` with both at 1 and
 ``func`` with both at 0, so the change of ``scan_en`` between shift and capture is timed
 in neither mode. The flow bounded it to 10 ns. In ``shift`` the worst setup slack is
-4.62 ns at SS.
+4.67 ns at SS.
 
-Each ``scan_out`` follows the last flop of its chain, a functional flop without reset,
-so its value after reset is unknown until the chain has been shifted. The equivalence
-check of sign-off compared the layout with the RTL at ``scan_en`` = ``scan_mode`` = 0
-only.
+Each ``scan_out`` is driven by the last flop of its chain in functional operation as
+well. On chains 0 to 2 that flop is a functional flop of the grid unit without reset, so
+``scan_out[0]`` to ``scan_out[2]`` are unknown after reset until the chains have been
+shifted. ``scan_out[3]`` follows bit 10 of the APB read data register, which is cleared
+while ``preset_n`` is low and ``pclk`` runs, and which changes with APB reads after that.
+This was read from the netlist and has not been simulated. The equivalence check of
+sign-off compares the layout with the RTL at ``scan_en`` = ``scan_mode`` = 0 only.
 
 Power
 -----
 
-The block has one supply, ``VDD``, and its ground ``VSS``. Sign-off used the kit's
+The block has one supply, ``VDD``, and its ground ``VSS``. Sign-off uses the kit's
 corners: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and 0 C. The supply
 pins are M9 straps, 14 for each net, 1.6 um wide, running north to south from y = 2.151
 to 203.049 um at a pitch of 21.6 um. The first ``VDD`` strap spans x = 10.56 to 12.16 um
 and the first ``VSS`` strap x = 7.36 to 8.96 um. The SoC grid must connect to every
-strap, since sign-off fed each rail over all 14.
+strap, since sign-off feeds each rail over all 14.
 
 Below the pins the grid has rails on M1 and M2 along the cell rows, a mesh on M5 and M6
 (0.12 and 0.288 um wide, 5.4 um pitch), and straps on M7 and M8 at 21.6 um. Over the
 macros, M5 stripes at 2.7 um reach the macros' M4 supply stripes.
 
-.. list-table:: Power at TT (make power in the release 1.0 run)
+.. list-table:: Power at TT (make power in closing run r17)
    :header-rows: 1
 
    * - load
      - standard cells
      - ratio to full load
    * - full load (bench test ``workload``)
-     - 44.20 mW
+     - 43.81 mW
      - 1
    * - 90 Hz load (``load90``)
-     - 23.36 mW
-     - 52.9%
+     - 23.14 mW
+     - 52.8%
    * - idle (``idle``)
-     - 1.83 mW
-     - 4.1%
+     - 1.94 mW
+     - 4.4%
 
 The macros count at a fixed 27 mW (3 mW for each window macro, 1.5 mW for each vertex
-macro) on top of these, so full load is about 71 mW at TT by these figures. The macro
-figures rest on the typical-only SRAM model and are estimates. The windows, activity and
-omissions behind the three figures are given in the specification's Power section.
+macro) on top of these, so full load is about 71 mW at TT by these figures. The
+macro figures rest on the typical-only SRAM model and are estimates. The windows,
+activity and omissions behind the three figures are given in the specification's Power
+section.
 
 The specification assumes the 27 mW of the macros, about 43 mA at 0.63 V in the macro
-row, for the IR-drop analysis. The sign-off's ir check in the release 1.0 run used more
-than that. It ran static, with ideal supplies at the 14 pin straps of each rail, at 0.70
-V with 96.4 mW in all: 45.15 mW of standard cells from its own activity and 51.28 mW of
-macros (6.0 mW for each window macro and 1.64 mW for each vertex macro, the macros'
-Liberty power at TT added to the fixed figures). The worst drop was 12.5 mV (1.78%) on
-``VDD`` and 11.8 mV (1.69%) on ``VSS``, within the 3% limit. No analysis was run at 0.63
-V.
+row, for the IR-drop analysis. The sign-off's ir check counts more for the macros, since
+it adds their Liberty power at TT to the fixed figures. It runs static, with ideal
+supplies at the 14 pin straps of each rail, at 0.70 V. On the r17 layout it used
+96.0 mW in all, 51.26 mW of it in the macros and the rest in standard cells with
+the sign-off's own activity. The worst drop was 16.2 mV (2.31%) on ``VDD`` and
+14.8 mV (2.12%) on ``VSS``, against a limit of 3%. No analysis was run at 0.63 V.
 
 Views
 -----
 
-``make views`` builds the views from ``release_eco``, the routed layout of the release
-1.0 run (commit bad1970), into ``build/views/release_eco/``. It first checks that this
-is the layout that sign-off judged, by the checksums in sign-off's report. The layout is
-not signed off, and the views carry its open misses inside the block (setup -62.5 ps at
-SS and hold -19.2 ps at FF). The figures below come from a run of ``make views`` at
-759999d on that layout, after the release 1.0 run (16 min on two threads). It passed,
-and 759999d differs from bad1970 only in the sign-off's pending rows.
+``make views`` builds the views from ``release_setup`` into
+``build/views/release_setup/``. It first checks, by the checksums in sign-off's report,
+that this is the layout that sign-off judged. The views carry that layout as it is, with
+the sign-off verdict ``SIGNOFF FAIL`` and the misses listed under Open at this release.
+The figures below come from a run of ``make views`` at 5d5a7d7 on that layout, which
+took 13 min.
 
 .. list-table:: Views
    :header-rows: 1
@@ -383,7 +408,7 @@ and 759999d differs from bad1970 only in the sign-off's pending rows.
        M4), VDD and VSS as 14 M9 straps each, M1 to M8 obstructed over the outline
      - final layout
    * - ``bulbul_atw_func_SS.lib``, ``bulbul_atw_func_FF.lib``
-     - timing models, mode ``func``, one session a corner
+     - timing models, mode ``func``, one for each corner
      - SS and FF, sign-off's SPEF
    * - ``bulbul_atw_SS.spef``, ``_TT.spef``, ``_FF.spef``
      - sign-off's extraction (ASAP7 has one set of rules, so the three are equal)
@@ -395,57 +420,116 @@ and 759999d differs from bad1970 only in the sign-off's pending rows.
 
 Each view is read back before the target ends. The LEF is read with the technology LEF
 alone and has 488 pins. sta reads both netlists against the SS libraries (486 and 488
-ports, 146,979 instances each), reads both Liberty models with the supplies as
+ports, 147,457 and 147,457 instances), reads both Liberty models with the supplies as
 ``pg_pin``, and reads each SDC against the netlist without a warning and with a clean
 ``check_setup``. The target fails on a missing input, on a layout other than the one
 sign-off judged, or on a view that is not written, empty or fails its check.
 
 Note the following when using the models:
 
-* They are written from an SDC without ``set_driving_cell``. With the driver left in,
-  every clock arc grew by about 32 ps at SS on the earlier release layout. That
-  comparison needs a model built with the driver and was not repeated on the release
-  1.0 layout.
+* They are written from an SDC without ``set_driving_cell``, so the delay of the
+  top's own driver on each input must be added in the top's timing. How much this adds
+  has not been measured on the r17 layout.
 * They hold no derate, no clock uncertainty and no power data, and their setup and
   hold values are scalars at an ideal input transition, so the top applies its own
   margins. There is no shift-mode model.
-* Every clock-to-output arc at FF is 0.54 to 0.62 of the one at SS (148 arcs). The
-  latest ``clk`` insertion is 606 ps at SS and 398 ps at FF.
+* Every clock-to-output arc at FF is 0.55 to 0.64 of the one at SS (148 arcs). The
+  latest ``clk`` insertion is 636 ps at SS and 428 ps at FF.
 * The fakeram macros have only a typical Liberty view at every corner. Their 10%
   derate is in the SDC, not in the models.
 
 Open at this release
 --------------------
 
-The release 1.0 layout is not signed off. Its sign-off ended ``SIGNOFF FAIL``, with 24
-checks passed, the record check failed and four checks open under their pending rows:
+The sign-off of the r17 layout ended ``SIGNOFF FAIL`` with 25 checks passed. Only
+``SIGNOFF PASS`` counts as signed off. Checks that did not pass:
 
-* Setup misses by 62.5 ps at SS on 3 of 52,029 endpoints (76 ps in all), inside lane 1
-  (the window's ``lookup_request`` into its hit register). TT and FF pass, with 136 and
-  209 ps. No port path fails, but ``axi_arready`` keeps only 0.2 ps at SS.
-* Hold misses by 19.2 ps at FF on 70 endpoints, by 12.1 ps at SS on 11 and by 10.2 ps
-  at TT on 3, in both modes. The paths run from the fill buffers into the window banks'
-  write registers, and from window row state into a neighbour's scan input. No hold
-  repair runs after routing.
-* 311 of the 25,193 clock pins, in lane 1's fill-buffer entries, have a slew of up to
-  150.4 ps at TT, against 60 ps.
-* 526 pins exceed the 320 ps slew limit at SS, and 35 at TT and at FF. The worst is
-  578.6 ps at SS, followed by the scan-enable pins of lane 1's window rows. No pin
-  exceeds its capacitance limit.
-* The rtl check finds that the next states of 518 of 25,959 registers differ from the
-  RTL, and 5 RTL registers without a partner. Most are the two filters' carry and
-  candidate words, which synthesis packed side by side and merged, so the check pairs
-  them with other RTL bits. Every output, clock, reset and macro input was proved equal
-  to the RTL, but no separate proof covers those registers.
-* The record check compares the run with the figures recorded for the earlier release
-  layout. It failed on the setup slack (-62.5 ps against -37.9 ps) and on the excepted
-  endpoints (6,152 against 6,150), and says nothing further about the block.
+* The rtl check failed. Four of its 1,262 macro inputs have no match in the RTL, bits
+  46 and 47 of the write data of both vertex stores, and 2,158 of 25,607 registers
+  differ (see below). The cause of either was not read.
+* The slack check is open. Setup misses by 16.4 ps at SS on 4 of 52,536 endpoints
+  (36.3 ps in all), from lane 1's window ``read_stage[70]`` through a 24-pin net
+  into the enable of a row clock gate. TT and FF pass.
+* The electrical check is open. 28 pins exceed the 320 ps slew limit at SS and 27 at
+  TT and FF, up to 395.2 ps. They are the far loads of three nets whose drivers meet
+  the limit: the 24-pin net above, four leaf buffers of lane 1's interpolator stage-4
+  clock and one window write register.
 
-The clock tree also misses the project's 80 ps skew target (114.2 ps at SS), and
-``scan_out`` is unknown after reset, as above. The M4 spacing violation of the earlier
-layout is gone, since the vertex stores no longer abut. The router reports no violation,
-and the sign-off's DRC deck found none in the 131 of 651 windows it ran. The timing and
-electrical misses wait for a post-route ECO that adds and sizes cells and reroutes the
-changed nets (``make eco`` in its full mode), which has not run on the release 1.0
-layout. That ECO places no pins and keeps the outline, but the layout it writes will
-need its own figures.
+The figures that the SoC depends on most are collected below, whether their checks
+passed or not.
+
+.. list-table:: Sign-off figures of closing run r17
+   :header-rows: 1
+
+   * - check
+     - limit
+     - worst
+     - endpoints or pins over the limit
+   * - setup, ``func``, SS
+     - 0
+     - -16.4 ps
+     - 4
+   * - setup, ``func``, TT
+     - 0
+     - 164.2 ps
+     - 0
+   * - setup, ``func``, FF
+     - 0
+     - 238.8 ps
+     - 0
+   * - hold, both modes, SS
+     - 0
+     - 11.7 ps
+     - 0
+   * - hold, both modes, TT
+     - 0
+     - 13.6 ps
+     - 0
+   * - hold, both modes, FF
+     - 0
+     - 6.2 ps
+     - 0
+   * - clock-pin slew, TT (25,446 flop clock pins)
+     - 60 ps
+     - 47.0 ps
+     - 0
+   * - slew, SS
+     - 320 ps
+     - 389.8 ps
+     - 28
+   * - slew, TT
+     - 320 ps
+     - 386.3 ps
+     - 27
+   * - slew, FF
+     - 320 ps
+     - 395.2 ps
+     - 27
+   * - capacitance, every mode and corner
+     - the pin's Liberty limit
+     -
+     - 0
+   * - clock skew, ``clk`` (the project's own target)
+     - 80 ps
+     - 148.2 ps at SS, 132.8 at TT, 137.4 at FF
+     -
+
+The rtl check compares the next state of every register of the layout with the RTL. On
+the r17 layout it reports that the next states of 2,158 of 25,607 registers differ from
+the RTL, and that 581 registers of the RTL and 442 of the final netlist have no partner.
+Most of the registers it names are the two filters' carry and candidate words, which
+synthesis packs side by side and merges, so the check pairs them with other RTL bits.
+No separate proof covers those registers or the four macro inputs yet. The equiv check,
+which compares the layout's netlist with the synthesized one, and the gate-level runs
+of the bench pass on the same layout.
+
+The record check compares a run with the figures recorded for closing run r15's layout
+after its four ECO stages, and says nothing further about the block. The r17 run wrote
+its own figures instead of comparing (``--record``), and r15's were kept as the
+record. The sign-off's DRC deck found no violation in the 131 of the die's 651 windows
+it ran. It does not judge 64,388 markers in 19 rules that stock blocks break too.
+
+Hold was repaired after routing by the full-mode and hold stages, and setup by the two
+threshold-voltage stages, so the figures above are those left after every ECO stage of
+``make signoff``. ``scan_out[0]`` to ``scan_out[2]`` are unknown after reset, as
+described under Scan.

@@ -32,7 +32,7 @@ built with it. r15 (RTL 4a74c82, before the repairs) remains the best-closed lay
 | layout | variant `release_setup`: 305.64 x 205.20 um, 147,447 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
 | verdict | `SIGNOFF FAIL`: 25 passed; failed rtl (4 vertex-store write-data inputs unmatched, not on the pending list when it ran); open slack and electrical under their pending rows; record written with `--record`; lock passed. Not signed off |
 | open | setup -16.4 ps at SS on 4 endpoints; 28 pins over the slew limit at SS (27 at TT and FF), up to 395.2 ps; the rtl check (2,158 registers, 4 macro inputs); skew 148.2 ps at SS against 80 ps; the four ECO stages take about 4 h 8 min. Each has its figure and cause in signoff/pending or below |
-| views | not built for r17; `doc/integration.rst` gives r17's figures from the sign-off and the project's own checks |
+| views | `make views` on this layout at 5d5a7d7, 21:54 to 22:07: 11 views, each read back and checked; they carry the layout's misses. `doc/integration.rst` gives r17's figures |
 
 ## Earlier layout: r15, the RTL before the repairs
 
@@ -132,7 +132,7 @@ counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 2,091 s on the last CI run
+The test command is `make ci`, which `.ci/run` calls. It took 3,292 s on the last CI run
 that landed, and 6,067 s in a clean clone of 9ba1969 with `HOME` unset on the machine of
 r16 while r16's detailed routing ran beside it, against the aim of 20 minutes; the
 timing-driven global placement takes most of the increase from 810 s. The model self
