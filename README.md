@@ -15,9 +15,11 @@ at a fabric latency of up to 410 cycles, every field of the status word comes fr
 cycle, EXOKAY counts as OKAY, and the `pclk` status copy loads only a word that the
 core offers. Each has a test in the bench, which fails before the repair and passes
 after it. The layout of the repaired RTL is closing run r17 (`runs/closing-3.rst`),
-`make signoff` with the four ECO stages, and its sign-off gave `SIGNOFF FAIL`, 25 checks passed. The ECO
-stages left 28 load pins over the 320 ps slew limit behind drivers that meet it, which
-`repair_design` does not see, and setup at -16.4 ps on their own extraction. The ECO's
+`make signoff` with the four ECO stages, and its sign-off gave `SIGNOFF FAIL` with 25
+checks passed. The rtl check failed on four vertex-store write-data inputs that it
+cannot match to the RTL, whose cause was not read. The ECO stages left 28 load pins
+over the 320 ps slew limit behind drivers that meet it, which `repair_design` does not
+see, and setup at -16.4 ps at SS on a path through one of those nets. The ECO's
 load-slew step (`flow/eco_load_slew.tcl`, after r17) buffers such loads; it has been
 tried on r17's full-mode ECO layout on estimated wires only, and no layout has been
 built with it. r15 (RTL 4a74c82, before the repairs) remains the best-closed layout:
