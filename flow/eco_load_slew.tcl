@@ -137,23 +137,12 @@ proc eco_load_slew {margin} {
     $buffer setPlacementStatus PLACED
     if {[$net getSigType] eq "CLOCK"} { $new_net setSigType CLOCK }
 
-    # estimate both nets from placement for the figure after
-    set input [get_pins -of_objects [get_cells [$buffer getName]] -filter "direction == input"]
-    set sta_nets [list [get_nets -of_objects $input] [get_nets -of_objects [lindex $pins 0]]]
-    foreach sta_net $sta_nets { est::estimate_parasitic_net $sta_net }
-    set after 0
-    foreach sta_net $sta_nets {
-      foreach pin [get_pins -of_objects $sta_net -filter "direction == input"] {
-        foreach property {slew_max_rise slew_max_fall} {
-          set slew [get_property $pin $property]
-          if {$slew ne "" && $slew > $after} { set after $slew }
-        }
-      }
-    }
+    # The resizer estimates both nets at its next timing update. Estimated here
+    # with est::estimate_parasitic_net, they crashed the repair_design and
+    # repair_timing that followed (Search::requiredInvalid, with 4 and 14 threads).
     incr buffered
-    puts [format "ECO: load slew on %s: %d of %d loads to %s (%s) at (%.1f, %.1f um), worst slew %.1f ps, estimated %.1f ps" \
-      $net_name [llength $moved] $fanout \
-      [$buffer getName] [$master getName] {*}$location $before $after]
+    puts [format "ECO: load slew on %s: %d of %d loads to %s (%s) at (%.1f, %.1f um), worst slew %.1f ps" \
+      $net_name [llength $moved] $fanout [$buffer getName] [$master getName] {*}$location $before]
   }
   puts "ECO: load slew over the limit less $margin%: [dict size $over] pins on\
     [dict size $nets] nets, $buffered buffered, [llength $left] left: [lrange $left 0 9]"
