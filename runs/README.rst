@@ -573,15 +573,55 @@ the same layout are in ``signoff-1.rst``.
      - 0
      - not read
      - closing-3.rst
+   * - r18
+     - 6c78a3f
+     - routed r17 layout, threshold-voltage ECO again (variant release_eco, its own extraction)
+     - -9.6
+     - -0.010
+     - -16.0
+     - 0
+     - 0
+     - not read
+     - closing-4.rst
+   * - r18
+     - 6c78a3f
+     - full-mode ECO with the load-slew step, every net routed again (variant release_fix, its own extraction)
+     - -23.5
+     - -0.024
+     - -4.7
+     - 0
+     - 0
+     - not read
+     - closing-4.rst
+   * - r18
+     - 6c78a3f
+     - hold round, the change routed again (variant release_hold, its own extraction)
+     - -26.3
+     - -0.026
+     - +3.8
+     - 0
+     - 0
+     - not read
+     - closing-4.rst
+   * - r18
+     - 6c78a3f
+     - second threshold-voltage ECO (variant release_setup, its own extraction)
+     - +23.1
+     - 0.000
+     - +3.8
+     - 0
+     - 0
+     - not read
+     - closing-4.rst
 
 The ci row is the clean-checkout run of ``make ci``: 130,349 synthesized cells, scan
 chains of 7,380, 7,380, 7,380 and 977 flops, and the floorplan check passed. Its slack
 is read before ``repair_design`` and so says nothing about the design.
 
 ``signoff.csv`` is written by ``signoff run signoff/bulbul_atw.toml --record``; the
-committed one comes from the sign-off run with ``--record`` on r15's layout after its
-four ECO stages (``make signoff-check SIGNOFF_RECORD=1``, ``eco-6.rst``), and the
-sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
+committed one comes from the sign-off run with ``--record`` on r18's layout after its
+four ECO stages (``make signoff SIGNOFF_RECORD=1``, ``closing-4.rst``), which replaced
+r15's (``eco-6.rst``), and the sign-off's record check holds later runs to it. ``route-r10.png`` is the flow's picture of r10's
 routed layout (``final_routing`` of the final report, scaled down), with the router's
 violation markers in white. ``route-release.png`` is the same picture of the release run's
 routed layout (``route-3.rst``), ``route-r14.png`` of r14's (``route-6.rst``), and
@@ -594,7 +634,9 @@ r16 is the layout of the repaired RTL (``rtl-3.rst``); it was stopped in detaile
 routing and its build folder is gone. r17 is the same run again from an empty build
 folder (``closing-3.rst``), identical to r16 up to global route, and
 ``route-r17.png`` is the flow's picture of its layout after the four ECO stages
-(``final_routing`` of ``release_setup``, scaled down), which the README shows. Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
+(``final_routing`` of ``release_setup``, scaled down). r18 is r17's routed layout
+through the four ECO stages again with the load-slew step (``closing-4.rst``), and
+``route-r18.png`` is the same picture of its ``release_setup``, which the README shows. Trials t1 to t6 run the RTL with the pair-mask copies to global route with the flow
 changes of ``margin-1.rst``; t5 and t6 are described there.
 
 Runs e1 to e4 are trials beside the closure work on a placed netlist: e2 placed the

@@ -6,7 +6,7 @@ buffers onto the panel grid, one pixel per eye per cycle. It is one flat ASAP7 b
 `bulbul_atw`, with two pixel lanes and ten SRAM macros, to be signed off at 1.06 GHz
 (943 ps) at SS, 0.63 V, 100 C.
 
-<img src="runs/route-r17.png" alt="routed layout of closing run r17 after its four ECO stages" width="480">
+<img src="runs/route-r18.png" alt="routed layout of closing run r18 after its four ECO stages" width="480">
 
 **Status: not signed off.** Five defects found at the ports after r15's layout were
 repaired in the RTL at 6c78a3f (`runs/rtl-3.rst`): a stop before a frame's first tile
@@ -14,27 +14,37 @@ no longer corrupts the next frame, the word pair that neighbouring tiles share i
 at a fabric latency of up to 410 cycles, every field of the status word comes from one
 cycle, EXOKAY counts as OKAY, and the `pclk` status copy loads only a word that the
 core offers. Each has a test in the bench, which fails before the repair and passes
-after it. The layout of the repaired RTL is closing run r17 (`runs/closing-3.rst`),
-`make signoff` with the four ECO stages, and its sign-off gave `SIGNOFF FAIL` with 25
-checks passed. The rtl check failed on four vertex-store write-data inputs that it
-cannot match to the RTL, whose cause was not read. The ECO stages left 28 load pins
-over the 320 ps slew limit behind drivers that meet it, which `repair_design` does not
-see, and setup at -16.4 ps at SS on a path through one of those nets. The ECO's
-load-slew step (`flow/eco_load_slew.tcl`, after r17) buffers such loads; it has been
-tried on r17's full-mode ECO layout on estimated wires only, and no layout has been
-built with it. r15 (RTL 4a74c82, before the repairs) remains the best-closed layout:
-`SIGNOFF OPEN` with only the rtl check open.
+after it. The layout of the repaired RTL is closing run r18 (`runs/closing-4.rst`):
+r17's routed layout (`runs/closing-3.rst`) through the four ECO stages again, now with
+the load-slew step (`flow/eco_load_slew.tcl`), which buffers loads over the slew limit
+behind drivers that meet it. Its sign-off gave `SIGNOFF OPEN` with 27 checks passed and only the rtl check open. Setup is met (+22.8 ps at SS, on `axi_arready` against its 470 ps input budget),
+hold is met (+3.8 ps at FF), and no pin is over the slew limit. The rtl check stays open:
+it pairs registers that synthesis merged or packed with other RTL bits or with none,
+among them the one register that synthesis made of three equal write-data bits of each
+vertex store (signoff/pending). The clock skew target is missed (136.1 ps at SS against
+80 ps). r15, the RTL before the repairs, stood the same: `SIGNOFF OPEN` with only the
+rtl check open.
 
-## Newest layout: r17 after its four ECO stages
+## Newest layout: r18 after its four ECO stages
 
 | | |
 |---|---|
-| commits | flow from an empty build folder at aec64f9 (RTL 6c78a3f) to the threshold-voltage ECO; continued at 75c93f7 with the same flow, scripts and RTL for the full-mode ECO, the hold round and the second threshold-voltage ECO; sign-off at 225f926 (pending rows and the `axi_rresp[0]` allow entry) |
-| run | `make signoff SIGNOFF_FLOW_CPUS=0-13`, 09:29 to 14:01 on 2026-12-28 through the threshold-voltage ECO; `make signoff SIGNOFF_FLOW_CPUS=0-13 OWN_CHECK_CPUS=8-14 SIGNOFF_RECORD=1` from 16:45: full-mode ECO to 19:01, hold round to 20:22, second threshold-voltage ECO to 20:37; the sign-off from 20:44 to 21:52, by `scripts/signoff_stage.sh` as `make signoff-check` runs it, after the first run stopped on an input that the configuration did not list (`runs/closing-3.rst`) |
-| layout | variant `release_setup`: 305.64 x 205.20 um, 147,447 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
-| verdict | `SIGNOFF FAIL`: 25 passed; failed rtl (4 vertex-store write-data inputs unmatched, not on the pending list when it ran); open slack and electrical under their pending rows; record written with `--record`; lock passed. Not signed off |
-| open | setup -16.4 ps at SS on 4 endpoints; 28 pins over the slew limit at SS (27 at TT and FF), up to 395.2 ps; the rtl check (2,158 registers, 4 macro inputs); skew 148.2 ps at SS against 80 ps; the four ECO stages take about 4 h 8 min. Each has its figure and cause in signoff/pending or below |
-| views | `make views` on this layout at 5d5a7d7, 21:54 to 22:07: 11 views, each read back and checked; they carry the layout's misses. `doc/integration.rst` gives r17's figures |
+| commits | flow to the routed layout as r17 (aec64f9, RTL 6c78a3f); the four ECO stages at 80501e7 (the load-slew step without its own parasitic estimate); pending rows of the sign-off as at the commit that records this run |
+| run | `make signoff SIGNOFF_FLOW_CPUS=0-13 OWN_CHECK_CPUS=8-14 SIGNOFF_RECORD=1` on r17's build folder, 00:39 to 05:29 on 2026-12-29: every flow stage kept by its stamp; threshold-voltage ECO to 00:54, full-mode ECO to 02:47, hold round to 04:04, second threshold-voltage ECO to 04:21, then the sign-off and the project's own checks (`runs/closing-4.rst`) |
+| layout | variant `release_setup`: 305.64 x 205.20 um, 147,606 cells and ten macros, 57.9% utilization, routed on M2 to M7 with no violation |
+| verdict | `SIGNOFF OPEN`: 27 passed; open rtl (the 4 macro inputs and 2,158 registers, under their pending rows); record written with `--record` and committed to `runs/signoff.csv`; lock passed. Not signed off |
+| open | the rtl check (2,158 registers, 4 macro inputs); skew 136.1 ps at SS against 80 ps; the four ECO stages take about 3 h 41 min. Each has its figure and cause in signoff/pending or below |
+| views | `make views` on this layout at 80501e7, 05:29 to 05:42: 11 views, each read back and checked. `doc/integration.rst` gives r18's figures |
+
+## Earlier layout: r17, the first layout of the repaired RTL
+
+| | |
+|---|---|
+| commits | flow at aec64f9 (RTL 6c78a3f); ECO stages at 75c93f7; sign-off at 225f926 |
+| run | `runs/closing-3.rst`, 2026-12-28 |
+| layout | variant `release_setup`: 147,447 cells and ten macros, 57.9% utilization, routed with no violation |
+| verdict | `SIGNOFF FAIL`: 25 passed; failed rtl (the 4 macro inputs, not yet on the pending list); open slack (setup -16.4 ps at SS) and electrical (28 pins over the slew limit behind drivers that meet it). Skew 148.2 ps at SS |
+| views | `make views` at 5d5a7d7, 11 views, each read back and checked |
 
 ## Earlier layout: r15, the RTL before the repairs
 
@@ -81,32 +91,33 @@ The closure work behind this release, each with its record in `runs/`:
 
 ## Targets and measured results
 
-All figures are from closing run r17's layout after its four ECO stages (variant
-`release_setup`, RTL 6c78a3f; `runs/closing-3.rst`): the sign-off run on it and the
+All figures are from closing run r18's layout after its four ECO stages (variant
+`release_setup`, RTL 6c78a3f; `runs/closing-4.rst`): the sign-off run on it and the
 project's own checks of `make signoff-check`.
 
 | target | specification | measured |
 |---|---|---|
-| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | not met: setup -16.4 ps at SS on 4 of 52,536 endpoints (lane 1's window `read_stage[70]` through net10829 into a row clock gate's enable), +164.2 at TT, +238.8 at FF; hold met, +11.7 ps at SS, +13.6 at TT, +6.2 at FF (signoff slack) |
+| core clock | 943 ps at SS with 5% OCV, 28/8 ps uncertainty | met: setup +22.8 ps at SS (`axi_arready` into lane 1's predictor `queue_fill[2]`), +164.1 at TT, +235.5 at FF; hold +9.9 ps at SS, +11.6 at TT, +3.8 at FF (signoff slack) |
 | window-hit throughput | at least 1980 pixels per 1000 cycles | 2000 (signoff goals) |
 | pixel path on a window hit | at most 18 cycles | 16 cycles (`make pixel-path`) |
 | starting utilization | 54% | 57.9% routed, fill left out (`make design-figures`) |
-| SLVT share | at most 35% of cells | 9.7%, 14,237 of 147,447 cells (`make design-figures`) |
+| SLVT share | at most 35% of cells | 9.6%, 14,177 of 147,606 cells (`make design-figures`) |
 | flops behind clock gates | at least 90% | 99.3%, 25,272 of 25,446 (`make design-figures`) |
-| signal layers | M2 to M7, M8 and M9 power | 146,990 signal nets on M2 to M7 only (`make check-routed`) |
-| clock skew | 80 ps | not met: 148.2 ps at SS, 132.8 at TT, 137.4 at FF, both modes, routed and extracted (`make skew`; at SS the 1st to 99th percentile of arrivals span 71.4 ps, the earliest sink is lane 1's interpolator `request_valid` at 498.2 ps and the latest one of its pair-mask copy registers at 646.4 ps); `pclk` 22.1 to 31.1 ps |
-| clock-pin slew | 60 ps at TT | 46.96 ps worst, no pin over (signoff clocks) |
-| static IR drop | 3% per rail | 2.12% on VSS, 2.31% on VDD (signoff ir, 96.0 mW, fed over the 14 M9 pin shapes of each rail) |
-| idle power | at most 15% of full load | 4.4% (1.94 of 43.81 mW standard cells, TT, routed and extracted, bench activity; `make power`) |
-| 90 Hz power | at most 70% of full load | 52.8% (23.14 of 43.81 mW), same run |
+| signal layers | M2 to M7, M8 and M9 power | 147,149 signal nets on M2 to M7 only (`make check-routed`) |
+| clock skew | 80 ps | not met: 136.1 ps at SS, 97.4 at TT, 95.5 at FF, both modes, routed and extracted (`make skew`; at SS the 1st to 99th percentile of arrivals span 72.2 ps, 521.1 to 593.3 ps; the earliest sink is lane 1's interpolator `request_valid` at 497.4 ps and the latest lane 1's window `predict_select[18]` at 633.5 ps); `pclk` 22.4 to 30.6 ps |
+| clock-pin slew | 60 ps at TT | 47.43 ps worst, no pin over (signoff clocks) |
+| signal slew | 320 ps | no pin over at any corner; worst 267.3 ps at SS (signoff electrical) |
+| static IR drop | 3% per rail | 2.06% on VSS, 2.28% on VDD (signoff ir, 95.9 mW, fed over the 14 M9 pin shapes of each rail) |
+| idle power | at most 15% of full load | 4.4% (1.94 of 43.72 mW standard cells, TT, routed and extracted, bench activity; `make power`) |
+| 90 Hz power | at most 70% of full load | 52.8% (23.10 of 43.72 mW), same run |
 | line and branch coverage | at least 90% each, over all bench runs | 98.9% of lines and 96.9% of branches (signoff coverage) |
-| global routing | no overflow | no overflow; on the final fresh global route after repair, setup -89.5 ps, TNS -4.13 ns, hold -7.0 ps |
+| global routing | no overflow | no overflow; on r17's final fresh global route after repair, setup -89.5 ps, TNS -4.13 ns, hold -7.0 ps |
 | detailed routing | no violations | met: the flow's route, the full-mode ECO's route of every net and the hold round's route of its change each ended with no violation; the sign-off's routing check finds none |
-| sign-off | SIGNOFF PASS | `SIGNOFF FAIL`: 25 passed; failed rtl; open slack, electrical |
+| sign-off | SIGNOFF PASS | `SIGNOFF OPEN`: 27 passed; open rtl |
 
-r15's layout (RTL 4a74c82, before the repairs; `runs/eco-6.rst`) met setup (+20.3 ps at
-SS), hold (+0.6 ps at FF), slew and clock-pin slew, with skew 122.7 ps at SS, and
-signed off `SIGNOFF OPEN` with only the rtl check open.
+r15's layout (RTL 4a74c82, before the repairs; `runs/eco-6.rst`) signed off the same
+way, `SIGNOFF OPEN` with only the rtl check open, with setup +20.3 ps at SS, hold
++0.6 ps at FF and skew 122.7 ps at SS.
 
 ## Layout of the repository
 
@@ -134,7 +145,7 @@ counts as signed off.
 
 ## Commands
 
-The test command is `make ci`, which `.ci/run` calls. It took 3,292 s on the last CI run
+The test command is `make ci`, which `.ci/run` calls. It took 3,049 s on the last CI run
 that landed, and 6,067 s in a clean clone of 9ba1969 with `HOME` unset on the machine of
 r16 while r16's detailed routing ran beside it, against the aim of 20 minutes; the
 timing-driven global placement takes most of the increase from 810 s. The model self
@@ -182,25 +193,31 @@ register file (6c78a3f), each with a failing bench test as its reason (`runs/rtl
 ## Open items
 
 Each is in signoff/pending (sign-off items) or below (the project's own targets).
-Figures are from r17's layout after its four ECO stages (`release_setup`,
-`runs/closing-3.rst`) unless an item says otherwise.
+Figures are from r18's layout after its four ECO stages (`release_setup`,
+`runs/closing-4.rst`) unless an item says otherwise.
 
-- No layout of the current RTL has been signed off. r17's sign-off ended `SIGNOFF
-  FAIL`. The ECO stages left 28 load pins over the 320 ps slew limit on three nets
-  whose drivers meet it (net10829, 24 pins, whose BUFx10 stands 60 um from its loads
-  above lane 1's window macros and whose route has 162 vias; the stage-4 clock net of
-  lane 1's interpolator, whose driver the tree builder placed in the channel between
-  two window macros; one window write register behind 20 fF of wire), and the worst
-  setup path (-16.4 ps) runs through net10829. `repair_design` judges a net by its
-  driver pin, so no stage acted. The ECO's load-slew step (`flow/eco_load_slew.tcl`)
-  now buffers such loads; tried on r17's full-mode ECO layout, it took the 28 pins to
-  28 to 77 ps and setup to -8.3 ps on estimated wires, but it has not been routed and
-  no layout has been built with it. The final fresh global route of r17 read setup
-  -89.5 ps where the repair before it had reached +20.3 ps; why was not found.
-- The rtl check on r17 finds 4 of 1,262 macro inputs unmatched (bits 46 and 47 of both
-  vertex stores' write data) and 2,158 of 25,607 registers whose next state differs
-  from the RTL (518 on r15), with 581 RTL and 442 netlist registers unpaired. The
-  causes were not read. The equiv check and the gate-level bench runs pass on the same
+- No layout of the current RTL has been signed off: r18's sign-off ended `SIGNOFF
+  OPEN` with the rtl check open. r17, the same routed layout before the load-slew
+  step, failed (setup -16.4 ps at SS and 28 load pins over the slew limit behind
+  drivers that meet it). With the step, r18's full-mode ECO read -23.5 ps after its
+  route: its one failing path, from a pair-mask copy of lane 1's interpolator into
+  the window's `hit`, carries three hold buffers in a row (101 ps, from the flow and
+  each ECO round) and one of the step's buffers (79 ps). The second threshold-voltage
+  stage took the layout to +23.1 ps with 16 swaps, so setup is met with little to
+  spare, by cell swaps rather than by a shorter path. Hold repair that adds buffers
+  on such launches, whatever their setup, was not changed. The final fresh global
+  route of r17 read setup -89.5 ps where the repair before it had reached +20.3 ps;
+  why was not found.
+- The rtl check on r18 (and r17) finds 4 of 1,262 macro inputs unmatched and 2,158
+  of 25,607 registers whose next state differs from the RTL (518 on r15), with 581
+  RTL and 442 netlist registers unpaired. The macro inputs are bits 46 and 47 of
+  both vertex stores' write data: the seam weight's bits 2:0 are always equal, and
+  synthesis merged their three write-data registers into one, which the check pairs
+  with the RTL's bit 48 alone. A trial that listed the unpaired RTL registers under
+  `[[retimed]]` left the four inputs unmatched and 1,378 registers differing, and was
+  not taken (`runs/closing-4.rst`). Why r17 and r18 have four times r15's register
+  count (1,024 of the unmatched registers are the window slots' `own0` and `own1`)
+  was not read. The equiv check and the gate-level bench runs pass on the same
   layout.
 - The bench tests of the RTL repairs have little margin in places: the rate at a
   fabric latency of 400 and 410 cycles is 1983 and 1987 pixels per 1000 cycles against
@@ -215,20 +232,21 @@ Figures are from r17's layout after its four ECO stages (`release_setup`,
   delays the status word by 100 cycles. Their runs never meet the status handshake
   still busy with an earlier word, the slow case of the 100 ns bound, and the first core
   reset of the `resets` run comes too early to catch a late reset word.
-- The ECO stages took 4 h 8 min on r17 (threshold-voltage 16 min, full 2 h 16 min,
-  hold round 1 h 21 min, threshold-voltage 15 min) against a target of about an hour.
-  The full round routes every net again (1 h 53 min); the hold round's first route
-  attempt stopped on DRT-1231 at the same scan-enable pin as on r15, and the second
-  routed the change in 47 min. With the flow's 4 h 16 min to the routed layout,
-  `make signoff` from an empty build folder spans more than one working period and
-  goes on from its last finished stage.
-- The clock tree misses the 80 ps skew target: 148.2 ps at SS, 132.8 at TT and 137.4
-  at FF on r17 (`make skew`; 1st to 99th percentile 520.9 to 592.3 ps at SS). The
-  earliest sink is lane 1's interpolator `request_valid` (498.2 ps), the latest a
-  pair-mask copy register of the same unit (646.4 ps). r15 read 122.7, 114.2 and
-  109.9 ps, release 1.0 114.2, 107.5 and 109.9 ps (`runs/cts-1.rst` to `cts-4.rst`).
-- `axi_arready` keeps 22.5 ps of setup slack at SS against its 470 ps input budget
-  on r17 (0.2 ps on release 1.0), the least of any port (`doc/integration.rst`).
+- The ECO stages took 3 h 41 min on r18 (threshold-voltage 14 min, full 1 h 53 min,
+  hold round 1 h 17 min, threshold-voltage 17 min) against a target of about an
+  hour. The full round routes every net again (1 h 39 min); the hold round's first
+  route attempt stopped on DRT-1231 at the same scan-enable pin as on r15 and r17,
+  and the second routed the change in 49 min. With the flow's 4 h 16 min to the
+  routed layout, `make signoff` from an empty build folder spans more than one
+  working period and goes on from its last finished stage.
+- The clock tree misses the 80 ps skew target: 136.1 ps at SS, 97.4 at TT and 95.5
+  at FF on r18 (`make skew`; 1st to 99th percentile 521.1 to 593.3 ps at SS). The
+  earliest sink is lane 1's interpolator `request_valid` (497.4 ps), the latest lane
+  1's window `predict_select[18]` (633.5 ps). r17 read 148.2, 132.8 and 137.4 ps, r15
+  122.7, 114.2 and 109.9 ps (`runs/cts-1.rst` to `cts-4.rst`).
+- `axi_arready` is the worst setup path of r18 at every corner: 22.8 ps of slack at
+  SS against its 470 ps input budget (22.5 ps on r17, 0.2 ps on release 1.0), into
+  lane 1's predictor `queue_fill[2]` (`doc/integration.rst`).
 - On r15 the sign-off's rtl check found 518 of 26,211 registers (518 of 25,959 on
   release 1.0) whose next state differs from the RTL: 494 are word 0 of the two filters' small unpacked arrays, 24 have no
   partner, and 17 more are undecided. Synthesis packs the three words of each array
@@ -237,10 +255,10 @@ Figures are from r17's layout after its four ECO stages (`release_setup`,
   registers of its own left 2,366 registers unpaired or differing on its trial layout,
   and one without state recoding 2,087 (`runs/rtl-2.rst`), so the flow's synthesis is
   unchanged. No proof stands in for the remaining registers yet.
-- `runs/signoff.csv` holds the figures of the sign-off run with `--record` on r15's
-  layout after its four ECO stages, which the record check holds later runs to. r17's
-  sign-off also ran with `--record`, but its figures were not committed, since r17
-  failed and its setup slack (-16.4 against +20.3 ps) would lower the bar.
+- `runs/signoff.csv` holds the figures of the sign-off run with `--record` on r18's
+  layout after its four ECO stages (`make signoff-check SIGNOFF_RECORD=1`), which the
+  record check holds later runs to. They replace r15's, whose setup (+20.3 ps) and
+  hold (+0.6 ps) slack r18 exceeds.
 - Hold repair to a margin of 10 ps added 7,390 buffers in r15's clock-tree stage
   (7,812 on release 1.0, 6,104 on r10, 19,948 at 20 ps on r7).
 - After r15's tree the root clock gates' enables were among the worst endpoints (fill
